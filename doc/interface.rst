@@ -1,0 +1,377 @@
+Rohtak-WIU interface
+====================
+
+Rohtak-WIU takes decoded operations from the front end of a shader core,
+keeps a reconvergence list for every warp, checks register dependences,
+reads operands from its register file and dispatches up to two operations a
+cycle in each of its four quadrants. This page gives everything that can be
+seen at the ports of the unit ``wiu`` and of its partition ``wiu_quad``:
+formats, handshakes, the configuration registers, the outcome wherever two
+requests meet on one resource, and what each reset does. The testbench is
+written from this page.
+
+Numbers used below:
+
+* A warp has eight threads. The unit runs 64 warps, 16 in each quadrant.
+  Global warp ``w`` lives in quadrant ``w[5:4]`` as local warp ``w[3:0]``.
+* Local warps 0 to 7 of a quadrant use its instruction buffer 0, local
+  warps 8 to 15 its buffer 1. Instruction buffer ``i`` of the unit (0 to 7)
+  is buffer ``i % 2`` of quadrant ``i / 2`` and holds global warps
+  ``8i`` to ``8i+7``.
+* A PC is 30 bits and counts operations.
+
+Clocks and resets
+-----------------
+
+============= ===== ============================================================
+Port          Dir   Description
+============= ===== ============================================================
+``clk``       in    core clock, 1.175 GHz (0.851 ns)
+``cfg_clk``   in    configuration clock, 300 MHz (3.333 ns), asynchronous to ``clk``
+``rst_n``     in    core reset, active low, asynchronous at the pin
+``cfg_rst_n`` in    configuration reset, active low, asynchronous at the pin
+============= ===== ============================================================
+
+Each reset passes a two-flop synchronizer in its own domain. The core reset
+then reaches the spine logic and the four partitions through two more
+register stages, so every core register leaves reset in the same cycle. All
+registers reset synchronously.
+
+Numbering the rising edges of ``clk`` from the first one that samples
+``rst_n`` high as edge 1, the core is out of reset for the edge 5 update.
+The first intake that the unit accepts is the one sampled at edge 5, and
+partition outputs can first be valid after it. Likewise, numbering the edges
+of ``cfg_clk`` from the first that samples ``cfg_rst_n`` high as edge 1, the
+first request sampled at edge 3 is taken.
+
+========== ======================================= ===============================================
+Reset      Minimum length                          What it clears
+========== ======================================= ===============================================
+rst_n      16 cycles of ``clk`` (18.8 ns)          every core register in the spine and the
+                                                   partitions: buffers' pointers, staging, lists,
+                                                   scoreboard, collectors, queues, warp run state,
+                                                   workgroup counts, status bits, the core side of
+                                                   the configuration handshake
+cfg_rst_n  4 cycles of ``cfg_clk`` (13.3 ns)       the configuration side of the handshake and
+                                                   the request, address and data registers
+========== ======================================= ===============================================
+
+The macros are not reset. The register file, the list entries beyond the
+second, the instruction buffer entries and the warp table keep their
+contents, and no state is taken from them after a reset until it has been
+written again. A register that has not been written since power-up reads an
+undefined value.
+
+A core reset alone:
+
+* returns every warp to idle, empties the instruction buffers, staging and
+  collectors, clears the scoreboard and drops all outstanding writes and
+  branch resolutions;
+* holds ``fe_credit``, ``fe_redirect``, ``dsp_valid`` and the configuration
+  acknowledge low while it lasts, and ignores ``fe_valid``, ``wb_valid`` and
+  ``br_valid``;
+* leaves a configuration request that arrives during it unacknowledged until
+  the core is out of reset. The access is then made. A request that the
+  core acknowledged before the reset and that the master has not yet
+  dropped is made a second time.
+
+The front end and the lanes share the core reset. After it the front end
+holds eight credits for every warp and no warp is fetched until its first
+redirect.
+
+A configuration reset alone returns the configuration port to idle and
+drops ``cfg_ack``. A write that the core has already taken stays applied,
+and the core finishes an access that it has started. A new request is taken
+only after the core has seen the old one end.
+
+Front-end link
+--------------
+
+================== ========== ===== ===================================================
+Port               Width      Dir   Description
+================== ========== ===== ===================================================
+``fe_valid``       8          in    lane ``i`` carries an operation this cycle
+``fe_op``          8 x 64     in    decoded operation of lane ``i`` at ``[64i+63:64i]``
+``fe_warp``        8 x 6      in    global warp of lane ``i`` at ``[6i+5:6i]``
+``fe_credit``      8          out   one credit returned on lane ``i``
+``fe_credit_warp`` 8 x 6      out   global warp of that credit
+``fe_redirect``    4          out   quadrant ``q`` reports a new fetch PC
+``fe_redirect_warp`` 4 x 6    out   global warp at ``[6q+5:6q]``
+``fe_redirect_pc`` 4 x 30     out   new PC at ``[30q+29:30q]``
+================== ========== ===== ===================================================
+
+Lane ``i`` carries only warps of instruction buffer ``i``, so
+``fe_warp[6i+5:6i+3]`` must equal ``i``. Two operations of one cycle can then
+never meet on one buffer's write port.
+
+The front end holds eight credits per warp, one for each entry of the warp's
+instruction buffer. It spends one for each operation it sends and gets one
+back on ``fe_credit`` whenever the unit reads an operation of that warp out
+of the buffer. At most one credit returns on each lane in a cycle.
+
+The front end fetches a warp sequentially from the PC of its last redirect.
+It stops after it has sent a branch or an exit and resumes only at the next
+redirect. The instruction buffers therefore never hold a wrong-path
+operation, and nothing is flushed. Barrier operations do not stop fetch.
+
+A redirect is sent when a warp is launched, when a branch resolves, and when
+an exit leaves threads of the warp on other paths. Its PC is the head of the
+warp's reconvergence list.
+
+Decoded operation
+-----------------
+
+=========== ====================================================
+Bits        Field
+=========== ====================================================
+``[63:58]`` destination register
+``[57:52]`` source register 0
+``[51:46]`` source register 1
+``[45:40]`` source register 2
+``[39]``    writes the destination
+``[38]``    source 2 valid
+``[37]``    source 1 valid
+``[36]``    source 0 valid
+``[35:34]`` control kind: 0 plain, 1 branch, 2 barrier, 3 exit
+``[33:0]``  payload, read only by the lanes
+=========== ====================================================
+
+Every kind is dispatched to the lanes, and every kind may read sources and
+write a destination.
+
+The dispatched operation is the decoded word with bits ``[57:40]`` replaced:
+
+=========== ===============================================
+Bits        Field
+=========== ===============================================
+``[57:54]`` local warp
+``[53:46]`` active thread mask, bit ``t`` for thread ``t``
+``[45:40]`` zero
+=========== ===============================================
+
+All other bits are passed unchanged.
+
+Dispatch, writeback and branch ports
+------------------------------------
+
+The unit's east ports are the four partitions' ports side by side, quadrant
+``q`` taking the slices below at index ``q``. Within a partition, dispatch
+and writeback ports are numbered ``p`` = 0 and 1.
+
+=============== ========== ===== ============================================================
+Unit port       Per quad   Dir   Description
+=============== ========== ===== ============================================================
+``dsp_valid``   2          out   port ``p`` dispatches an operation
+``dsp_op``      2 x 64     out   dispatched operation
+``dsp_operand`` 2 x 768    out   source ``s`` lane ``l`` at ``[768p + 256s + 32l + 31 : ...]``
+``wb_valid``    2          in    writeback on port ``p``
+``wb_reg``      2 x 10     in    ``{local warp[3:0], register[5:0]}``
+``wb_mask``     2 x 8      in    lanes written
+``wb_data``     2 x 256    in    lane ``l`` at ``[256p + 32l + 31 : 256p + 32l]``
+``br_valid``    1          in    a branch has resolved
+``br_warp``     4          in    local warp
+``br_taken``    8          in    taken mask T
+``br_target``   30         in    target PC t
+=============== ========== ===== ============================================================
+
+An operand whose source is not valid is all zeros. Every lane of a valid
+source carries the register's contents, whatever the thread mask. Outside a
+valid cycle the values on ``dsp_op`` and ``dsp_operand`` carry no meaning.
+
+The lanes return a writeback for every dispatched operation that writes its
+destination, with ``wb_mask`` equal to the dispatched thread mask, at any
+time after dispatch and in any order. Two writebacks may come in one cycle.
+The unit accepts a writeback in every cycle, so there is no stall signal.
+
+The lanes return a resolution for every dispatched branch, after dispatch,
+at most one per partition and cycle. The partition uses ``T & H``, where
+``H`` is the mask the branch was dispatched with.
+
+Each dispatch port takes operations of any warp. Operations of one warp
+leave in program order. Two operations of one warp may leave in one cycle,
+the older on port 0.
+
+Latency
+~~~~~~~
+
+An operation of a ready warp that meets no bank conflict and no full
+collector leaves ``dsp_*`` seven cycles after it is presented on
+``fe_*``: sampled at edge n, it is driven on ``dsp_*`` after edge n+7. The
+specification's limit is 10 cycles. This holds for a warp that streams
+operations back to back, one a cycle, because each warp has three staging
+entries and the staging credit loop is three cycles long.
+
+Register file and banks
+-----------------------
+
+The register file holds 16 warps x 64 registers x 8 lanes x 32 bits per
+partition in eight banks:
+
+* bank = ``(register[2:0] + warp[2:0]) mod 8``
+* row = ``{warp[3:0], register[5:3]}``
+
+A bank is four macros read and written together. Macro ``k`` of a bank holds
+lanes ``2k`` (bits 31:0) and ``2k+1`` (bits 63:32). Each bank grants one
+read a cycle and makes one write a cycle. A register read in the same cycle
+as it is written returns the old value, so the scoreboard keeps a reader
+waiting until the write is made.
+
+Configuration port
+------------------
+
+=============== ===== ===================================================
+Port            Dir   Description
+=============== ===== ===================================================
+``cfg_req``     in    request, four-phase
+``cfg_write``   in    1 for a write
+``cfg_addr``    in    word address, 8 bits
+``cfg_wdata``   in    write data, 32 bits
+``cfg_ack``     out   acknowledge
+``cfg_rdata``   out   read data, valid while ``cfg_ack`` is high
+=============== ===== ===================================================
+
+All are timed to ``cfg_clk``. The master raises ``cfg_req`` with
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, waits for ``cfg_ack``,
+drops ``cfg_req`` and waits for ``cfg_ack`` to drop before the next request.
+Address and data stay stable from the rise of ``cfg_req`` to the fall of
+``cfg_ack``. The request and acknowledge cross between the clocks through
+two-flop synchronizers, and the core holds the read data stable from before
+the acknowledge rises until the request falls.
+
+============ ============== ====== ===============================================================
+Address      Register       Access Contents
+============ ============== ====== ===============================================================
+0x00         ID             R      0x57495501
+0x01         STATUS         R/W1C  sticky error bits, written 1 to clear, see below
+0x02         STATUS2        R/W1C  [0] launch of a warp that is not idle, [1] launch with an empty mask
+0x03         LAUNCH         W      [5:0] warp, [15:8] thread mask, [19:16] workgroup; reads 0
+0x10 + g     WG_COUNT[g]    R/W    [6:0] warp count of workgroup g (0 to 15); a write also clears
+                                   its arrival and exit counts
+0x20 + g     WG_STATE[g]    R      [6:0] arrivals at the barrier, [14:8] exits
+0x40 + w     WARP_PC[w]     R/W    [27:0] start PC of warp w in units of four operations, kept in
+                                   row w of the warp table
+0x80 + w     WARP_STATE[w]  R      [1:0] 0 idle, 1 running, 2 waiting at a barrier; [7:4] workgroup
+============ ============== ====== ===============================================================
+
+Unlisted addresses read zero and ignore writes. Unused bits read zero.
+
+STATUS bits:
+
+========== ================================================================
+Bits       Set when
+========== ================================================================
+[7:0]      intake lane ``i`` carried a warp of another buffer
+[15:8]     intake lane ``i`` carried an operation for a warp whose buffer
+           was full (sent without a credit)
+[16+4q]    quadrant ``q`` got a resolution for a warp with no branch outstanding
+[17+4q]    quadrant ``q`` got a writeback to a register with no pending write
+[18+4q]    quadrant ``q`` got a refill operation with no staging room
+[19+4q]    quadrant ``q`` got a launch for a warp whose list is not empty
+========== ================================================================
+
+Launch and barrier
+------------------
+
+To start a workgroup, software writes ``WG_COUNT[g]`` and the start PC of
+each of its warps into ``WARP_PC``, then launches each warp with one write
+to ``LAUNCH``. The spine reads the warp's table row, marks the warp running
+in workgroup ``g`` and sends ``wc_launch`` to its partition. The partition
+sets the list to the single entry (start PC, mask) and reports a redirect,
+which the spine passes to the front end.
+
+A warp stops issuing after it issues a barrier. When the barrier operation
+is dispatched, the partition reports the arrival. The spine counts arrivals
+per workgroup and releases every waiting warp of workgroup ``g`` once the
+arrivals equal ``WG_COUNT[g]`` less the warps of ``g`` that have exited. A
+warp that reaches the barrier before its partners are launched therefore
+waits for them. The release clears the arrival count.
+
+When an exit is dispatched, the partition removes the head entry of the
+warp's list. If entries remain, it reports a redirect to the new head;
+otherwise it reports the exit, the spine counts it for the workgroup and the
+warp becomes idle. An exit can complete a barrier.
+
+Partition ports
+---------------
+
+=================== ====== ===== ======= ====================================================
+Port                Width  Dir   Edge    Description
+=================== ====== ===== ======= ====================================================
+``clk``             1      in    west    core clock
+``rst_n``           1      in    west    synchronous reset, timed
+``ib_valid``        2      in    west    refill operation for buffer ``b``
+``ib_warp``         2 x 3  in    west    warp within buffer ``b``, local warp ``8b + ib_warp``
+``ib_op``           2 x 64 in    west    decoded operation
+``ib_free``         2      out   west    one staging entry freed for buffer ``b``
+``ib_free_warp``    2 x 3  out   west    warp within buffer ``b``
+``wc_launch``       1      in    west    launch a warp
+``wc_launch_warp``  4      in    west    local warp
+``wc_launch_pc``    30     in    west    start PC
+``wc_launch_mask``  8      in    west    thread mask
+``wc_release``      16     in    west    release local warp ``j`` from its barrier
+``wc_redirect``     1      out   west    redirect event
+``wc_redirect_warp`` 4     out   west    local warp
+``wc_redirect_pc``  30     out   west    new head PC
+``wc_barrier``      1      out   west    barrier arrival event
+``wc_barrier_warp`` 4      out   west    local warp
+``wc_exit``         1      out   west    warp retired
+``wc_exit_warp``    4      out   west    local warp
+``wc_error``        4      out   west    one-cycle error pulses, bit order of STATUS[19:16]
+``dsp_*``, ``wb_*``,      see above      east    the quadrant's slices of the unit's ports
+``br_*``
+``scan_en``         1      in    west    scan shift enable
+``scan_in``         16     in    west    scan chain inputs
+``scan_out``        16     out   west    scan chain outputs
+=================== ====== ===== ======= ====================================================
+
+The spine sends a refill operation only for a warp with staging room. It
+starts with three staging credits for every warp and gets one back for each
+``ib_free``. ``ib_free`` is driven from a register in the cycle after the
+pick that frees the entry, and the spine can read the buffer for that warp
+in the same cycle, so the loop is three cycles and three entries keep a
+streaming warp busy.
+
+The event outputs are one-cycle pulses from registers. Each kind carries at
+most one event a cycle. Each warp has a pending bit for each kind, the
+partition reports the pending warps of a kind in round-robin order, and a
+warp with any event pending does not issue. A redirect's PC is read from the
+head when it is sent.
+
+Scan ports have no function in the functional mode. Until the chains are
+stitched, ``scan_out`` is driven low.
+
+Requests that meet
+------------------
+
+====================================================== ==============================================================
+Case                                                   Outcome
+====================================================== ==============================================================
+launch of a warp that is not idle                      dropped by the spine, STATUS2[0] set
+launch with an empty mask                              dropped by the spine, STATUS2[1] set
+launch that reaches a partition whose list for that     dropped, wc_error[3] pulsed
+warp is not empty
+writeback and issue to one register in one cycle       the issue waits: the register stays pending until the write
+                                                       is made, and a reader or writer of it issues no earlier than
+                                                       the cycle after the write
+two writebacks to one bank in one cycle                the oldest queued write to that bank goes first, then port 0,
+                                                       then port 1; writes that lose wait in the 16-entry writeback
+                                                       queue, which writes its oldest entry whenever its bank's
+                                                       write port is free
+writeback to a register with no pending write          written, wc_error[1] pulsed
+resolution for a warp with no branch outstanding       dropped, wc_error[0] pulsed
+release for a warp that is not waiting at a barrier     ignored
+lane ``i`` carries a warp of another buffer            operation dropped, no credit consumed, STATUS[i] set
+intake for a warp whose buffer is full                 operation dropped, STATUS[8+i] set
+refill for a warp with no staging room                 dropped, wc_error[2] pulsed
+two barrier, exit or redirect events in one cycle      each warp's pending bit holds its event; one of each kind is
+                                                       reported a cycle, round robin over warps
+configuration access during a core reset               held, acknowledged after the core leaves reset
+configuration access during a configuration reset      not taken; ``cfg_ack`` stays low
+====================================================== ==============================================================
+
+The partition keeps a write count: every issued write that is not yet made
+in the register file counts once, and every write waiting in the writeback
+queue counts once more. A register-writing operation issues only while the
+count is at most 30, so two writers can issue in one cycle and the writeback
+queue never needs more than 16 entries. Operations that write nothing are
+never held by the count.
