@@ -87,18 +87,18 @@ only after the core has seen the old one end.
 Front-end link
 --------------
 
-================== ========== ===== ===================================================
-Port               Width      Dir   Description
-================== ========== ===== ===================================================
-``fe_valid``       8          in    lane ``i`` carries an operation this cycle
-``fe_op``          8 x 64     in    decoded operation of lane ``i`` at ``[64i+63:64i]``
-``fe_warp``        8 x 6      in    global warp of lane ``i`` at ``[6i+5:6i]``
-``fe_credit``      8          out   one credit returned on lane ``i``
-``fe_credit_warp`` 8 x 6      out   global warp of that credit
-``fe_redirect``    4          out   quadrant ``q`` reports a new fetch PC
-``fe_redirect_warp`` 4 x 6    out   global warp at ``[6q+5:6q]``
-``fe_redirect_pc`` 4 x 30     out   new PC at ``[30q+29:30q]``
-================== ========== ===== ===================================================
+==================== ======= ===== ===================================================
+Port                 Width   Dir   Description
+==================== ======= ===== ===================================================
+``fe_valid``         8       in    lane ``i`` carries an operation this cycle
+``fe_op``            8 x 64  in    decoded operation of lane ``i`` at ``[64i+63:64i]``
+``fe_warp``          8 x 6   in    global warp of lane ``i`` at ``[6i+5:6i]``
+``fe_credit``        8       out   one credit returned on lane ``i``
+``fe_credit_warp``   8 x 6   out   global warp of that credit
+``fe_redirect``      4       out   quadrant ``q`` reports a new fetch PC
+``fe_redirect_warp`` 4 x 6   out   global warp at ``[6q+5:6q]``
+``fe_redirect_pc``   4 x 30  out   new PC at ``[30q+29:30q]``
+==================== ======= ===== ===================================================
 
 Lane ``i`` carries only warps of instruction buffer ``i``, so
 ``fe_warp[6i+5:6i+3]`` must equal ``i``. Two operations of one cycle can then
@@ -294,35 +294,34 @@ warp becomes idle. An exit can complete a barrier.
 Partition ports
 ---------------
 
-=================== ====== ===== ======= ====================================================
-Port                Width  Dir   Edge    Description
-=================== ====== ===== ======= ====================================================
-``clk``             1      in    west    core clock
-``rst_n``           1      in    west    synchronous reset, timed
-``ib_valid``        2      in    west    refill operation for buffer ``b``
-``ib_warp``         2 x 3  in    west    warp within buffer ``b``, local warp ``8b + ib_warp``
-``ib_op``           2 x 64 in    west    decoded operation
-``ib_free``         2      out   west    one staging entry freed for buffer ``b``
-``ib_free_warp``    2 x 3  out   west    warp within buffer ``b``
-``wc_launch``       1      in    west    launch a warp
-``wc_launch_warp``  4      in    west    local warp
-``wc_launch_pc``    30     in    west    start PC
-``wc_launch_mask``  8      in    west    thread mask
-``wc_release``      16     in    west    release local warp ``j`` from its barrier
-``wc_redirect``     1      out   west    redirect event
-``wc_redirect_warp`` 4     out   west    local warp
-``wc_redirect_pc``  30     out   west    new head PC
-``wc_barrier``      1      out   west    barrier arrival event
-``wc_barrier_warp`` 4      out   west    local warp
-``wc_exit``         1      out   west    warp retired
-``wc_exit_warp``    4      out   west    local warp
-``wc_error``        4      out   west    one-cycle error pulses, bit order of STATUS[19:16]
-``dsp_*``, ``wb_*``,      see above      east    the quadrant's slices of the unit's ports
-``br_*``
-``scan_en``         1      in    west    scan shift enable
-``scan_in``         16     in    west    scan chain inputs
-``scan_out``        16     out   west    scan chain outputs
-=================== ====== ===== ======= ====================================================
+============================= ======= ===== ====== ============================================================
+Port                          Width   Dir   Edge   Description
+============================= ======= ===== ====== ============================================================
+``clk``                       1       in    west   core clock
+``rst_n``                     1       in    west   synchronous reset, timed
+``ib_valid``                  2       in    west   refill operation for buffer ``b``
+``ib_warp``                   2 x 3   in    west   warp within buffer ``b``, local warp ``8b + ib_warp``
+``ib_op``                     2 x 64  in    west   decoded operation
+``ib_free``                   2       out   west   one staging entry freed for buffer ``b``
+``ib_free_warp``              2 x 3   out   west   warp within buffer ``b``
+``wc_launch``                 1       in    west   launch a warp
+``wc_launch_warp``            4       in    west   local warp
+``wc_launch_pc``              30      in    west   start PC
+``wc_launch_mask``            8       in    west   thread mask
+``wc_release``                16      in    west   release local warp ``j`` from its barrier
+``wc_redirect``               1       out   west   redirect event
+``wc_redirect_warp``          4       out   west   local warp
+``wc_redirect_pc``            30      out   west   new head PC
+``wc_barrier``                1       out   west   barrier arrival event
+``wc_barrier_warp``           4       out   west   local warp
+``wc_exit``                   1       out   west   warp retired
+``wc_exit_warp``              4       out   west   local warp
+``wc_error``                  4       out   west   one-cycle error pulses, in the bit order of STATUS[19:16]
+``dsp_*``, ``wb_*``, ``br_*``               east   the quadrant's slices of the unit's east ports above
+``scan_en``                   1       in    west   scan shift enable
+``scan_in``                   16      in    west   scan chain inputs
+``scan_out``                  16      out   west   scan chain outputs
+============================= ======= ===== ====== ============================================================
 
 The spine sends a refill operation only for a warp with staging room. It
 starts with three staging credits for every warp and gets one back for each
@@ -357,7 +356,7 @@ two writebacks to one bank in one cycle                the oldest queued write t
                                                        then port 1; writes that lose wait in the 16-entry writeback
                                                        queue, which writes its oldest entry whenever its bank's
                                                        write port is free
-writeback to a register with no pending write          written, wc_error[1] pulsed
+writeback to a register with no pending write          dropped, wc_error[1] pulsed
 resolution for a warp with no branch outstanding       dropped, wc_error[0] pulsed
 release for a warp that is not waiting at a barrier     ignored
 lane ``i`` carries a warp of another buffer            operation dropped, no credit consumed, STATUS[i] set
