@@ -1,0 +1,491 @@
+Rohtak-WIU design plan
+======================
+
+Rohtak-WIU is the warp issue and reconvergence unit of one shader core. It
+takes decoded operations from the front end, keeps a reconvergence list for
+every warp, tracks pending register writes, collects operands from its
+register file and dispatches up to two operations a cycle in each of its four
+quadrants. We build it in ASAP7 at 1.175 GHz (0.851 ns) as two levels: a
+quadrant partition ``wiu_quad``, hardened once and placed four times, and the
+unit top ``wiu``, whose own logic is the spine (``wiu_spine``).
+
+Ports, formats, registers and the outcome of every collision are in the
+interface specification. The sizes and budgets on this page are
+derivations, and measured figures are in the run records.
+
+Function
+--------
+
+A core runs 64 warps of eight threads, 16 in each quadrant. The four
+partitions share one netlist and take no parameter, so a partition only
+knows local warps 0 to 15 and the spine adds the quadrant bits (global warp
+= 16q + local).
+
+The spine takes eight operations a cycle from the front end, two per
+quadrant, on a credit link. Intake lane ``i`` carries only warps of
+instruction buffer ``i``, so two operations of one cycle never meet on one
+buffer's write port. Each buffer holds 8 warps x 8 entries. A refill engine
+per buffer reads one operation a cycle for a warp whose partition staging
+has room and sends it across to the partition. The spine also launches
+warps, holds the workgroup barrier and contains the configuration port on
+its own 300 MHz clock.
+
+In the partition, each warp has three staging entries. Two issue slots pick
+among the staged warps, slot ``b`` among the eight warps of buffer ``b``,
+greedy then oldest. A warp is eligible when its list is not busy, it waits
+for no branch, barrier or event report, its sources and destination have no
+pending write and its slot has a collector. All of this is registered at
+issue, so one warp can issue on consecutive cycles.
+
+Each warp has a reconvergence list of up to eight (PC, mask) entries sorted
+by PC. The head and second entries are in flops, and entries 3 to 8 are in
+the four list macros as a linked list. Operations issue with the head's mask
+and the head PC advances by one for each plain or barrier operation. A
+branch holds the head until it resolves. The resolution (taken mask T,
+target t) turns the head (p, H) into (p+1, H and not T) and (t, T). An entry
+with an empty mask is dropped, and each remaining one is placed by PC,
+merging with an entry of equal PC. For example, a loop back-edge at PC 40
+taken by threads 0 to 3 of a full warp leaves (30, 0x0F) at the head and
+(41, 0xF0) behind it. A placement walks at most six macro entries, and the
+warp is not eligible while it does.
+
+The scoreboard holds one pending bit for each of the 16 x 64 registers. Issue
+sets the destination's bit, and it clears when the register file write is
+made. Operations of one warp leave the collectors in program order, which
+removes write-after-read hazards. Barrier and exit operations also pass
+through the collectors, and their events are raised when they are
+dispatched. Every operation that a warp issued before a barrier has then
+been dispatched by the time the barrier is counted, so a partner warp that
+the barrier releases cannot read older data.
+
+The register file holds 16 warps x 64 registers x 8 lanes x 32 bits in eight
+banks, with bank = (reg[2:0] + warp[2:0]) mod 8. A bank is four
+``fakeregfile_128x64`` macros side by side, macro ``k`` holding lanes 2k and
+2k+1. There are COLLECTORS operand collectors, the sizing parameter (planned
+5, accepted 2 to 5). Each holds one operation and three 256-bit operands.
+Every bank grants one read a cycle to the oldest requesting collector.
+
+Levels and memories
+-------------------
+
+======== ============== ===================== ============ ==========================
+Level    Module         Instances             Cells (est.) Memories
+======== ============== ===================== ============ ==========================
+unit     ``wiu``        1                     20,000 own   8 ``fakeregfile_64x64``,
+                                                           1 ``fakeram7_64x28``
+quadrant ``wiu_quad``   ``u_quad0`` (north)   75,000 each  32 ``fakeregfile_128x64``,
+                        to ``u_quad3``                     4 ``fakeregfile_32x46``
+======== ============== ===================== ============ ==========================
+
+Every macro stands behind a wrapper, as do clock gates and synchronizers.
+
+==================== ======================== ===== ===============================
+Wrapper              Macro                    Count Use
+==================== ======================== ===== ===============================
+``wiu_rf_ram``       ``fakeregfile_128x64``   32    register file, 8 banks x 4
+``wiu_list_ram``     ``fakeregfile_32x46``    4     list entries 3 to 8
+``wiu_ib_ram``       ``fakeregfile_64x64``    8     instruction buffers (spine)
+``wiu_warp_ram``     ``fakeram7_64x28``       1     warp table (spine)
+``wiu_clock_gate``   ICG                            test enable on ``scan_en``
+``wiu_sync``         two flops                      clock domain crossings
+==================== ======================== ===== ===============================
+
+The kit has typical Liberty only for these macros. We derate their paths by
+10%, and every figure below that rests on their timing or power is an
+estimate. The warp table holds only the 28-bit start PC of each warp (in
+units of four operations). Run state and workgroup are in resettable flops,
+and the launch mask travels in the ``LAUNCH`` write.
+
+Clocks, resets and modes
+------------------------
+
+===== ========= ======================== =========== ===========================
+Mode  ``clk``   ``cfg_clk``              ``scan_en`` Corners
+===== ========= ======================== =========== ===========================
+func  0.851 ns  3.333 ns, asynchronous   0           SS setup, FF hold, TT power
+shift 10 ns     10 ns                    1           SS setup, FF hold
+===== ========= ======================== =========== ===========================
+
+Setup is checked at SS (0.63 V, 100 C) with 25 ps of uncertainty and hold at
+FF with 8 ps, both with 5% OCV.
+
+Both resets are asynchronous at the pins and pass a two-flop synchronizer in
+their own domain in the spine. ASAP7 scan flops have no asynchronous reset,
+so every register resets synchronously. The core reset then reaches the spine
+logic and all four partitions through two more register stages of equal
+depth, so every core register leaves reset in the same cycle, and the
+partition's ``rst_n`` is an ordinary timed input.
+
+Pipeline and latency
+--------------------
+
+The table follows an operation of a ready warp that meets no bank conflict
+and finds a collector free. Each row says what holds the operation during
+that cycle.
+
+===== ==================== ============================== =========================================
+Cycle Place                Held in                        Work in the cycle
+===== ==================== ============================== =========================================
+0     unit west pins       ``fe_*``                       intake register samples lane and warp
+1     spine                intake register                buffer write at the warp's write pointer
+2     spine                instruction buffer entry       refill engine reads it (staging credit held)
+3     spine to partition   buffer read data               crosses the hop, written into staging
+4     partition            staging entry                  pick and scoreboard check
+5     partition            collector                      bank arbitration, dispatch port claim
+6     partition            register file read data        crossbar straight into the dispatch register
+7     partition, east pins dispatch output register       drives ``dsp_*``
+===== ==================== ============================== =========================================
+
+An operation sampled at edge n is driven on ``dsp_*`` after edge n+7. That is
+7 cycles (5.96 ns) against the specification's limit of 10. We keep the three
+spare cycles in reserve, and the hop gets no register.
+
+The collector claims a dispatch port when its last bank read is granted, and
+the last operand goes from the crossbar straight into the dispatch register
+while the earlier ones come from the collector's registers. The collector is
+released in that cycle and counts as free for that cycle's pick, so without
+a conflict it is held for exactly two cycles (5 and 6).
+
+Staging credit loop
+~~~~~~~~~~~~~~~~~~~
+
+The spine holds three staging credits per warp and sends a refill only
+against one. ``ib_free`` returns the credit from a register, and the spine
+reads the buffer for that warp in the same cycle:
+
+===== ================================================ =====================================
+Cycle Partition                                        Spine
+===== ================================================ =====================================
+n     staged operation picked, entry freed
+n+1   ``ib_free`` driven from its register             buffer read for that warp
+n+2   staging entry written at the end of the cycle    read data crosses the hop
+n+3   the new operation can be picked
+===== ================================================ =====================================
+
+An entry freed in cycle n is picked again in cycle n+3, so a warp that
+issues every cycle needs an entry for each of cycles n, n+1 and n+2. With only
+two entries a single streaming warp would issue in two of every three
+cycles, and its ninth operation would leave the east pins 11 cycles after it
+entered, beyond the limit. Three entries keep the latency at 7 cycles for a
+warp streaming one operation a cycle.
+
+Throughput
+----------
+
+Peak issue is two operations per cycle per partition, and bank conflicts and
+list placements hold it below that. The collectors set a further bound by
+Little's law: the issue rate is at most COLLECTORS divided by the mean
+collector occupancy in cycles. The minimum occupancy is two cycles.
+
+========== ============================= =================================
+COLLECTORS Bound at two-cycle occupancy  Mean occupancy allowed for 1.5
+========== ============================= =================================
+2          1.0                           not reachable
+3          1.5                           2.0
+4          2.0                           2.7
+5          2.0 (2.5, capped by 2 slots)  3.3
+========== ============================= =================================
+
+At five collectors the sustained workload must average at least 1.5 issues a
+cycle, so bank conflicts may stretch the mean occupancy to 3.3 cycles. The
+figure is set again at RTL freeze for the count chosen.
+
+The workload run (``+test=workload``) runs all 64 warps. Each operation has
+two or three random sources and one random destination, a branch comes every
+16 operations and a quarter of the branches diverge. Lane results return 8
+cycles after dispatch whatever their bank, and the front end sends whenever
+it holds a credit and resumes a warp 4 cycles after its redirect. The run
+reports the issue rate per partition over 4,000 cycles after warm-up as
+``FIGURE issue_rate``, which must be at least 1.5 with five collectors.
+
+Writeback queue
+---------------
+
+Each bank makes one write a cycle, but the lanes can return two writebacks a
+cycle to any banks. A writeback that loses its bank waits in a 16-entry
+writeback queue. For each bank the oldest queued write goes first, then
+port 0, then port 1.
+
+The partition keeps a write count C, the number of issued writes not yet
+made in the register file plus the number waiting in the queue, so a queued
+write counts twice. A register-writing operation issues only while C is at
+most 30, and at most two issue a cycle, so issue can raise C to 32 but no
+higher. Writebacks never raise C. In any cycle a bank that queues k arrivals
+also makes one write. If that write comes from the queue, C changes by
+k - 2 with k at most 2. If it is an arrival, the bank had nothing queued and
+k is at most 1, so C changes by k - 1. C therefore stays at or below 32, and
+because every queued write adds two to it, the queue never holds more than
+16.
+
+For example, 32 loads whose results all go to bank 0 return two a cycle. The
+queue grows by one each cycle while C stays at 32, so no writer issues, and
+after 16 cycles the queue holds 16 and drains from there. Note that a
+writeback to a register with no pending write is outside the count, so the
+bound holds for lanes that keep the writeback rule of the interface
+specification.
+
+Floorplan
+---------
+
+Unit
+~~~~
+
+The four partitions stack north to south, ``u_quad0`` at the north, all in
+R0. The spine is a strip along the west edge, and a strip about 5 um wide
+along the east edge holds the top's port buffers, since every unit port gets
+a buffer at the top. Each quadrant's spine section (its two intake lanes, two
+instruction buffers with their pins facing the partition, refill engines and
+credit and redirect registers) lies beside its own partition. The hop is
+then the same short wire in every instance, and the northern and southern
+partitions are no farther from their buffers than the middle ones.
+
+The shared logic (configuration port, synchronizers, warp table, barrier and
+launch) sits at mid-height. Its signals to the outer quadrants are registered
+on the way, which is outside the latency path.
+
+::
+
+    west                                             east
+    +-------------+------------------------------+----+
+    | section 0   | u_quad0                      |    |
+    +-------------+------------------------------+    |
+    | section 1   | u_quad1                      |    |
+    +-------------+                              |port|
+    | shared      +------------------------------+buf |
+    +-------------+                              |    |
+    | section 2   | u_quad2                      |    |
+    +-------------+------------------------------+    |
+    | section 3   | u_quad3                      |    |
+    +-------------+------------------------------+----+
+
+The sketch is not to scale and leaves out the 8 um channels.
+
+Partitions route on M1 to M6 with pins on M4 and M6. The top routes on M1 to
+M7 in the spine and on M7 over the partitions, and M8 and M9 carry the top's
+power mesh.
+
+Partition
+~~~~~~~~~
+
+The partition is about square and data crosses it west to east. The west
+band holds the control: staging, scheduler, scoreboard, list controller with
+the four list macros, bank arbiter and collector control. East of it lie four
+lane-pair slices stacked north to south, each 46.5 um tall. Slice ``k``
+holds macro ``k`` of every bank, eight macros in pairs whose pin edges face a
+shared channel. East of the macros are its part of the crossbar and the
+collectors, and at the east edge its dispatch operand registers, writeback
+input registers and part of the writeback queue. The crossbar thus stays
+inside a 64-bit slice.
+
+Each slice's 384 operand bits and 128 writeback data bits use pins in its own
+y range. The operation, mask, register and branch pins sit in the middle of
+the east edge.
+
+Sizes
+-----
+
+Macro area
+~~~~~~~~~~
+
+====================== ================ ===== ============ ==========
+Macro                  Size (um)        Count Partition    Top
+====================== ================ ===== ============ ==========
+``fakeregfile_128x64`` 8.36 x 33.6      32    8,988.7 um2
+``fakeregfile_32x46``  6.08 x 16.8      4     408.6 um2
+``fakeregfile_64x64``  8.36 x 28.0      8                  1,872.6 um2
+``fakeram7_64x28``     14.63 x 6.0      1                  87.8 um2
+total                                         9,397.2 um2  1,960.4 um2
+====================== ================ ===== ============ ==========
+
+Standard cells and flops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard-cell estimate for the partition is 12,000 um2. Most of its
+flops can be counted from the storage the design names:
+
+================================================== ======
+Storage                                            Flops
+================================================== ======
+staging, 16 warps x 3 entries x 64 bits            3,072
+collectors, 5 x (64 + 3 x 256)                     4,160
+writeback queue, 16 x (10 + 8 + 256)               4,384
+dispatch output registers, 2 x (1 + 64 + 768)      1,666
+list head and second, 16 x 2 x (30 + 8)            1,216
+scoreboard, 16 x 64                                1,024
+resolution queue, 16 x (4 + 8 + 30)                672
+writeback input registers, 2 x (1 + 10 + 8 + 256)  550
+total, before control state                        16,744
+================================================== ======
+
+With control state that makes about 17,000 scan flops. At 0.36 um2 for an
+ASAP7 scan flop (``SDFHx1``) they take about 6,200 um2, and the other 58,000
+of the 75,000 cells at an average of 0.10 um2 take about 5,800 um2. The top's
+20,000 cells are estimated at 2,600 um2 (0.13 um2 on average). The unit has 10,032 ports, and
+all but the two clocks get a port buffer at about 0.09 um2 each, which adds
+about 900 um2 outside the synthesis count.
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area of the scan netlist plus the macro
+area, over the core area. At the specification's starting utilization of
+62%, the partition needs (12,000 + 9,397) / 0.62 = 34,511 um2, a square of
+185.8 um, so we plan on 186 x 186 um (61.8%). Each extra 1,000 um2 of cells
+widens the side by about 4.3 um. The outline is fixed from the measured area
+at RTL freeze and joins the targets then.
+
+The unit is 4 x 186 + 3 x 8 = 768 um tall with 8 um channels, against the
+specification's limit of 12 um per channel. It is about 225 um wide: 186 um
+of partition, the 5 um buffer strip and about 34 um of spine. The spine's
+cells and macros (about 4,600 um2) fill only about a fifth of that strip, so
+its width is set at floorplan by the macro columns and the hop wiring rather
+than by area.
+
+Pins
+~~~~
+
+============= ========================================================= =====
+Edge          Ports                                                     Pins
+============= ========================================================= =====
+east          ``dsp_valid`` 2, ``dsp_op`` 128, ``dsp_operand`` 1,536    1,666
+east          ``wb_valid`` 2, ``wb_reg`` 20, ``wb_mask`` 16,            550
+              ``wb_data`` 512
+east          ``br_valid`` 1, ``br_warp`` 4, ``br_taken`` 8,            43
+              ``br_target`` 30
+**east**                                                                **2,259**
+west          ``clk``, ``rst_n``                                        2
+west          ``ib_*`` (2 + 6 + 128 in, 2 + 6 out)                      144
+west          ``wc_launch*`` 43, ``wc_release`` 16                      59
+west          ``wc_redirect*`` 35, ``wc_barrier*`` 5, ``wc_exit*`` 5,   49
+              ``wc_error`` 4
+west          ``scan_en``, ``scan_in``, ``scan_out``                    33
+**west**                                                                **287**
+============= ========================================================= =====
+
+Placed on every second track of M4 (48 nm pitch) and M6 (64 nm), the
+186 um east edge offers about 3,390 pin sites, so its 2,259 pins use two
+thirds of them. The west edge is lightly loaded. The unit's east edge
+carries 4 x 2,259 = 9,036 pins at the same density, each in its partition's
+y range, and the west edge 996.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the unit's west edge. The top's tree is a
+balanced binary trunk up the spine on M7, with leaves at each partition's
+clock pin (middle of its west edge) and in each quadrant's spine section.
+``cfg_clk`` clocks only the configuration port's flops at mid-height. Inside
+the partition the tree starts from its clock pin and is built with the
+partition.
+
+Port budgets count from the mean clock arrival at the registers, so
+insertion delay cancels between the levels. That holds only while the top's
+tree keeps each partition's mean register arrival close to the spine's. The
+hop also needs its two ends close, because the buffer macros drive the
+staging registers with no register in between.
+
+======================================================= ========= ===========
+Item                                                    Budget    Limit
+======================================================= ========= ===========
+insertion delay, top                                    300 ps
+insertion delay, partition                              300 ps
+insertion delay, total                                  600 ps    650 ps
+skew inside the partition                               60 ps
+skew across the hierarchy                               120 ps    120 ps
+partition mean register arrival against the spine's     30 ps
+hop ends (buffer leaf against the staging registers)    40 ps
+======================================================= ========= ===========
+
+Port budgets
+------------
+
+The partition has one constraint set that must hold in all four placed
+contexts. The budgets below are the initial ones, and they are set again
+once after the first flat timing run with extracted parasitics across both
+levels. Each port's budget and its worst slack per instance, before and after,
+go into the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 8 56
+
+   * - Partition ports
+     - Dir
+     - Budget
+     - Derivation
+   * - ``ib_valid``, ``ib_warp``, ``ib_op``
+     - in
+     - 340 ps
+     - 240 ps macro clock to output (218 ps typical plus 10% derate)
+       + 25 ps hop + 35 ps OCV on the unshared clock paths + 40 ps skew
+   * - ``wc_launch*``, ``wc_release``, ``rst_n``
+     - in
+     - 200 ps
+     - 25 ps hop + 35 ps OCV + 40 ps skew, and 100 ps for a spine flop's
+       clock to output and drive
+   * - ``ib_free*``, ``wc_redirect*``, ``wc_barrier*``, ``wc_exit*``,
+       ``wc_error``
+     - out
+     - 200 ps
+     - the same 100 ps of boundary, and 100 ps for the spine's logic and
+       setup
+   * - ``dsp_*``
+     - out
+     - 380 ps
+     - the unit's 340 ps + 40 ps for the top buffer and wire
+   * - ``wb_*``
+     - in
+     - 420 ps
+     - the unit's 380 ps + 40 ps
+   * - ``br_*``
+     - in
+     - 440 ps
+     - the unit's 400 ps + 40 ps
+
+The unit's own budgets are the specification's: ``fe_*`` inputs 300 ps,
+``fe_credit*`` and ``fe_redirect*`` outputs 340 ps, ``dsp_*`` 340 ps,
+``wb_*`` 380 ps, ``br_*`` 400 ps, and half the 3.333 ns ``cfg_clk`` period
+each way on the configuration port. The ``ib_*`` figure rests on the
+typical-only macro Liberty and is an estimate.
+
+Note that ``ib_free`` leaves a partition register and uses little of its own
+part of the cycle, while the spine must select the warp and meet the buffer
+macro's 50 ps address setup in the same cycle. It is the first port to look
+at in the rebudget.
+
+Power grid and IR drop
+----------------------
+
+The top's mesh on M8 and M9 is fed from bump sites on a 40 um pitch for each
+rail, and these are the sources given to the IR analysis. The partition's
+supply pins are M6 straps over its whole area, with M5 straps over the
+macros to reach their M4 pins.
+
+The specification's static IR limit of 3% per rail is shared out between the
+levels, because their drops add:
+
+========= ======= ===================
+Level     Share   At the nominal 0.7 V
+========= ======= ===================
+top       2.0%    14 mV
+partition 1.0%    7 mV
+total     3.0%    21 mV
+========= ======= ===================
+
+Macro power for the analysis is the specification's estimate: 2 mW per
+``fakeregfile_128x64``, 1.5 mW per other 1R1W macro and 1 mW for the
+``fakeram7_64x28``. That gives 32 x 2 + 4 x 1.5 = 70 mW per partition and
+8 x 1.5 + 1 = 13 mW in the spine.
+
+Scan and threshold voltage
+--------------------------
+
+We use full scan and clock gating throughout, with every clock gate's test
+enable on ``scan_en``. Each partition has 16 chains and the top 8. At
+about 17,000 flops a partition chain holds about 1,060 flops, which shifts in
+about 11 us at 100 MHz. The top's ``cfg_clk`` flops form their own chain, so
+no chain mixes clocks. Flops are swapped to scan flops after the floorplan,
+and the chains are stitched by location after global placement.
+
+Cells are LVT. SLVT is used on critical paths, up to the specification's
+limit of 25% of all cells (about 18,750 of a partition's 75,000).
