@@ -1,0 +1,507 @@
+#!/usr/bin/env python3
+"""Writes the directed and workload test cases and their expected results."""
+
+import argparse
+import os
+import random
+import sys
+
+import wiu_model as wm
+from wiu_model import PLAIN, BRANCH, BARRIER, EXIT
+
+GENERATOR = "model/make_cases.py"
+SEED = 20260415
+DEFAULT_OUTPUT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases"))
+
+WORKLOAD_BLOCKS = 46
+WORKLOAD_BLOCK_LENGTH = 16
+WORKLOAD_REGION = 0x1000
+WORKLOAD_BASE = 0x10000
+
+
+def bank_register(warp, bank, row=0):
+    """Register of the given bank for a warp, with row selecting among its eight."""
+    return ((bank - warp) & 7) + 8 * row
+
+
+class Code:
+    """Places operations into a case's program image from a running PC."""
+
+    def __init__(self, case, rng, pc=0):
+        self.case = case
+        self.rng = rng
+        self.pc = pc
+
+    def at(self, pc):
+        self.pc = pc
+        return self
+
+    def emit(self, kind, dest=None, reads=(), payload=None):
+        reads = list(reads) + [None] * (3 - len(reads))
+        sources = [self.rng.randrange(64) if register is None else register for register in reads]
+        valid = [register is not None for register in reads]
+
+        # Unused register fields carry random numbers, so a unit that looks at them stalls or fails.
+        write = dest is not None
+        dest_field = dest if write else self.rng.randrange(64)
+        if payload is None:
+            payload = self.rng.getrandbits(34)
+        word = wm.encode(kind, dest_field, write, sources, valid, payload)
+
+        pc = self.pc
+        self.case.add_op(pc, word)
+        self.pc += 1
+        return pc
+
+    def plain(self, dest=None, reads=()):
+        return self.emit(PLAIN, dest, reads)
+
+    def branch(self, taken, target, dest=None, reads=()):
+        return self.emit(BRANCH, dest, reads, wm.branch_payload(taken, target))
+
+    def barrier(self, dest=None, reads=()):
+        return self.emit(BARRIER, dest, reads)
+
+    def exit(self, dest=None, reads=()):
+        return self.emit(EXIT, dest, reads)
+
+
+def new_case(name, *comments):
+    case = wm.Case(name)
+    case.comments = list(comments)
+    return case, random.Random("%s:%d" % (name, SEED))
+
+
+# Directed cases
+
+def case_latency():
+    case, rng = new_case("latency", "one warp, four independent plain operations in distinct banks, then exit")
+    case.add_group(0, 1)
+    case.add_launch(0, 0xFF, 0, 0x100)
+    code = Code(case, rng, 0x100)
+    code.plain(32, (8, 9, 10))
+    code.plain(33, (11, 12, 13))
+    code.plain(34, (14, 15))
+    code.plain(35, (None, 20, 21))
+    code.exit()
+    return case
+
+
+def case_stream():
+    case, rng = new_case("stream", "one warp, 40 independent plain operations back to back, then exit",
+                         "sources r0 to r23 are never written, destinations r24 to r63 are distinct")
+    case.add_group(0, 1)
+    case.add_launch(0, 0xFF, 0, 0x100)
+    code = Code(case, rng, 0x100)
+    for index in range(40):
+        first = (3 * index) % 24
+        code.plain(24 + index, (first, first + 1, first + 2))
+    code.exit()
+    return case
+
+
+def case_banks():
+    case, rng = new_case("banks", "warps 0 and 9 write bank 1 together (r1 of warp 0 and r0 of warp 9 share it)",
+                         "then read three sources of one bank; warp 9 runs with a partial mask")
+    case.add_group(0, 2)
+    case.add_launch(0, 0xFF, 0, 0x200)
+    case.add_launch(9, 0x5A, 0, 0x300)
+
+    for warp, base in ((0, 0x200), (9, 0x300)):
+        code = Code(case, rng, base)
+        bank1 = [bank_register(warp, 1, row) for row in range(8)]
+        bank5 = [bank_register(warp, 5, row) for row in range(8)]
+
+        # bank 1 writes, three rounds
+        for _ in range(3):
+            for register in bank1:
+                code.plain(register)
+
+        # sources in one bank
+        for row in range(6):
+            code.plain(bank5[row], (bank1[row], bank1[row + 1], bank1[row + 2]))
+        code.plain(bank5[6], (bank1[0], bank1[0], bank1[0]))
+        code.plain(bank5[7], (bank1[7], None, bank1[3]))
+
+        code.plain(bank1[1], (bank5[0], bank5[7], bank1[1]))
+        code.exit(reads=(bank1[1], bank5[6]))
+    return case
+
+
+def loop_code(code):
+    """Three copies of a loop body with all-taken back-edges; the last one falls through."""
+    code.at(24)
+    code.plain(5)
+    code.plain(6, (5,))
+    code.branch(0xFF, 31)
+
+    code.at(30)
+    code.branch(0xFF, 61)
+    for step in range(9):
+        code.plain(5 + step % 3, (5, 6 + step % 2))
+    code.branch(0xFF, 30)
+
+    code.at(60)
+    code.branch(0xFF, 91)
+    for step in range(9):
+        code.plain(5 + step % 3, (6, 5 + step % 2, 7))
+    code.branch(0xFF, 60)
+
+    code.at(90)
+    code.plain(9)
+    for step in range(9):
+        code.plain(5 + step % 3, (5 + step % 3, 7))
+    code.branch(0x00, 90)
+    code.plain(8, (5, 6, 7))
+    code.exit(reads=(8,))
+
+
+def uniform_code(code, base):
+    """Eight uniform not-taken forward branches, then a uniform taken forward branch."""
+    code.at(base)
+    code.plain(7)
+    for index in range(8):
+        code.branch(0x00, base + 0x40 + index, reads=(7,))
+        code.plain(7, (7,))
+    code.branch(0xFF, base + 0x60)
+    code.at(base + 0x60)
+    code.plain(8, (7,))
+    code.exit(reads=(8, 7))
+
+
+def eight_paths_code(code, base):
+    """Seven branches that each send one thread to its own target, so the list reaches eight entries."""
+    targets = [0x60, 0x28, 0x50, 0x38, 0x70, 0x30, 0x48]
+    code.at(base)
+    code.plain(10)
+    for thread, offset in enumerate(targets):
+        code.branch(1 << thread, base + offset, reads=(10,))
+        code.plain(11 + thread % 4, (10,))
+
+    # A payload mask that misses the head, then a uniform taken jump, both with eight entries
+    code.branch(0x7F, base + 0x7E)
+    code.branch(0x80, base + 0x18)
+    code.at(base + 0x18)
+    while code.pc < base + 0x78:
+        offset = code.pc - base
+        code.plain(10 + offset % 5, (10 + (offset + 1) % 5, 10 + (offset + 3) % 5))
+    code.plain(15, (10, 11, 12))
+    code.plain(16, (13, 14, 15))
+    code.exit(reads=(16,))
+
+
+def merge_code(code, base):
+    """Merges at equal PCs: by placement, by head advance, by a target of p+1 and by two taken paths."""
+    code.at(base)
+    code.plain(20)
+    code.branch(0x0F, base + 0x11)
+    while code.pc < base + 0x10:
+        code.plain(21, (20, 21))
+    code.branch(0x30, base + 0x20)
+    while code.pc < base + 0x20:
+        code.plain(22, (21, 22))
+    code.plain(23, (20, 21, 22))
+    code.plain(24)
+    code.branch(0x55, base + 0x23)
+    code.plain(25, (23, 24))
+    code.branch(0x03, base + 0x40)
+    code.plain(26, (25,))
+    code.branch(0x0C, base + 0x40)
+    while code.pc < base + 0x40:
+        code.plain(27, (26, 27))
+    code.plain(28, (27, 26, 25))
+
+    # exit that leaves an entry, then the last exit
+    code.branch(0x0F, base + 0x50)
+    code.plain(29, (28,))
+    code.exit(reads=(29,))
+    code.at(base + 0x50)
+    code.plain(30, (28,))
+    code.exit(reads=(30, 29))
+
+
+def if_else_code(code, base):
+    """If-else whose then part ends in a jump to the join, with a nested if-else in the else part."""
+    code.at(base)
+    code.plain(20)
+    code.branch(0xF0, base + 0x10, reads=(20,))
+    while code.pc < base + 0x0F:
+        code.plain(21, (20, 21))
+    code.branch(0xFF, base + 0x18)
+
+    code.branch(0xC0, base + 0x14, reads=(20,))
+    code.plain(21, (20,))
+    code.plain(22, (21,))
+    code.branch(0xFF, base + 0x18)
+    while code.pc < base + 0x18:
+        code.plain(21, (20, 22))
+
+    code.plain(23, (21, 22, 20))
+    code.exit(reads=(23,))
+
+
+def case_lists():
+    case, rng = new_case("lists", "reconvergence list cases: all-taken backward loop, uniform branches,",
+                         "eight-entry list, merges at equal PCs, if-else with a jump to the join")
+    launches = [
+        (0, 0xFF, 24), (2, 0x0F, 24),
+        (1, 0xFF, 0x200), (3, 0xC3, 0x200),
+        (18, 0xFF, 0x400), (19, 0x81, 0x400),
+        (35, 0xFF, 0x600), (36, 0x3C, 0x600),
+        (52, 0xFF, 0x800), (53, 0x3C, 0x800),
+    ]
+    case.add_group(0, len(launches))
+    for warp, mask, pc in launches:
+        case.add_launch(warp, mask, 0, pc)
+
+    code = Code(case, rng)
+    loop_code(code)
+    uniform_code(code, 0x200)
+    eight_paths_code(code, 0x400)
+    merge_code(code, 0x600)
+    if_else_code(code, 0x800)
+    return case
+
+
+def case_barrier():
+    case, rng = new_case(
+        "barrier",
+        "workgroup 0: warps 0, 17, 34 start with a barrier; warp 34 exits to complete the second one",
+        "workgroups 1 to 4: in quadrant q, warps 16q+4 and 16q+8 issue barriers and exits in step,",
+        "while warps 16q+5 and 16q+9 branch after q plain operations so that a resolution meets the exits;",
+        "workgroup 5 counts two warps but launches one (47), which ends waiting")
+    case.add_group(0, 3)
+    for warp, mask, pc in ((0, 0xFF, 0xA00), (17, 0xE7, 0xA00), (34, 0xFF, 0xA40)):
+        case.add_launch(warp, mask, 0, pc)
+    for quadrant in range(4):
+        case.add_group(1 + quadrant, 4)
+        base = 16 * quadrant
+        for local, pc in ((4, 0xC00), (8, 0xC00), (5, 0xD00 + 0x40 * quadrant), (9, 0xD00 + 0x40 * quadrant)):
+            case.add_launch(base + local, 0xFF, 1 + quadrant, pc)
+    case.add_group(5, 2)
+    case.add_launch(47, 0x3C, 5, 0xE00)
+    code = Code(case, rng)
+
+    # barrier before the partners are launched
+    code.at(0xA00)
+    code.barrier()
+    code.plain(1, (2,))
+    code.plain(2, (1,))
+    code.barrier(3, (1, 2))
+    code.plain(4, (3,))
+    code.exit(reads=(4, 3))
+    code.at(0xA40)
+    code.barrier()
+    code.plain(1)
+    code.exit(reads=(1,))
+
+    # Local warps 4 and 8 run this in step. Their registers are 0 mod 8, so they use banks 4 and 0 only.
+    code.at(0xC00)
+    code.plain(8)
+    code.plain(16)
+    code.branch(0x0F, 0xC20, reads=(8,))
+    code.barrier()
+    code.plain(24, (8,))
+    code.barrier()
+    code.plain(32, (16,))
+    code.exit(reads=(32,))
+    code.at(0xC20)
+    code.barrier()
+    code.plain(40, (24,))
+    code.exit(reads=(40,))
+
+    # Local warps 5 and 9 use registers 1 and 2 mod 8, so banks 6, 7 and 2, 3, apart from the others.
+    for quadrant in range(4):
+        code.at(0xD00 + 0x40 * quadrant)
+        code.plain(1)
+        code.plain(2)
+        code.barrier()
+        code.plain(9, (1,))
+        code.barrier()
+        for _ in range(quadrant):
+            code.plain(10, (2,))
+        code.branch(0x00, code.pc + 5, reads=(9,))
+        code.plain(17, (10,))
+        code.exit(reads=(17,))
+
+    # never released
+    code.at(0xE00)
+    code.plain(1)
+    code.barrier(2, (1,))
+    code.plain(3, (2,))
+    code.exit()
+    return case
+
+
+def case_launch_high():
+    case, rng = new_case("launch_high", "start PCs above 2^22 and near the top of the 30-bit range,",
+                         "with a branch from a high PC to a 26-bit target and back by exit")
+    case.add_group(0, 3)
+    case.add_launch(5, 0xFF, 0, 0x00400004)
+    case.add_launch(27, 0xA5, 0, 0x3FFFFF00)
+    case.add_launch(44, 0xFF, 0, 0x2468ACE0)
+    code = Code(case, rng)
+
+    code.at(0x00400004)
+    code.plain(1)
+    code.plain(2, (1,))
+    code.branch(0xFF, 0x03FFFF00, reads=(2,))
+    code.at(0x03FFFF00)
+    code.plain(3, (1, 2))
+    code.exit(reads=(3,))
+
+    code.at(0x3FFFFF00)
+    code.plain(1)
+    code.branch(0x0F, 0x03FFFF80, reads=(1,))
+    code.plain(2, (1,))
+    code.exit(reads=(2,))
+    code.at(0x03FFFF80)
+    code.plain(3, (1,))
+    code.exit(reads=(3,))
+
+    code.at(0x2468ACE0)
+    code.plain(1)
+    code.plain(2, (1,))
+    code.exit(reads=(2, 1))
+    return case
+
+
+def case_collectors():
+    case, rng = new_case("collectors", "eight warps of quadrant 0 read three sources of bank 3 in every operation,",
+                         "so every collector waits on one bank and both slots compete for the last free one")
+    warps = [0, 1, 2, 3, 8, 9, 10, 11]
+    masks = [0xFF, 0xFF, 0x0F, 0xFF, 0xFF, 0xF0, 0xFF, 0x99]
+    case.add_group(0, len(warps))
+    for number, (warp, mask) in enumerate(zip(warps, masks)):
+        pc = 0x100 + 0x40 * number
+        case.add_launch(warp, mask, 0, pc)
+        code = Code(case, rng, pc)
+        sources = [bank_register(warp, 3, row) for row in range(3)]
+        for register in sources:
+            code.plain(register)
+        for index in range(16):
+            code.plain(bank_register(warp, index % 8, 4 + index // 8), sources)
+        code.exit(reads=sources)
+    return case
+
+
+def case_wbqueue():
+    case, rng = new_case("wbqueue", "all 16 warps of quadrant 0 write only bank 0, with lane latency 40,",
+                         "so two writebacks a cycle meet on bank 0 and the write count limit holds dispatch")
+    case.latency = 40
+    case.add_group(0, 16)
+    for warp in range(16):
+        pc = 0x100 + 0x40 * warp
+        case.add_launch(warp, 0xFF if warp % 5 else 0x6D, 0, pc)
+        code = Code(case, rng, pc)
+        bank0 = [bank_register(warp, 0, row) for row in range(8)]
+        for _ in range(3):
+            for register in bank0:
+                code.plain(register)
+        code.plain(bank_register(warp, 4), (bank0[0], bank0[3]))
+        code.exit(reads=(bank0[7], bank_register(warp, 4)))
+    return case
+
+
+# Sustained workload
+
+def random_sources(rng):
+    if rng.random() < 0.5:
+        return [rng.randrange(64) for _ in range(3)]
+    sources = [rng.randrange(64) for _ in range(3)]
+    sources[rng.randrange(3)] = None
+    return sources
+
+
+def workload_code(code, rng, blocks, mask):
+    """Blocks of 15 plain operations and a branch; a quarter of the branches diverge and rejoin."""
+    for block in range(blocks):
+        for _ in range(WORKLOAD_BLOCK_LENGTH - 1):
+            code.plain(rng.randrange(64), random_sources(rng))
+
+        pc = code.pc
+        choice = rng.random()
+        last = block == blocks - 1
+        if choice < 0.25 and bin(mask).count("1") > 1 and not last:
+            taken = 0
+            while taken == 0 or taken == mask:
+                taken = rng.getrandbits(8) & mask
+            target = pc + 1 + rng.randint(1, WORKLOAD_BLOCK_LENGTH - 2)
+            code.branch(rng.getrandbits(8) & ~mask & 0xFF | taken, target,
+                        rng.randrange(64), random_sources(rng))
+        elif choice < 0.625:
+            code.branch(rng.getrandbits(8) & ~mask & 0xFF, pc + 1 + rng.randint(1, 14),
+                        rng.randrange(64), random_sources(rng))
+        else:
+            skip = rng.randint(0, 3)
+            code.branch(0xFF, pc + 1 + skip, rng.randrange(64), random_sources(rng))
+            for _ in range(skip):
+                code.plain(rng.randrange(64), random_sources(rng))
+    code.exit()
+
+
+def workload_case(name, warps, blocks, start_barrier, seed):
+    """The plan's sustained workload for the given warps, each with a program of its own."""
+    case = wm.Case(name)
+    rng = random.Random("%s:%d" % (name, seed))
+    region = WORKLOAD_REGION
+    while region < blocks * (WORKLOAD_BLOCK_LENGTH + 3) + 2:
+        region *= 2
+    case.add_group(0, len(warps))
+    for warp in warps:
+        pc = WORKLOAD_BASE + region * warp
+        case.add_launch(warp, 0xFF, 0, pc)
+        code = Code(case, rng, pc)
+        if start_barrier:
+            code.barrier()
+        workload_code(code, rng, blocks, 0xFF)
+    return case
+
+
+def case_workload():
+    order = [16 * quadrant + local for local in range(16) for quadrant in range(4)]
+    case = workload_case("workload", order, WORKLOAD_BLOCKS, True, SEED)
+    case.comments = [
+        "sustained workload: 64 warps in one workgroup, all held by a barrier at their first operation",
+        "until the last launch; then %d blocks of 15 plain operations and a branch, a quarter divergent" % WORKLOAD_BLOCKS,
+    ]
+    return case
+
+
+CASES = [case_latency, case_stream, case_banks, case_lists, case_barrier, case_launch_high,
+         case_collectors, case_wbqueue, case_workload]
+
+
+def generate(output):
+    """Write every case and its expected file into output; returns the file names."""
+    os.makedirs(output, exist_ok=True)
+    written = []
+    for builder in CASES:
+        case = builder()
+        warps = wm.run_case(case)
+        for suffix, text in ((".case", case.text(GENERATOR)),
+                             (".expect", wm.expect_text(warps, "%s with model/wiu_model.py" % GENERATOR))):
+            name = case.name + suffix
+            with open(os.path.join(output, name), "w") as handle:
+                handle.write(text)
+            written.append(name)
+    return written
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases and their expected results.")
+    parser.add_argument("--output", default=DEFAULT_OUTPUT, help="folder for the files (default tests/cases)")
+    arguments = parser.parse_args()
+    try:
+        written = generate(arguments.output)
+    except wm.CaseError as error:
+        print("error: %s" % error, file=sys.stderr)
+        return 1
+    for name in written:
+        size = os.path.getsize(os.path.join(arguments.output, name))
+        print("%-22s %9d bytes" % (name, size))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
