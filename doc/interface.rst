@@ -195,8 +195,9 @@ Latency
 ~~~~~~~
 
 An operation of a ready warp that meets no bank conflict and no full
-collector leaves ``dsp_*`` seven cycles after it is presented on
-``fe_*``: sampled at edge n, it is driven on ``dsp_*`` after edge n+7. The
+collector leaves ``dsp_*`` seven cycles after it is presented on ``fe_*``.
+Presented in cycle 0, it is sampled by the edge that ends cycle 0 and is
+driven on ``dsp_*`` in cycle 7, after the sixth edge that follows. The
 specification's limit is 10 cycles. This holds for a warp that streams
 operations back to back, one a cycle, because each warp has three staging
 entries and the staging credit loop is three cycles long.
