@@ -47,7 +47,7 @@ first request sampled at edge 3 is taken.
 ========== ======================================= ===============================================
 Reset      Minimum length                          What it clears
 ========== ======================================= ===============================================
-rst_n      16 cycles of ``clk`` (18.8 ns)          every core register in the spine and the
+rst_n      16 cycles of ``clk`` (13.6 ns)          every core register in the spine and the
                                                    partitions: buffers' pointers, staging, lists,
                                                    scoreboard, collectors, queues, warp run state,
                                                    workgroup counts, status bits, the core side of
@@ -113,6 +113,9 @@ The front end fetches a warp sequentially from the PC of its last redirect.
 It stops after it has sent a branch or an exit and resumes only at the next
 redirect. The instruction buffers therefore never hold a wrong-path
 operation, and nothing is flushed. Barrier operations do not stop fetch.
+The front end sends nothing for a warp before its first redirect. An
+operation that arrives for a warp that is not running is buffered like
+any other and waits for the warp's launch.
 
 A redirect is sent when a warp is launched, when a branch resolves, and when
 an exit leaves threads of the warp on other paths. Its PC is the head of the
@@ -252,6 +255,7 @@ Address      Register       Access Contents
 0x40 + w     WARP_PC[w]     R/W    [27:0] start PC of warp w in units of four operations, kept in
                                    row w of the warp table
 0x80 + w     WARP_STATE[w]  R      [1:0] 0 idle, 1 running, 2 waiting at a barrier; [7:4] workgroup
+                                   of the last launch (kept after an exit, zero after a core reset)
 ============ ============== ====== ===============================================================
 
 Unlisted addresses read zero and ignore writes. Unused bits read zero.
