@@ -1,0 +1,982 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of the unit: one directed run per +test= name
+module wiu_tb;
+  import wiu_tb_pkg::*;
+
+  localparam real CFG_PERIOD_NS = 3.333;
+  localparam real CFG_PHASE_NS = 1.237;
+  localparam int  CORE_RESET_CYCLES = 16;
+  localparam int  CFG_RESET_CYCLES = 4;
+  localparam int  STALL_CYCLES = 2000;
+  localparam longint MAX_CYCLES = 200000;
+  localparam int  SWEEP = 32;
+  localparam int  SWEEP_STEP = 2;
+  localparam int  WARM_UP = 500;
+  localparam int  WINDOW = 4000;
+
+  // Clocks
+  real    period_ns;
+  logic   clk = 1'b0;
+  logic   cfg_clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.851;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    period_ns = period_ps / 1000.0;
+    forever begin
+      #((period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(high_ps / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(CFG_PHASE_NS);
+    forever begin
+      cfg_clk = 1'b1;
+      #1.666;
+      cfg_clk = 1'b0;
+      #1.667;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Unit ports
+  logic          rst_n = 1'b0;
+  logic          cfg_rst_n = 1'b0;
+  logic [7:0]    fe_valid;
+  logic [511:0]  fe_op;
+  logic [47:0]   fe_warp;
+  logic [7:0]    fe_credit;
+  logic [47:0]   fe_credit_warp;
+  logic [3:0]    fe_redirect;
+  logic [23:0]   fe_redirect_warp;
+  logic [119:0]  fe_redirect_pc;
+  logic [7:0]    dsp_valid;
+  logic [511:0]  dsp_op;
+  logic [6143:0] dsp_operand;
+  logic [7:0]    wb_valid;
+  logic [79:0]   wb_reg;
+  logic [63:0]   wb_mask;
+  logic [2047:0] wb_data;
+  logic [3:0]    br_valid;
+  logic [15:0]   br_warp;
+  logic [31:0]   br_taken;
+  logic [119:0]  br_target;
+  logic          cfg_req;
+  logic          cfg_write;
+  logic [7:0]    cfg_addr;
+  logic [31:0]   cfg_wdata;
+  logic          cfg_ack;
+  logic [31:0]   cfg_rdata;
+  logic          scan_en = 1'b0;
+  logic [71:0]   scan_in = '0;
+  logic [71:0]   scan_out;
+
+  wiu dut (
+    .clk              (clk),
+    .cfg_clk          (cfg_clk),
+    .rst_n            (rst_n),
+    .cfg_rst_n        (cfg_rst_n),
+    .fe_valid         (fe_valid),
+    .fe_op            (fe_op),
+    .fe_warp          (fe_warp),
+    .fe_credit        (fe_credit),
+    .fe_credit_warp   (fe_credit_warp),
+    .fe_redirect      (fe_redirect),
+    .fe_redirect_warp (fe_redirect_warp),
+    .fe_redirect_pc   (fe_redirect_pc),
+    .dsp_valid        (dsp_valid),
+    .dsp_op           (dsp_op),
+    .dsp_operand      (dsp_operand),
+    .wb_valid         (wb_valid),
+    .wb_reg           (wb_reg),
+    .wb_mask          (wb_mask),
+    .wb_data          (wb_data),
+    .br_valid         (br_valid),
+    .br_warp          (br_warp),
+    .br_taken         (br_taken),
+    .br_target        (br_target),
+    .cfg_req          (cfg_req),
+    .cfg_write        (cfg_write),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_ack          (cfg_ack),
+    .cfg_rdata        (cfg_rdata),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Models
+  wiu_tb_front_end u_front_end (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cycle            (cycle),
+    .fe_valid         (fe_valid),
+    .fe_op            (fe_op),
+    .fe_warp          (fe_warp),
+    .fe_credit        (fe_credit),
+    .fe_credit_warp   (fe_credit_warp),
+    .fe_redirect      (fe_redirect),
+    .fe_redirect_warp (fe_redirect_warp),
+    .fe_redirect_pc   (fe_redirect_pc)
+  );
+
+  wiu_tb_lanes u_lanes (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (cycle),
+    .dsp_valid   (dsp_valid),
+    .dsp_op      (dsp_op),
+    .dsp_operand (dsp_operand),
+    .wb_valid    (wb_valid),
+    .wb_reg      (wb_reg),
+    .wb_mask     (wb_mask),
+    .wb_data     (wb_data),
+    .br_valid    (br_valid),
+    .br_warp     (br_warp),
+    .br_taken    (br_taken),
+    .br_target   (br_target)
+  );
+
+  wiu_tb_cfg_master u_cfg (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .cfg_req   (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  wiu_tb_checks u_checks (
+    .clk              (clk),
+    .cfg_clk          (cfg_clk),
+    .rst_n            (rst_n),
+    .cfg_rst_n        (cfg_rst_n),
+    .cycle            (cycle),
+    .fe_credit        (fe_credit),
+    .fe_credit_warp   (fe_credit_warp),
+    .fe_redirect      (fe_redirect),
+    .fe_redirect_warp (fe_redirect_warp),
+    .fe_redirect_pc   (fe_redirect_pc),
+    .dsp_valid        (dsp_valid),
+    .dsp_op           (dsp_op),
+    .cfg_req          (cfg_req),
+    .cfg_write        (cfg_write),
+    .cfg_ack          (cfg_ack),
+    .cfg_rdata        (cfg_rdata)
+  );
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle >= MAX_CYCLES) bench_fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+    if (traffic_on && cycle - last_dispatch_cycle > longint'(STALL_CYCLES) && outstanding_dispatches() > 0)
+      bench_fail($sformatf("watchdog: no dispatch for %0d cycles while %0d are expected%s",
+                           STALL_CYCLES, outstanding_dispatches(), stall_report()));
+  end
+
+  function automatic string stall_report();
+    string text;
+    text = "";
+    for (int w = 0; w < WARPS; w++) begin
+      if (launch_requested[w] && dispatched[w] < expect_count[w]) begin
+        text = {text, $sformatf("\n  warp %0d: %0d of %0d dispatched, %0d sent, %0d redirects, credits %0d, %s at %h",
+                                w, dispatched[w], expect_count[w], u_front_end.sent[w], u_front_end.redirects[w],
+                                u_front_end.credits[w], u_front_end.fetching[w] ? "fetching" : "stopped",
+                                u_front_end.fetch_pc[w])};
+      end
+    end
+    return text;
+  endfunction
+
+  // Configuration transfers through the master
+  task automatic config_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                               output logic [31:0] rdata, output bit aborted);
+    u_cfg.post(write, addr, wdata);
+    wait (!u_cfg.pending);
+    rdata = u_cfg.response_rdata;
+    aborted = u_cfg.response_aborted;
+  endtask
+
+  task automatic config_write(input logic [7:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    bit aborted;
+    config_access(1'b1, addr, wdata, unused, aborted);
+    if (aborted) bench_fail($sformatf("write of %h to %h aborted by a configuration reset", wdata, addr));
+  endtask
+
+  task automatic config_read(input logic [7:0] addr, output logic [31:0] rdata);
+    bit aborted;
+    config_access(1'b0, addr, 32'h0, rdata, aborted);
+    if (aborted) bench_fail($sformatf("read of %h aborted by a configuration reset", addr));
+  endtask
+
+  task automatic config_expect(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    config_read(addr, value);
+    if (value !== expected) bench_fail($sformatf("%s: register %h reads %h, expected %h", what, addr, value, expected));
+  endtask
+
+  // An idle warp's workgroup field is left unchecked, because the interface does not define it
+  task automatic expect_idle(input int warp, input string what);
+    logic [31:0] value;
+    config_read(ADDR_WARP_STATE + 8'(warp), value);
+    if (value[1:0] != 2'd0 || value[3:2] != 2'd0 || value[31:8] != 0)
+      bench_fail($sformatf("%s: WARP_STATE[%0d] reads %h, expected idle", what, warp, value));
+  endtask
+
+  // Resets: both pins are asynchronous, so they change between clock edges
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    traffic_on = 0;
+    clear_run();
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Edge 1 of the interface's numbering is the first edge after the release
+  task automatic core_reset(int cycles);
+    core_reset_assert();
+    repeat (cycles - 1) @(posedge clk);
+    core_reset_release();
+    repeat (5) @(posedge clk);
+  endtask
+
+  task automatic cfg_reset_pulse(int cycles);
+    cfg_rst_n = 1'b0;
+    #(cycles * CFG_PERIOD_NS);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    #(0.3 * period_ns);
+    cfg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    repeat (3) @(posedge cfg_clk);
+  endtask
+
+  // Launch sequence of a case
+  function automatic logic [31:0] launch_word(logic [5:0] warp, logic [7:0] mask, logic [3:0] group);
+    return {12'd0, group, mask, 2'd0, warp};
+  endfunction
+
+  task automatic configure_groups();
+    for (int g = 0; g < 16; g++) begin
+      if (group_used[g]) config_write(ADDR_WG_COUNT + 8'(g), 32'(group_count[g]));
+    end
+  endtask
+
+  task automatic launch_one(int index);
+    launch_t entry;
+    entry = launches[index];
+    config_write(ADDR_WARP_PC + 8'(entry.warp), {4'd0, entry.pc[29:2]});
+    launch_requested[entry.warp] = 1;
+    config_write(ADDR_LAUNCH, launch_word(6'(entry.warp), entry.mask, 4'(entry.group)));
+  endtask
+
+  task automatic start_traffic();
+    last_dispatch_cycle = cycle;
+    traffic_on = 1;
+  endtask
+
+  task automatic launch_all();
+    start_traffic();
+    configure_groups();
+    foreach (launches[i]) launch_one(i);
+  endtask
+
+  task automatic wait_case_done();
+    while (outstanding_dispatches() > 0 || !u_lanes.idle()) @(posedge clk);
+    // A late or duplicated dispatch fails in the lane model during this wait
+    repeat (64) @(posedge clk);
+    traffic_on = 0;
+  endtask
+
+  // Final state of every warp and workgroup, and no error bits
+  task automatic check_final_states();
+    int waiting [16];
+    int exited [16];
+    logic [31:0] value;
+    for (int g = 0; g < 16; g++) begin
+      waiting[g] = 0;
+      exited[g] = 0;
+    end
+    for (int w = 0; w < WARPS; w++) begin
+      int state;
+      config_read(ADDR_WARP_STATE + 8'(w), value);
+      if (value[31:8] != 0 || value[3:2] != 0) bench_fail($sformatf("WARP_STATE[%0d] reads %h with unused bits set", w, value));
+      state = int'(value[1:0]);
+      if (launch_requested[w] && dispatched[w] != expect_count[w])
+        bench_fail($sformatf("warp %0d dispatched %0d operations, expected %0d", w, dispatched[w], expect_count[w]));
+      if (!launch_requested[w] || expect_final[w] == FINAL_EXIT) begin
+        if (state != 0) bench_fail($sformatf("warp %0d ends in state %0d, expected idle", w, state));
+        if (launch_requested[w]) exited[warp_group[w]]++;
+      end else if (expect_final[w] == FINAL_WAIT) begin
+        if (state != 1 && state != 2) bench_fail($sformatf("warp %0d ends in state %0d, expected running or waiting", w, state));
+        if (int'(value[7:4]) != warp_group[w]) bench_fail($sformatf("warp %0d reads workgroup %0d, launched into %0d", w, value[7:4], warp_group[w]));
+        if (state == 2) waiting[warp_group[w]]++;
+      end else begin
+        bench_fail($sformatf("case %s gives no final state for warp %0d", case_name, w));
+      end
+    end
+    for (int g = 0; g < 16; g++) begin
+      if (group_used[g]) begin
+        config_read(ADDR_WG_STATE + 8'(g), value);
+        if (int'(value[6:0]) != waiting[g] || int'(value[14:8]) != exited[g] || value[31:15] != 0 || value[7] != 0)
+          bench_fail($sformatf("WG_STATE[%0d] reads %h, expected %0d arrivals and %0d exits", g, value, waiting[g], exited[g]));
+      end
+    end
+    config_expect(ADDR_STATUS, 32'h0, "end of run");
+    config_expect(ADDR_STATUS2, 32'h0, "end of run");
+  endtask
+
+  task automatic run_case(string name);
+    load_case(name);
+    launch_all();
+    wait_case_done();
+    check_final_states();
+    $display("case %s: %0d dispatches by %0d warps checked", name, total_dispatched(), launches.size());
+  endtask
+
+  function automatic int total_dispatched();
+    int total;
+    total = 0;
+    for (int w = 0; w < WARPS; w++) total += dispatched[w];
+    return total;
+  endfunction
+
+  function automatic void latency_range(output int best, output int worst, output int samples);
+    best = 1 << 30;
+    worst = 0;
+    samples = 0;
+    for (int w = 0; w < WARPS; w++) begin
+      for (int k = 0; k < latency[w].size(); k++) begin
+        if (latency[w][k] < best) best = latency[w][k];
+        if (latency[w][k] > worst) worst = latency[w][k];
+        samples++;
+      end
+    end
+  endfunction
+
+  // Latency: cycles from an operation on the fe_* pins to the same operation on the dsp_* pins
+  task automatic test_latency();
+    int best;
+    int worst;
+    int samples;
+    run_case("latency");
+    latency_range(best, worst, samples);
+    if (samples == 0) bench_fail("latency: no operation was measured");
+    $display("latency: %0d operations, %0d to %0d cycles", samples, best, worst);
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 10) bench_fail($sformatf("latency: %0d cycles, limit 10", worst));
+  endtask
+
+  task automatic test_stream();
+    int best;
+    int worst;
+    int samples;
+    int bubbles;
+    run_case("stream");
+    latency_range(best, worst, samples);
+    bubbles = 0;
+    for (int w = 0; w < WARPS; w++) begin
+      for (int k = 1; k < dispatch_cycle[w].size(); k++) begin
+        if (dispatch_cycle[w][k] - dispatch_cycle[w][k-1] > 1) begin
+          bubbles++;
+          $display("stream: warp %0d operation %0d leaves %0d cycles after the one before",
+                   w, k, dispatch_cycle[w][k] - dispatch_cycle[w][k-1]);
+        end
+      end
+    end
+    $display("stream: %0d operations, %0d to %0d cycles, %0d bubbles", samples, best, worst, bubbles);
+    if (samples < 40) bench_fail($sformatf("stream: only %0d operations measured", samples));
+    if (worst > 10) bench_fail($sformatf("stream: latency %0d cycles, limit 10", worst));
+    if (bubbles != 0) bench_fail($sformatf("stream: the warp missed %0d cycles", bubbles));
+  endtask
+
+  task automatic test_lists();
+    run_case("lists");
+    core_reset(CORE_RESET_CYCLES);
+    run_case("launch_high");
+    foreach (launches[i]) begin
+      if (u_front_end.first_redirect_pc[launches[i].warp] !== launches[i].pc)
+        bench_fail($sformatf("warp %0d launched at %h was first sent to %h", launches[i].warp, launches[i].pc,
+                             u_front_end.first_redirect_pc[launches[i].warp]));
+    end
+  endtask
+
+  task automatic test_barrier();
+    run_case("barrier");
+    $display("barrier: %0d cycles with two barriers and %0d with two exits in one quadrant",
+             u_lanes.barrier_pairs, u_lanes.exit_pairs);
+  endtask
+
+  // One workgroup of eight warps in each quadrant, four in each issue slot, passes two barriers and
+  // leaves together: even warps through a branch whose resolution is held for a pair of exits
+  task automatic test_events();
+    logic [29:0] branch_path;
+    logic [29:0] plain_path;
+    clear_case();
+    case_name = "events";
+    branch_path = 30'h100;
+    plain_path = 30'h200;
+    program_image[branch_path + 0] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
+    program_image[branch_path + 1] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
+    program_image[branch_path + 2] = make_op(KIND_PLAIN, 1'b1, 6'd5, 34'd0);
+    program_image[branch_path + 3] = make_op(KIND_BRANCH, 1'b0, 6'd0, {26'(branch_path + 8), 8'hFF});
+    for (int k = 4; k < 8; k++) program_image[branch_path + 30'(k)] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'h3FFFFFFFF);
+    program_image[branch_path + 8] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    program_image[plain_path + 0] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
+    program_image[plain_path + 1] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
+    program_image[plain_path + 2] = make_op(KIND_PLAIN, 1'b1, 6'd6, 34'd0);
+    program_image[plain_path + 3] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    set_group(0, 32);
+    for (int k = 0; k < 8; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        int local_warp;
+        local_warp = (k < 4) ? k : k + 4;
+        add_launch(16 * q + local_warp, 8'hF0 | 8'(k + q), 0, (k % 2 == 0) ? branch_path : plain_path);
+      end
+    end
+    derive_all_expect();
+    u_lanes.clear_measurements();
+    u_lanes.hold_resolutions = 1;
+    launch_all();
+    wait_case_done();
+    u_lanes.hold_resolutions = 0;
+    check_final_states();
+    $display("events: %0d cycles with two barriers, %0d with two exits, %0d resolutions within 3 cycles of two exits",
+             u_lanes.barrier_pairs, u_lanes.exit_pairs, u_lanes.resolutions_near_exit_pairs);
+    $display("events: %0d cycles with exits in all four quadrants", u_lanes.exits_everywhere);
+    if (u_lanes.barrier_pairs == 0) bench_fail("events: no cycle dispatched two barriers in one quadrant");
+    if (u_lanes.exit_pairs == 0) bench_fail("events: no cycle dispatched two exits in one quadrant");
+    if (u_lanes.resolutions_near_exit_pairs == 0) bench_fail("events: no two exits met a branch resolution");
+    if (u_lanes.exits_everywhere == 0) bench_fail("events: no cycle dispatched exits in all four quadrants");
+  endtask
+
+  task automatic test_collectors();
+    run_case("collectors");
+  endtask
+
+  // The case first, then writebacks held and returned in pairs of one bank
+  task automatic test_wbqueue();
+    run_case("wbqueue");
+    $display("wbqueue case: at most %0d writes outstanding in a quadrant, longest run of same-bank pairs %0d cycles",
+             max_of(u_lanes.max_outstanding), max_of(u_lanes.longest_same_bank_run));
+
+    clear_case();
+    case_name = "wbqueue held";
+    set_group(1, 16);
+    for (int j = 0; j < 16; j++) begin
+      logic [29:0] start;
+      start = 30'h1000 + 30'(64 * j);
+      for (int k = 0; k < 24; k++) begin
+        program_image[start + 30'(k)] = make_op(KIND_PLAIN, 1'b1, held_register(j, k), 34'd0);
+      end
+      for (int m = 0; m < 8; m++) begin
+        program_image[start + 30'(24 + m)] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'd0, 3'b111,
+                                                     held_register(j, 3*m), held_register(j, 3*m + 1),
+                                                     held_register(j, 3*m + 2));
+      end
+      program_image[start + 30'd32] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+      add_launch(16 + j, 8'hFF, 1, start);
+    end
+    derive_all_expect();
+    u_lanes.clear_measurements();
+    u_lanes.hold_writebacks = 1;
+    u_lanes.hold_idle_cycles = 400;
+    launch_all();
+    u_lanes.hold_idle_cycles = 24;
+    wait_case_done();
+    u_lanes.hold_writebacks = 0;
+    check_final_states();
+    $display("wbqueue held: at most %0d writes outstanding, longest run of same-bank pairs %0d cycles",
+             u_lanes.max_outstanding[1], u_lanes.longest_same_bank_run[1]);
+    if (u_lanes.max_outstanding[1] < 31) bench_fail($sformatf("wbqueue: only %0d writes outstanding, the write limit was not reached", u_lanes.max_outstanding[1]));
+    if (u_lanes.longest_same_bank_run[1] < 20) bench_fail($sformatf("wbqueue: same-bank pairs for only %0d cycles in a row, 20 wanted", u_lanes.longest_same_bank_run[1]));
+  endtask
+
+  // Register k of warp j sits in bank k mod 8
+  function automatic logic [5:0] held_register(int j, int k);
+    return {3'(k / 8), 3'(k - j)};
+  endfunction
+
+  function automatic int max_of(int values [4]);
+    int result;
+    result = 0;
+    foreach (values[q]) if (values[q] > result) result = values[q];
+    return result;
+  endfunction
+
+  // Errors of the interface's table, each with its status bit and its clear
+  task automatic status_check_clear(logic [7:0] addr, logic [31:0] expected, string what);
+    config_expect(addr, expected, what);
+    config_write(addr, 32'h0);
+    config_expect(addr, expected, {what, ", after writing zero"});
+    config_write(addr, expected);
+    config_expect(addr, 32'h0, {what, ", after the clear"});
+  endtask
+
+  task automatic wait_negedge();
+    @(negedge clk);
+  endtask
+
+  task automatic test_errors();
+    logic [255:0] data;
+    logic [63:0] exit_op;
+    logic [63:0] barrier_op;
+    logic [63:0] read_op;
+
+    clear_case();
+    case_name = "errors";
+    exit_op = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    barrier_op = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
+    read_op = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'd0, 3'b001, 6'd7);
+
+    // Register map
+    config_expect(ADDR_ID, ID_VALUE, "ID");
+    config_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
+    config_expect(ADDR_STATUS2, 32'h0, "STATUS2 after reset");
+    config_write(ADDR_WARP_PC + 8'd1, 32'h0000123);
+    config_write(ADDR_WG_COUNT + 8'd1, 32'h5);
+    config_write(8'h05, 32'hFFFFFFFF);
+    config_write(8'h30, 32'hFFFFFFFF);
+    config_write(8'hC1, 32'hFFFFFFFF);
+    config_expect(8'h05, 32'h0, "unlisted address");
+    config_expect(8'h30, 32'h0, "unlisted address");
+    config_expect(8'hC1, 32'h0, "unlisted address");
+    config_expect(ADDR_WARP_PC + 8'd1, 32'h0000123, "WARP_PC after writes to unlisted addresses");
+    config_expect(ADDR_WG_COUNT + 8'd1, 32'h5, "WG_COUNT after writes to unlisted addresses");
+    config_expect(ADDR_STATUS, 32'h0, "STATUS after writes to unlisted addresses");
+    config_expect(ADDR_LAUNCH, 32'h0, "LAUNCH");
+    config_write(ADDR_WG_COUNT + 8'd12, 32'hFFFFFFFF);
+    config_expect(ADDR_WG_COUNT + 8'd12, 32'h7F, "WG_COUNT unused bits");
+    config_expect(ADDR_WG_STATE + 8'd12, 32'h0, "WG_STATE after a count write");
+    config_write(ADDR_WARP_PC + 8'd63, 32'hFFFFFFFF);
+    config_expect(ADDR_WARP_PC + 8'd63, 32'h0FFFFFFF, "WARP_PC unused bits");
+    config_write(ADDR_WARP_PC + 8'd62, 32'h0123456);
+    config_expect(ADDR_WARP_PC + 8'd62, 32'h0123456, "WARP_PC");
+    expect_idle(62, "warp never launched");
+
+    // Lane carrying a warp of another buffer
+    wait_negedge();
+    u_front_end.inject(2, 0, exit_op, 1'b0);
+    repeat (20) @(posedge clk);
+    status_check_clear(ADDR_STATUS, 32'h00000004, "intake of another buffer's warp");
+    wait_negedge();
+    for (int i = 0; i < 8; i++) u_front_end.inject(i, 8 * ((i + 1) % 8) + i, exit_op, 1'b0);
+    repeat (20) @(posedge clk);
+    config_expect(ADDR_STATUS, 32'h000000FF, "intake of another buffer's warp on every lane");
+    config_write(ADDR_STATUS, 32'h0000000F);
+    config_expect(ADDR_STATUS, 32'h000000F0, "partial clear");
+    config_write(ADDR_STATUS, 32'h000000F0);
+    config_expect(ADDR_STATUS, 32'h0, "clear");
+
+    // Resolution with no branch outstanding, one per quadrant
+    wait_negedge();
+    for (int q = 0; q < 4; q++) u_lanes.inject_resolution(q, 4'd5, 8'hFF, 30'h100);
+    repeat (20) @(posedge clk);
+    status_check_clear(ADDR_STATUS, 32'h11110000, "resolution with no branch outstanding");
+
+    // Writeback with no pending write: the data is still written, and a later read sees it
+    for (int l = 0; l < 8; l++) data[32*l +: 32] = 32'hC0DE0000 | 32'(l);
+    wait_negedge();
+    for (int q = 0; q < 4; q++) u_lanes.inject_writeback(2 * q + q % 2, {4'd3, 6'd7}, 8'h5A, data);
+    repeat (20) @(posedge clk);
+    status_check_clear(ADDR_STATUS, 32'h22220000, "writeback with no pending write");
+    program_image[30'h300] = read_op;
+    program_image[30'h301] = exit_op;
+    for (int q = 0; q < 4; q++) begin
+      logic [767:0] operands;
+      logic [23:0] lanes_defined;
+      int warp;
+      warp = 16 * q + 3;
+      operands = '0;
+      operands[255:0] = data;
+      lanes_defined = {16'hFFFF, 8'h5A};
+      expect_op[warp].push_back(dispatched_word(read_op, 4'd3, 8'hFF));
+      expect_chk[warp].push_back(operand_check(operands, lanes_defined));
+      expect_def[warp].push_back(lanes_defined);
+      expect_op[warp].push_back(dispatched_word(exit_op, 4'd3, 8'hFF));
+      expect_chk[warp].push_back(32'h0);
+      expect_def[warp].push_back(24'hFFFFFF);
+      expect_count[warp] = 2;
+      expect_final[warp] = FINAL_EXIT;
+      add_launch(warp, 8'hFF, 4, 30'h300);
+    end
+    set_group(4, 4);
+
+    // A warp left waiting at a barrier whose partner comes later
+    program_image[30'h400] = barrier_op;
+    program_image[30'h401] = exit_op;
+    program_image[30'h500] = exit_op;
+    set_group(5, 2);
+    set_group(6, 1);
+    add_launch(2, 8'hFF, 5, 30'h400);
+    add_launch(17, 8'h0F, 6, 30'h500);
+    add_launch(18, 8'hFF, 5, 30'h400);
+    derive_expect(2, 8'hFF, 30'h400);
+    derive_expect(17, 8'h0F, 30'h500);
+    derive_expect(18, 8'hFF, 30'h400);
+
+    start_traffic();
+    configure_groups();
+    for (int i = 0; i < 4; i++) launch_one(i);
+    launch_one(4);
+    launch_one(5);
+    repeat (200) @(posedge clk);
+    if (dispatched[2] != 1) bench_fail($sformatf("warp 2 dispatched %0d operations before its partner arrived", dispatched[2]));
+    config_expect(ADDR_WARP_STATE + 8'd2, 32'h52, "warp waiting at a barrier");
+    expect_idle(17, "retired warp");
+
+    // Release with no warp waiting: the exit of warp 17 and an empty workgroup leave warp 2 waiting
+    config_write(ADDR_WG_COUNT + 8'd7, 32'h0);
+    repeat (100) @(posedge clk);
+    config_expect(ADDR_WARP_STATE + 8'd2, 32'h52, "warp waiting after a release with no warp waiting");
+    config_expect(ADDR_WG_STATE + 8'd5, 32'h1, "workgroup with one arrival");
+    config_expect(ADDR_WG_STATE + 8'd6, 32'h100, "workgroup with one exit");
+
+    // Launch of a live warp, and launch with an empty mask
+    config_write(ADDR_LAUNCH, launch_word(2, 8'hFF, 5));
+    repeat (100) @(posedge clk);
+    if (u_front_end.redirects[2] != 1) bench_fail("launch of a live warp sent a redirect");
+    status_check_clear(ADDR_STATUS2, 32'h1, "launch of a live warp");
+    config_expect(ADDR_WARP_STATE + 8'd2, 32'h52, "warp after a second launch");
+    config_write(ADDR_LAUNCH, launch_word(4, 8'h00, 5));
+    repeat (100) @(posedge clk);
+    status_check_clear(ADDR_STATUS2, 32'h2, "launch with an empty mask");
+    expect_idle(4, "warp after a launch with an empty mask");
+    config_expect(ADDR_STATUS, 32'h0, "STATUS after the launch errors");
+
+    // The partner arrives and both leave the barrier
+    launch_one(6);
+    wait_case_done();
+    check_final_states();
+
+    // A count write clears the workgroup's arrival and exit counts
+    config_expect(ADDR_WG_STATE + 8'd6, 32'h100, "workgroup with one exit");
+    config_write(ADDR_WG_COUNT + 8'd6, 32'h1);
+    config_expect(ADDR_WG_STATE + 8'd6, 32'h0, "workgroup after a count write");
+
+    // Intake with no credit: fill the buffer of an idle warp, then send one more
+    begin
+      int quiet;
+      int sent;
+      quiet = 0;
+      sent = 0;
+      while (quiet < 40) begin
+        wait_negedge();
+        if (u_front_end.credits[40] > 0) begin
+          u_front_end.inject(5, 40, exit_op, 1'b1);
+          sent++;
+          quiet = 0;
+        end else begin
+          quiet++;
+        end
+      end
+      wait_negedge();
+      u_front_end.inject(5, 40, exit_op, 1'b0);
+      repeat (20) @(posedge clk);
+      $display("errors: warp 40 took %0d operations before its buffer was full", sent);
+      status_check_clear(ADDR_STATUS, 32'h00002000, "intake with no credit");
+    end
+    config_expect(ADDR_STATUS2, 32'h0, "STATUS2 at the end");
+  endtask
+
+  // Traffic from the workload case, launched in part, gives a busy start state. Its workgroup
+  // waits at a barrier for every warp, so the count is cut to the warps launched here.
+  task automatic start_workload_traffic(int launch_count);
+    load_case("workload");
+    for (int g = 0; g < 16; g++) group_count[g] = 0;
+    for (int i = 0; i < launch_count; i++) group_count[launches[i].group]++;
+    start_traffic();
+    configure_groups();
+    for (int i = 0; i < launch_count; i++) launch_one(i);
+    repeat (100 + $urandom_range(300)) @(posedge clk);
+    if (total_dispatched() <= launch_count) bench_fail("no traffic before the reset");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    bit aborted;
+    int dispatches_before;
+
+    // Core reset alone in mid-traffic, with a held configuration write and junk on the inputs
+    start_workload_traffic(8);
+    fork
+      begin
+        core_reset_assert();
+        for (int k = 0; k < CORE_RESET_CYCLES; k++) begin
+          wait_negedge();
+          u_front_end.inject(0, 8, make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0), 1'b0);
+          u_lanes.inject_writeback(0, {4'd1, 6'd2}, 8'hFF, '1);
+          u_lanes.inject_resolution(1, 4'd2, 8'hFF, 30'h10);
+          if (k < CORE_RESET_CYCLES - 1) @(posedge clk);
+        end
+        core_reset_release();
+        // Edges 1 to 4 ignore the inputs, edge 5 takes them
+        for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+          wait_negedge();
+          if (edge_number < 4) begin
+            u_front_end.inject(0, 8, make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0), 1'b0);
+            u_lanes.inject_writeback(0, {4'd1, 6'd2}, 8'hFF, '1);
+            u_lanes.inject_resolution(1, 4'd2, 8'hFF, 30'h10);
+          end else begin
+            u_front_end.inject(1, 0, make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0), 1'b0);
+            u_lanes.inject_writeback(4, {4'd1, 6'd2}, 8'hFF, '1);
+            u_lanes.inject_resolution(3, 4'd2, 8'hFF, 30'h10);
+          end
+          @(posedge clk);
+        end
+      end
+      begin
+        repeat (6) @(posedge clk);
+        config_write(ADDR_WARP_PC + 8'd9, 32'h0ABCDEF);
+        if (!rst_n) bench_fail("configuration write acknowledged during the core reset");
+      end
+    join
+    repeat (20) @(posedge clk);
+    config_expect(ADDR_WARP_PC + 8'd9, 32'h0ABCDEF, "write held through the core reset");
+    status_check_clear(ADDR_STATUS, 32'h12000002, "inputs at edges 4 and 5 after the core reset");
+    for (int w = 0; w < WARPS; w++) expect_idle(w, "after the core reset");
+    $display("resets: core reset alone passed, restarting traffic");
+    run_case("banks");
+
+    // Configuration reset alone while the core runs traffic and the master reads
+    start_workload_traffic(8);
+    dispatches_before = total_dispatched();
+    fork
+      begin
+        for (int k = 0; k < 6; k++) begin
+          config_access(1'b0, ADDR_WG_COUNT + 8'(k), 32'h0, value, aborted);
+          if (aborted) break;
+          if (group_used[k] && value !== 32'(group_count[k]))
+            bench_fail($sformatf("WG_COUNT[%0d] reads %h during traffic, expected %h", k, value, group_count[k]));
+        end
+      end
+      begin
+        repeat (40 + $urandom_range(60)) @(posedge clk);
+        #(0.37);
+        cfg_reset_pulse(CFG_RESET_CYCLES);
+      end
+    join
+    wait (cfg_rst_n);
+    @(posedge cfg_clk);
+    if (cfg_ack !== 1'b0) bench_fail("cfg_ack high at edge 1 after the configuration reset");
+    config_expect(ADDR_ID, ID_VALUE, "first access after the configuration reset");
+    repeat (200) @(posedge clk);
+    if (total_dispatched() <= dispatches_before) bench_fail("traffic stopped during the configuration reset");
+    $display("resets: configuration reset alone passed, %0d dispatches across it", total_dispatched() - dispatches_before);
+
+    // Both resets together at their minimum lengths
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        @(posedge clk);
+        #(0.3 * period_ns);
+        cfg_reset_pulse(CFG_RESET_CYCLES);
+        @(posedge cfg_clk);
+        if (cfg_ack !== 1'b0) bench_fail("cfg_ack high at edge 1 after both resets");
+      end
+    join
+    config_expect(ADDR_STATUS, 32'h0, "STATUS after both resets");
+    for (int i = 0; i < 8 && i < launches.size(); i++)
+      expect_idle(launches[i].warp, "after both resets");
+    run_case("latency");
+  endtask
+
+  // A reset pulse in each cycle of a configuration transfer
+  task automatic test_cfgreset();
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit aborted;
+    bit acknowledged;
+    int writes_cut;
+    int writes_applied;
+    int reads_cut;
+
+    // A request raised inside a long core reset waits for its end
+    fork
+      begin
+        core_reset_assert();
+        repeat (63) @(posedge clk);
+        core_reset_release();
+      end
+      begin
+        repeat (12) @(posedge clk);
+        config_write(ADDR_WARP_PC + 8'd20, 32'h0123ABC);
+        if (!rst_n) bench_fail("configuration write acknowledged during a core reset");
+      end
+    join
+    config_expect(ADDR_WARP_PC + 8'd20, 32'h0123ABC, "write held through a core reset");
+
+    // A request held through a configuration reset is taken only after it
+    fork
+      begin
+        @(posedge cfg_clk);
+        #(0.4 * CFG_PERIOD_NS);
+        cfg_reset_pulse(20);
+      end
+      begin
+        u_cfg.hold_through_reset = 1;
+        repeat (3) @(posedge cfg_clk);
+        config_expect(ADDR_ID, ID_VALUE, "request held through a configuration reset");
+        if (!cfg_rst_n) bench_fail("request acknowledged during a configuration reset");
+        u_cfg.hold_through_reset = 0;
+      end
+    join
+
+    // Core reset swept over a write and over a read
+    for (int k = 0; k < SWEEP; k++) begin
+      logic [31:0] written;
+      written = 32'h0100000 + 32'(k);
+      fork
+        config_write(ADDR_WARP_PC + 8'd21, written);
+        begin
+          @(u_cfg.raised);
+          repeat (SWEEP_STEP * k) @(posedge clk);
+          #(0.3 * period_ns);
+          rst_n = 1'b0;
+          repeat (CORE_RESET_CYCLES) @(posedge clk);
+          #(0.3 * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (8) @(posedge clk);
+      config_expect(ADDR_WARP_PC + 8'd21, written, $sformatf("write with a core reset %0d cycles after the request", SWEEP_STEP * k));
+    end
+    for (int k = 0; k < SWEEP; k++) begin
+      fork
+        config_expect(ADDR_ID, ID_VALUE, $sformatf("read with a core reset %0d cycles after the request", SWEEP_STEP * k));
+        begin
+          @(u_cfg.raised);
+          repeat (SWEEP_STEP * k) @(posedge clk);
+          #(0.3 * period_ns);
+          rst_n = 1'b0;
+          repeat (CORE_RESET_CYCLES) @(posedge clk);
+          #(0.3 * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (8) @(posedge clk);
+    end
+    $display("cfgreset: core reset at %0d offsets, %0d cycles apart, over a write and a read passed", SWEEP, SWEEP_STEP);
+
+    // Configuration reset swept over a write and over a read of WG_COUNT[9]
+    config_write(ADDR_WG_COUNT + 8'd9, 32'h11);
+    previous = 32'h11;
+    writes_cut = 0;
+    writes_applied = 0;
+    reads_cut = 0;
+    for (int k = 0; k < 2 * SWEEP; k++) begin
+      logic [31:0] written;
+      bit write;
+      write = (k < SWEEP);
+      written = 32'(((k * 5 + 3) % 120) + 1);
+      fork
+        config_access(write, ADDR_WG_COUNT + 8'd9, written, value, aborted);
+        begin
+          @(u_cfg.raised);
+          repeat (SWEEP_STEP * (k % SWEEP)) @(posedge clk);
+          #(0.3 * period_ns);
+          cfg_reset_pulse(CFG_RESET_CYCLES);
+        end
+      join
+      acknowledged = u_cfg.ack_seen;
+      if (!write && acknowledged && value !== previous)
+        bench_fail($sformatf("read acknowledged before a configuration reset returned %h, expected %h", value, previous));
+      @(posedge cfg_clk);
+      if (cfg_ack !== 1'b0) bench_fail($sformatf("cfg_ack high at edge 1 after a configuration reset at offset %0d", SWEEP_STEP * (k % SWEEP)));
+      config_expect(ADDR_ID, ID_VALUE, "first access after a configuration reset");
+      config_read(ADDR_WG_COUNT + 8'd9, value);
+      if (aborted && write) writes_cut++;
+      if (aborted && !write) reads_cut++;
+      if (aborted && write && value === written) writes_applied++;
+      if (write) begin
+        if (acknowledged && value !== written)
+          bench_fail($sformatf("write acknowledged before a configuration reset at offset %0d was lost: %h, expected %h", SWEEP_STEP * k, value, written));
+        if (value !== written && value !== previous)
+          bench_fail($sformatf("write cut by a configuration reset at offset %0d left %h, expected %h or %h", SWEEP_STEP * k, value, previous, written));
+      end else if (value !== previous) begin
+        bench_fail($sformatf("read cut by a configuration reset changed WG_COUNT[9] to %h", value));
+      end
+      previous = value;
+    end
+    $display("cfgreset: configuration reset at %0d offsets, %0d cycles apart, over a write and a read passed", SWEEP, SWEEP_STEP);
+    $display("cfgreset: %0d writes cut by the reset, %0d of them applied, and %0d reads cut", writes_cut, writes_applied, reads_cut);
+    if (writes_cut == 0 || reads_cut == 0) bench_fail("cfgreset: the sweep cut no transfer");
+    config_expect(ADDR_STATUS, 32'h0, "STATUS at the end");
+    config_expect(ADDR_STATUS2, 32'h0, "STATUS2 at the end");
+  endtask
+
+  // Issue rate per partition over a window after every warp is launched
+  task automatic test_workload();
+    longint start_count [4];
+    real rate;
+    load_case("workload");
+    launch_all();
+    repeat (WARM_UP) @(posedge clk);
+    for (int q = 0; q < 4; q++) start_count[q] = u_lanes.issue_count[q];
+    repeat (WINDOW) @(posedge clk);
+    rate = 0.0;
+    for (int q = 0; q < 4; q++) begin
+      real quadrant_rate;
+      quadrant_rate = real'(u_lanes.issue_count[q] - start_count[q]) / WINDOW;
+      $display("workload: quadrant %0d issued %.3f operations per cycle", q, quadrant_rate);
+      rate += quadrant_rate / 4.0;
+    end
+    $display("workload: %0d dispatches checked", total_dispatched());
+    $display("FIGURE issue_rate %.3f", rate);
+    config_expect(ADDR_STATUS, 32'h0, "STATUS after the workload");
+    config_expect(ADDR_STATUS2, 32'h0, "STATUS2 after the workload");
+    traffic_on = 0;
+  endtask
+
+  initial begin
+    string test;
+    clear_case();
+    last_dispatch_cycle = 0;
+    traffic_on = 0;
+    if (!$value$plusargs("test=%s", test)) bench_fail("no +test= given");
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("cases=%s", case_directory));
+    power_on_reset();
+    case (test)
+      "latency":    test_latency();
+      "stream":     test_stream();
+      "banks":      run_case("banks");
+      "lists":      test_lists();
+      "barrier":    test_barrier();
+      "events":     test_events();
+      "collectors": test_collectors();
+      "wbqueue":    test_wbqueue();
+      "errors":     test_errors();
+      "resets":     test_resets();
+      "cfgreset":   test_cfgreset();
+      "workload":   test_workload();
+      default:      bench_fail($sformatf("unknown test %s", test));
+    endcase
+    $display("test %s: %0d cycles", test, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
