@@ -310,14 +310,16 @@ module wiu_quad_collect #(
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(allocate & busy)));
-  assert property (@(posedge clk) disable iff (!rst_n) |(issue_collector[0] & issue_collector[1]) == 1'b0);
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(issue[0] && issue[1] && |(issue_collector[0] & issue_collector[1])));
-  for (genvar c = 0; c < C; c++) begin : g_free_check
-    assert property (@(posedge clk) disable iff (!rst_n) !busy[c] |-> request[c] == 3'd0);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(allocate & busy)));
+      assert (!(|(issue_collector[0] & issue_collector[1])));
+      for (int c = 0; c < C; c++) begin
+        assert (busy[c] || request[c] == 3'd0);
+      end
+      assert ((port_select_next[0] & (port_select_next[0] - 1'b1)) == '0);
+      assert ((port_select_next[1] & (port_select_next[1] - 1'b1)) == '0);
+    end
   end
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(port_select_next[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(port_select_next[1]));
 
 endmodule

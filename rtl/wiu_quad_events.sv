@@ -59,7 +59,7 @@ module wiu_quad_events (
       wc_redirect <= |event_pending[0];
       wc_barrier <= |event_pending[1];
       wc_exit <= |event_pending[2];
-      // hold the last event so that no head of an unused warp reaches the pins
+      // Hold the last warp and PC, so that the heads of unused warps never reach the pins.
       if (|event_pending[0]) begin
         wc_redirect_warp <= grant_index[0];
         wc_redirect_pc <= head_pc[grant_index[0]];

@@ -157,15 +157,25 @@ module wiu_quad_issue #(
 
     assign issue_write[b] = issue[b] && issue_op[b][39];
 
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pick));
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ((pick & (pick - 8'd1)) == 8'd0);
+      end
+    end
   end
 
-  // R4: the two slots never take one collector
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(issue[0] && issue[1] && |(issue_collector[0] & issue_collector[1])));
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   issue[0] |-> $onehot(issue_collector[0] & collector_free));
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   issue[1] |-> $onehot(issue_collector[1] & collector_free));
+  // The two slots never take one collector
+  logic [1:0][COLLECTORS-1:0] taken;
+
+  assign taken[0] = issue_collector[0] & collector_free;
+  assign taken[1] = issue_collector[1] & collector_free;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(issue[0] && issue[1] && |(issue_collector[0] & issue_collector[1])));
+      assert (!issue[0] || (taken[0] != '0 && (taken[0] & (taken[0] - 1'b1)) == '0));
+      assert (!issue[1] || (taken[1] != '0 && (taken[1] & (taken[1] - 1'b1)) == '0));
+    end
+  end
 
 endmodule

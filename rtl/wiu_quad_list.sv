@@ -249,16 +249,17 @@ module wiu_quad_list (
     assign set_exit[w] = exit_done && !second_valid[w];
     assign set_barrier[w] = barrier_done;
 
-    // Issue comes first because it is the latest signal here, and it never
-    // meets a launch, engine result or exit of the same warp, which all need
-    // a warp that is empty, busy or waiting.
-    assert property (@(posedge clk) disable iff (!rst_n) issued |-> !launched && !finished && !exit_done);
-
-    // List shape
-    assert property (@(posedge clk) disable iff (!rst_n) head_valid[w] |-> head_mask[w] != 8'd0);
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     second_valid[w] && !busy[w] |-> head_pc[w] < second_pc[w] && (head_mask[w] & second_mask[w]) == 8'd0);
-    assert property (@(posedge clk) disable iff (!rst_n) third_valid[w] |-> second_valid[w] || busy[w]);
+    // Issue never meets a launch, engine result or exit of the same warp,
+    // which all need a warp that is empty, busy or waiting.
+    // The list keeps its shape: sorted, disjoint and never an empty mask.
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!issued || (!launched && !finished && !exit_done));
+        assert (!head_valid[w] || head_mask[w] != 8'd0);
+        assert (!second_valid[w] || busy[w] || (head_pc[w] < second_pc[w] && (head_mask[w] & second_mask[w]) == 8'd0));
+        assert (!third_valid[w] || second_valid[w] || busy[w]);
+      end
+    end
   end
 
   // Errors
@@ -427,8 +428,8 @@ module wiu_quad_list (
         state_next = PLACE;
       end
 
-      // Place (p+1, H & ~T) and (t, T) against the flops; at most one entry
-      // is left to insert into the macro list, or the second entry is left empty.
+      // Place (p+1, H & ~T) and (t, T) against the flops. At most one entry is
+      // left to insert into the macro list, or the second entry is left empty.
       PLACE: begin
         n_hole = 1'b0;
         n_entry_front = 1'b0;
@@ -509,8 +510,8 @@ module wiu_quad_list (
           end
         end
 
-        // An empty second slot takes the first macro entry; a new entry goes
-        // to the front of the macro list without a walk when it is known to be lowest.
+        // An empty second slot takes the first macro entry. A new entry known to
+        // be the lowest goes to the front of the macro list without a walk.
         if (n_hole) begin
           if (engine_third_valid) begin
             n_current = engine_third_slot;

@@ -98,7 +98,11 @@ module wiu_quad_staging (
     assign head_check[w] = check;
 
     // pops come only from the scheduler, which checks head_valid
-    assert property (@(posedge clk) disable iff (!rst_n) pop[w] |-> head_valid[w]);
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!pop[w] || head_valid[w]);
+      end
+    end
   end
 
   // Entry credits back to the spine

@@ -124,26 +124,40 @@ module wiu_quad_write (
     end
   end
 
-  // The oldest entry is also kept in flops of its own, chosen at the end of
-  // the cycle before, so that the bank arbitration and the pending clear of a
-  // queued write start from registers.
+  // The oldest entry is also kept in flops of its own, so that the bank
+  // arbitration and the pending clear of a queued write start from registers.
+  // Its next value is selected early from the stored entries, and the dequeue
+  // and a write entering that entry only steer the last mux.
+  logic [15:0]       head_after;
   logic [15:0]       head_next;
   logic [15:0]       valid_next;
-  logic [15:0][13:0] entry_next;
+  logic [1:0][13:0]  incoming;
+  logic [13:0]       stored_head;
+  logic [13:0]       stored_after;
+  logic [13:0]       new_head;
+  logic [13:0]       new_after;
   logic [13:0]       oldest_next;
 
-  assign head_next = dequeue ? {head[14:0], head[15]} : head;
+  assign head_after = {head[14:0], head[15]};
+  assign head_next = dequeue ? head_after : head;
   assign valid_next = (entry_valid & ~({16{dequeue}} & head)) | queue_load;
 
   always_comb begin
-    oldest_next = '0;
+    for (int p = 0; p < 2; p++) begin
+      incoming[p] = {counted[p], port_bank_index[p], arrived_reg[p]};
+    end
+    stored_head = '0;
+    stored_after = '0;
     for (int e = 0; e < 16; e++) begin
-      if (queue_load[e]) begin
-        entry_next[e] = {counted[queue_select[e]], port_bank_index[queue_select[e]], arrived_reg[queue_select[e]]};
-      end else begin
-        entry_next[e] = {entry_counted[e], entry_bank[e], entry_reg[e]};
-      end
-      oldest_next = oldest_next | ({14{head_next[e]}} & entry_next[e]);
+      stored_head = stored_head | ({14{head[e]}} & {entry_counted[e], entry_bank[e], entry_reg[e]});
+      stored_after = stored_after | ({14{head_after[e]}} & {entry_counted[e], entry_bank[e], entry_reg[e]});
+    end
+    new_head = incoming[|(head & queue_select)];
+    new_after = incoming[|(head_after & queue_select)];
+    if (dequeue) begin
+      oldest_next = |(head_after & queue_load) ? new_after : stored_after;
+    end else begin
+      oldest_next = |(head & queue_load) ? new_head : stored_head;
     end
   end
 
@@ -198,9 +212,13 @@ module wiu_quad_write (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) count <= 6'd32);
   // The write count keeps the queue from overflowing: a load only meets a
   // queued write that leaves in the same cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(queue_load & entry_valid & ~({16{dequeue}} & head))));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (count <= 6'd32);
+      assert (!(|(queue_load & entry_valid & ~({16{dequeue}} & head))));
+    end
+  end
 
 endmodule
