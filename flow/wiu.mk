@@ -1,0 +1,50 @@
+# Unit top physical flow. Each stage reads the last one's database, so make
+# restarts from the stage whose inputs changed.
+
+WIU_BUILD ?= build/wiu
+WIU_FLOW := flow/wiu
+WIU_NETLIST ?= $(WIU_BUILD)/synth/synth.v
+WIU_PARTITION_VIEWS ?= build/wiu_quad/views
+WIU_SCRIPTS := $(WIU_FLOW)/setup.tcl $(WIU_FLOW)/query.tcl $(WIU_FLOW)/scan.tcl $(wildcard flow/lib/*.tcl)
+OPENROAD ?= openroad
+
+# run_wiu_stage: script and log name
+define run_wiu_stage
+	@mkdir -p $(WIU_BUILD)/logs
+	WIU_BUILD=$(WIU_BUILD) WIU_NETLIST=$(WIU_NETLIST) WIU_PARTITION_VIEWS=$(WIU_PARTITION_VIEWS) \
+	  $(PNR) -exit $(WIU_FLOW)/$(1).tcl > $(WIU_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(WIU_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: wiu-floorplan wiu-pdn wiu-place wiu-cts wiu-route wiu-picture
+
+wiu-floorplan: $(WIU_BUILD)/floorplan.odb
+wiu-pdn: $(WIU_BUILD)/pdn.odb
+wiu-place: $(WIU_BUILD)/place.odb
+wiu-cts: $(WIU_BUILD)/cts.odb
+wiu-route: $(WIU_BUILD)/route.odb
+wiu-picture: $(WIU_BUILD)/place.png
+
+$(WIU_BUILD)/floorplan.odb: $(WIU_FLOW)/floorplan.tcl $(WIU_SCRIPTS) $(WIU_NETLIST) \
+    constraints/wiu.sdc $(WIU_PARTITION_VIEWS)/wiu_quad.lef
+	$(call run_wiu_stage,floorplan)
+
+# The power grid stage also writes the bump sites, the sign-off's power sources.
+$(WIU_BUILD)/pdn.odb $(WIU_BUILD)/bumps.toml &: $(WIU_FLOW)/pdn.tcl $(WIU_BUILD)/floorplan.odb
+	$(call run_wiu_stage,pdn)
+
+# A timing view of the partition, once there, times the paths across its pins.
+$(WIU_BUILD)/place.odb $(WIU_BUILD)/place.def $(WIU_BUILD)/place.v &: $(WIU_FLOW)/place.tcl $(WIU_BUILD)/pdn.odb \
+    $(wildcard $(WIU_PARTITION_VIEWS)/wiu_quad_slow.lib)
+	$(call run_wiu_stage,place)
+
+$(WIU_BUILD)/cts.odb $(WIU_BUILD)/cts.def $(WIU_BUILD)/cts.v &: $(WIU_FLOW)/clock.tcl $(WIU_BUILD)/place.odb \
+    $(wildcard $(WIU_PARTITION_VIEWS)/wiu_quad_fast.lib)
+	$(call run_wiu_stage,clock)
+
+$(WIU_BUILD)/route.odb $(WIU_BUILD)/route.def $(WIU_BUILD)/route.v &: $(WIU_FLOW)/route.tcl $(WIU_BUILD)/cts.odb
+	$(call run_wiu_stage,route)
+
+$(WIU_BUILD)/place.png: $(WIU_FLOW)/picture.tcl $(WIU_BUILD)/place.def
+	WIU_QUAD_LEF=$(WIU_PARTITION_VIEWS)/wiu_quad.lef WIU_DEF=$(WIU_BUILD)/place.def WIU_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(WIU_FLOW)/picture.tcl > $(WIU_BUILD)/logs/picture.log 2>&1

@@ -1,0 +1,24 @@
+# wiu_quad placement: global placement, scan stitching, buffering and legalization
+
+source [file dirname [info script]]/setup.tcl
+open_stage slow floorplan
+
+# Cells swell where the global routes are crowded, mostly in the strips between back-to-back macro pairs.
+global_placement -timing_driven -routability_driven -density $design(density)
+
+# Chains follow the placement, so they are stitched now and the stitch wires are buffered with the rest.
+scan_stitch $design(scan_chains) $design(scan_in) $design(scan_out) $design(scan_avoid) $design(build)/reports/scan_chains.txt
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_vt_swap
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage $design(build)/reports/place.rpt "wiu_quad placed, slow corner, estimated wires"
+global_route -allow_congestion -verbose -congestion_report_file $design(build)/reports/place_congestion.rpt
+save_stage $design(build) place
