@@ -142,14 +142,14 @@ Bits        Field
 Every kind is dispatched to the lanes, and every kind may read sources and
 write a destination.
 
-The dispatched operation is the decoded word with bits ``[57:40]`` replaced:
+The dispatched operation is the decoded word with the fields of sources 0
+and 1, bits ``[57:46]``, replaced:
 
 =========== ===============================================
 Bits        Field
 =========== ===============================================
 ``[57:54]`` local warp
 ``[53:46]`` active thread mask, bit ``t`` for thread ``t``
-``[45:40]`` zero
 =========== ===============================================
 
 All other bits are passed unchanged.

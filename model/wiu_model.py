@@ -59,7 +59,7 @@ def branch_payload(taken, target):
 
 
 def dispatched_word(word, local_warp, mask):
-    word &= ~(((1 << 18) - 1) << 40)
+    word &= ~(((1 << 12) - 1) << 46)
     return word | ((local_warp & 15) << 54) | ((mask & 0xFF) << 46)
 
 

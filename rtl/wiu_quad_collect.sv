@@ -44,7 +44,7 @@ module wiu_quad_collect #(
   logic [C-1:0]           busy;
   logic [C-1:0][2:0]      request;
   logic [C-1:0][C-1:0]    older;
-  logic [C-1:0][57:0]     word;
+  logic [C-1:0][63:0]     word;
   logic [C-1:0][3:0]      warp;
   logic [C-1:0][2:0][2:0] source_high;
   logic [C-1:0][2:0]      same_bank;
@@ -67,7 +67,7 @@ module wiu_quad_collect #(
   for (genvar c = 0; c < C; c++) begin : g_collector
     logic                collector_clk;
     logic                slot;
-    logic [57:0]         held_word;
+    logic [63:0]         held_word;
     logic [3:0]          held_warp;
     logic [2:0][2:0]     held_source;
     logic [2:0][7:0]     held_bank;
@@ -83,7 +83,7 @@ module wiu_quad_collect #(
     );
 
     always_ff @(posedge collector_clk) begin
-      held_word <= {issue_op[slot][63:58], issue_warp[slot], issue_mask[slot], issue_op[slot][39:0]};
+      held_word <= {issue_op[slot][63:58], issue_warp[slot], issue_mask[slot], issue_op[slot][45:0]};
       held_warp <= issue_warp[slot];
       held_source <= {issue_op[slot][45:43], issue_op[slot][51:49], issue_op[slot][57:55]};
       held_bank <= issue_bank[slot];
@@ -260,7 +260,7 @@ module wiu_quad_collect #(
 
   // Dispatch operation registers
   logic [1:0][C-1:0] port_select;
-  logic [1:0][57:0]  port_word;
+  logic [1:0][63:0]  port_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -275,7 +275,7 @@ module wiu_quad_collect #(
       port_word[p] = '0;
       dispatch_warp[p] = '0;
       for (int c = 0; c < C; c++) begin
-        port_word[p] = port_word[p] | ({58{port_select[p][c]}} & word[c]);
+        port_word[p] = port_word[p] | ({64{port_select[p][c]}} & word[c]);
         dispatch_warp[p] = dispatch_warp[p] | ({4{port_select[p][c]}} & warp[c]);
       end
       dispatch[p] = |port_select[p];
@@ -285,7 +285,7 @@ module wiu_quad_collect #(
 
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic        dispatch_clk;
-    logic [57:0] dispatch_word;
+    logic [63:0] dispatch_word;
 
     wiu_clock_gate u_gate (
       .clk         (clk),
@@ -298,7 +298,7 @@ module wiu_quad_collect #(
       dispatch_word <= port_word[p];
     end
 
-    assign dsp_op[p] = {dispatch_word[57:40], 6'b0, dispatch_word[39:0]};
+    assign dsp_op[p] = dispatch_word;
   end
 
   always_ff @(posedge clk) begin

@@ -83,8 +83,8 @@ module wiu_tb_checks
       dsp_valid[k] |-> !$isunknown(dsp_op[64*k +: 64]))
       else bench_fail($sformatf("cycle %0d: dispatch port %0d valid with an unknown operation", cycle, k));
     a_op_form: assert property (@(posedge clk) disable iff (!core_ready || !rst_n)
-      dsp_valid[k] |-> (dsp_op[64*k + 40 +: 6] == 6'd0 && dsp_op[64*k + 46 +: 8] != 8'd0))
-      else bench_fail($sformatf("cycle %0d: dispatch port %0d carries %h with an empty mask or nonzero bits 45:40", cycle, k, dsp_op[64*k +: 64]));
+      dsp_valid[k] |-> (dsp_op[64*k + 46 +: 8] != 8'd0))
+      else bench_fail($sformatf("cycle %0d: dispatch port %0d carries %h with an empty mask", cycle, k, dsp_op[64*k +: 64]));
     a_credit_lane: assert property (@(posedge clk) disable iff (!core_ready || !rst_n)
       fe_credit[k] |-> (!$isunknown(fe_credit_warp[6*k +: 6]) && fe_credit_warp[6*k + 3 +: 3] == 3'(k)))
       else bench_fail($sformatf("cycle %0d: credit on lane %0d names warp %h", cycle, k, fe_credit_warp[6*k +: 6]));

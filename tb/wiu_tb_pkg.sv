@@ -77,7 +77,7 @@ package wiu_tb_pkg;
 
   function automatic logic [63:0] dispatched_word(logic [63:0] word, logic [3:0] local_warp,
                                                   logic [7:0] mask);
-    return {word[63:58], local_warp, mask, 6'd0, word[39:0]};
+    return {word[63:58], local_warp, mask, word[45:0]};
   endfunction
 
   function automatic logic [5:0] source_register(logic [63:0] word, int s);
