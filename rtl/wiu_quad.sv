@@ -3,7 +3,7 @@
 // them, slice 0 at the north. An operation staged at one edge is picked in that
 // cycle, reads its banks in the next, and is in the dispatch registers one cycle later.
 module wiu_quad #(
-  parameter int COLLECTORS = 5
+  parameter int COLLECTORS = 3
 ) (
   input  logic          clk,
   input  logic          rst_n,
