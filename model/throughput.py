@@ -77,7 +77,7 @@ class Partition:
         self.queue_peak = 0
         self.count_peak = 0
 
-    # helpers
+    # small utilities
 
     def at(self, cycle, event):
         self.events[cycle].append(event)

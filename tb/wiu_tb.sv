@@ -430,7 +430,8 @@ module wiu_tb;
   endtask
 
   // One workgroup of eight warps in each quadrant, four in each issue slot, passes two barriers and
-  // leaves together: even warps through a branch whose resolution is held for a pair of exits
+  // leaves together. All but one warp exit straight after the release, so that two exits meet even
+  // with few collectors; the other goes through a branch whose resolution is held for a pair of exits.
   task automatic test_events();
     logic [29:0] branch_path;
     logic [29:0] plain_path;
@@ -444,16 +445,18 @@ module wiu_tb;
     program_image[branch_path + 3] = make_op(KIND_BRANCH, 1'b0, 6'd0, {26'(branch_path + 8), 8'hFF});
     for (int k = 4; k < 8; k++) program_image[branch_path + 30'(k)] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'h3FFFFFFFF);
     program_image[branch_path + 8] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
-    program_image[plain_path + 0] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
+    // The exit follows the second release at once, so that both slots can take an exit in one
+    // cycle however few collectors are left after the release.
+    program_image[plain_path + 0] = make_op(KIND_PLAIN, 1'b1, 6'd6, 34'd0);
     program_image[plain_path + 1] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
-    program_image[plain_path + 2] = make_op(KIND_PLAIN, 1'b1, 6'd6, 34'd0);
+    program_image[plain_path + 2] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
     program_image[plain_path + 3] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
     set_group(0, 32);
     for (int k = 0; k < 8; k++) begin
       for (int q = 0; q < 4; q++) begin
         int local_warp;
         local_warp = (k < 4) ? k : k + 4;
-        add_launch(16 * q + local_warp, 8'hF0 | 8'(k + q), 0, (k % 2 == 0) ? branch_path : plain_path);
+        add_launch(16 * q + local_warp, 8'hF0 | 8'(k + q), 0, (k == 6) ? branch_path : plain_path);
       end
     end
     derive_all_expect();
