@@ -1,0 +1,99 @@
+# wiu unit top: sign-off configuration
+# The bump sites come from the top's power grid step, and the rebuilt check
+# holds the committed copy equal to the flow's.
+include = ["signoff/wiu.limits.toml", "signoff/wiu.bumps.toml"]
+design = "designs/wiu.json"
+
+[files]
+synth = "build/wiu/synth/synth.v"
+def = "build/wiu/route.def"
+gds = "build/wiu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wiu.sdc"]
+vars = { WIU_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wiu.sdc"]
+vars = { WIU_MODE = "shift" }
+
+# Scan ports have no function in the functional mode, but the last flop of
+# each chain still drives its scan_out pin.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Hardened partition, placed four times
+
+[[macro]]
+name = "wiu_quad"
+lef = "build/wiu_quad/views/wiu_quad.lef"
+gds = "build/wiu_quad/final.gds"
+lib = { slow = "build/wiu_quad/views/wiu_quad_slow.lib", typical = "build/wiu_quad/views/wiu_quad_typical.lib", fast = "build/wiu_quad/views/wiu_quad_fast.lib" }
+
+# Memories of the spine and of the partition
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["sim/macros/fakeregfile_32x46.sv"]
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_shared.u_cfg_port.request$*", "u_spine.u_shared.u_cfg_port.core_ack$*"]
+reason = "configuration request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_shared.u_cfg_port.request_write$*", "u_spine.u_shared.u_cfg_port.request_addr*", "u_spine.u_shared.u_cfg_port.request_wdata*"]
+reason = "held from the request's rise until the acknowledge falls, and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_shared.u_control.access_rdata*"]
+reason = "held by the core from before the acknowledge rises until the request falls, and taken on the synchronized acknowledge"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# Generated files
+
+[[rebuilt]]
+committed = "signoff/wiu.bumps.toml"
+built = "build/wiu/bumps.toml"
