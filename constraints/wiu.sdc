@@ -86,17 +86,22 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
+# Chain 7 holds the cfg_clk flops alone, so its scan ports go with cfg_clk.
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
+set cfg_scan_inputs [get_ports {scan_in[7]}]
+set cfg_scan_outputs [get_ports {scan_out[7]}]
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ne "rst_n" && ![string match {cfg_*} [get_name $port]]} {
+  set name [get_name $port]
+  if {$name ni {rst_n scan_in[7]} && ![string match {cfg_*} $name]} {
     lappend core_inputs $port
   }
 }
 set core_outputs {}
 foreach port [all_outputs] {
-  if {![string match {cfg_*} [get_name $port]]} {
+  set name [get_name $port]
+  if {$name ne "scan_out[7]" && ![string match {cfg_*} $name]} {
     lappend core_outputs $port
   }
 }
@@ -107,10 +112,10 @@ if {$wiu_mode eq "shift"} {
   set_input_delay {*}$core_outside -min 0 $core_inputs
   set_output_delay {*}$core_outside -max $shift_budget $core_outputs
   set_output_delay {*}$core_outside -min 0 $core_outputs
-  set_input_delay {*}$cfg_outside -max $shift_budget $cfg_inputs
-  set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
-  set_output_delay {*}$cfg_outside -max $shift_budget $cfg_outputs
-  set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+  set_input_delay {*}$cfg_outside -max $shift_budget [concat $cfg_inputs $cfg_scan_inputs]
+  set_input_delay {*}$cfg_outside -min 0 [concat $cfg_inputs $cfg_scan_inputs]
+  set_output_delay {*}$cfg_outside -max $shift_budget [concat $cfg_outputs $cfg_scan_outputs]
+  set_output_delay {*}$cfg_outside -min 0 [concat $cfg_outputs $cfg_scan_outputs]
 } else {
   # Front end, west edge
   set intake_inputs [get_ports {fe_valid* fe_op* fe_warp*}]
@@ -139,14 +144,29 @@ if {$wiu_mode eq "shift"} {
   set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
   # Scan ports carry no function here, but the last flop of each chain still
-  # drives its scan_out pin, so they keep a budget of 30% like in shift.
-  set test_inputs [get_ports {scan_en scan_in*}]
-  set test_outputs [get_ports {scan_out*}]
-  set scan_budget [expr {0.3 * $clk_period}]
-  set_input_delay {*}$core_outside -max $scan_budget $test_inputs
-  set_input_delay {*}$core_outside -min 0 $test_inputs
-  set_output_delay {*}$core_outside -max $scan_budget $test_outputs
-  set_output_delay {*}$core_outside -min 0 $test_outputs
+  # drives its scan_out pin, so they keep 30% of their clock's period as in shift.
+  set scan_inputs {}
+  foreach port [get_ports {scan_en scan_in*}] {
+    if {[get_name $port] ne "scan_in[7]"} {
+      lappend scan_inputs $port
+    }
+  }
+  set scan_outputs {}
+  foreach port [get_ports {scan_out*}] {
+    if {[get_name $port] ne "scan_out[7]"} {
+      lappend scan_outputs $port
+    }
+  }
+  set core_scan_budget [expr {0.3 * $clk_period}]
+  set cfg_scan_budget [expr {0.3 * $cfg_period}]
+  set_input_delay {*}$core_outside -max $core_scan_budget $scan_inputs
+  set_input_delay {*}$core_outside -min 0 $scan_inputs
+  set_output_delay {*}$core_outside -max $core_scan_budget $scan_outputs
+  set_output_delay {*}$core_outside -min 0 $scan_outputs
+  set_input_delay {*}$cfg_outside -max $cfg_scan_budget $cfg_scan_inputs
+  set_input_delay {*}$cfg_outside -min 0 $cfg_scan_inputs
+  set_output_delay {*}$cfg_outside -max $cfg_scan_budget $cfg_scan_outputs
+  set_output_delay {*}$cfg_outside -min 0 $cfg_scan_outputs
 
   # Clock domain crossings
   # clk and cfg_clk are asynchronous. Every signal between them passes a

@@ -192,7 +192,7 @@ def check_settings(report, settings, limits):
     report.check("settings/pin_layers", pin_layers == TARGET_PIN_LAYERS, f"{pin_layers} against {TARGET_PIN_LAYERS}")
 
 
-def check_outline(report, design, lefs):
+def check_outline(report, design, lefs, settings):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     report.check("outline/square", abs(width / height - 1) <= 0.02, f"{width:.2f} x {height:.2f} um")
@@ -216,6 +216,11 @@ def check_outline(report, design, lefs):
         elif view["class"] == "CORE":
             cells += area
     utilization = (cells + macros) / core_area
+    cores = [master for master, *_ in design["components"].values()
+             if lefs[master]["class"] == "CORE"]
+    slvt = 100.0 * sum(1 for master in cores if master.endswith("_SL")) / max(len(cores), 1)
+    limit = float(settings["slvt_limit"])
+    report.check("cells/slvt", slvt <= limit, f"{slvt:.1f}% of the cells are SLVT, at most {limit:.0f}%")
     report.check("outline/utilization", utilization <= PLACED_UTILIZATION_LIMIT,
                  f"{100 * utilization:.1f}% of the core ({cells:.0f} um2 cells, {macros:.0f} um2 macros,"
                  f" {core_area:.0f} um2 core), at most {100 * PLACED_UTILIZATION_LIMIT:.0f}% once placed")
@@ -481,7 +486,7 @@ def main():
         if missing:
             raise ValueError(f"no LEF view of {', '.join(missing[:3])}")
         check_settings(report, settings, limits)
-        core = check_outline(report, design, lefs)
+        core = check_outline(report, design, lefs, settings)
         boxes, halo = check_macros(report, design, lefs, settings, core)
         check_keepouts(report, design, lefs, boxes, halo)
         check_taps(report, design, lefs, settings)

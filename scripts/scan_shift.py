@@ -21,6 +21,7 @@ PARTITION_CHAINS = 16
 
 CELL = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_\w+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
@@ -68,6 +69,10 @@ def read_netlist(path, module):
 
 def scan_flops(cells):
     return sum(count for name, count in cells.items() if SCAN_FLOP.match(name))
+
+
+def plain_flops(cells):
+    return sum(count for name, count in cells.items() if PLAIN_FLOP.match(name))
 
 
 def port_width(ports, name):
@@ -251,10 +256,11 @@ def run(args):
     files = library + macros + sources + [wrapper, ROOT / "tests/scan_shift_tb.sv"]
     filelist.write_text("".join(f"{Path(file).resolve()}\n" for file in files))
 
-    # A chain may be twice the mean length of its group before it counts as broken.
+    # A chain may be twice the mean length of its group before it counts as broken. The
+    # other 128 cycles hold the testbench's fill, marker, pattern and tail.
     longest = max(own_flops // layout["own"] + 1,
                   partition_flops // PARTITION_CHAINS + 1 if partition_flops else 0)
-    limit = 2 * longest + 32 + 64 + 16 + 8
+    limit = 2 * longest + 128
     command = [args.simulator, str(filelist), "scan_shift_tb",
                f"+chains={chains}", f"+limit={limit}", f"+period_ns={args.period_ns}"]
     environment = dict(os.environ, SIM_CELLS="1", SIM_THREADS=str(args.threads))
@@ -348,6 +354,9 @@ def run(args):
                            f"connected through its pins")
             if total != 0:
                 failures.append(f"partition {quad} chains pass {total} flops outside the partition")
+    plain = sum(plain_flops(cells) for cells in netlists)
+    if plain:
+        summary.append(f"Note: {plain} flops and latches without scan stay off the chains")
     for index, count in sorted(listed.items()):
         if index in lengths and lengths[index] != count:
             summary.append(f"Note: chain {index} is {lengths[index]} flops long, the stitch list says {count}")

@@ -13,7 +13,7 @@ if {[info exists ::env(WIU_QUAD_SPEF_DIR)]} {
     read_spef -corner $corner $::env(WIU_QUAD_SPEF_DIR)/$corner.spef
   }
 } else {
-  extract_parasitics -ext_model_file $kit(rcx)
+  extract_parasitics -for_timing -ext_model_file $kit(rcx)
 }
 report_stage $design(build)/reports/eco_before.rpt "wiu_quad before the ECO round"
 
@@ -70,5 +70,5 @@ global_connect
 check_placement
 save_stage $design(build) eco
 
-extract_parasitics -ext_model_file $kit(rcx)
+extract_parasitics -for_timing -ext_model_file $kit(rcx)
 report_stage $design(build)/reports/eco.rpt "wiu_quad after the ECO round, extracted wires"

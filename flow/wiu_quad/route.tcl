@@ -25,5 +25,6 @@ global_connect
 check_placement
 save_stage $design(build) route
 
-extract_parasitics -ext_model_file $kit(rcx)
+extract_parasitics -for_timing -ext_model_file $kit(rcx)
+write_spef $design(build)/route.spef
 report_stage $design(build)/reports/route.rpt "wiu_quad routed, slow and fast corners, extracted wires"

@@ -14,7 +14,7 @@ if {$stage in {cts route}} {
   read_sdc $design(sdc)
 }
 if {$stage eq "route"} {
-  estimate_parasitics -global_routing
+  extract_parasitics -for_timing -ext_model_file $kit(rcx)
 } else {
   estimate_parasitics -placement
 }

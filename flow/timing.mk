@@ -1,0 +1,73 @@
+# Flat timing of the unit through all four partition instances, the port budget record and the targets check
+
+FLAT_BUILD ?= build/flat
+FLAT_TOP_STAGE ?= route
+FLAT_PARTITION_STAGE ?= route
+FLAT_TOP_DB ?= build/wiu/$(FLAT_TOP_STAGE).odb
+FLAT_TOP_NETLIST ?= build/wiu/$(FLAT_TOP_STAGE).v
+FLAT_PARTITION_NETLIST ?= build/wiu_quad/$(FLAT_PARTITION_STAGE).v
+FLAT_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast typical
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+PNR ?= $(error PNR is not set: the tool variables come from tools/tools.mk)
+PYTHON ?= python3
+
+.PHONY: flat-timing budget-record targets
+
+# Parasitics of each level. The partition's route stage writes its SPEF. The
+# top's does not yet, so the top is extracted here from its database with the
+# same rules. FLAT_EXTRACT_ALLOW_FAULTS=1 extracts a route that still has
+# shorts, for a first look only.
+FLAT_TOP_SPEF ?= $(FLAT_BUILD)/spef/wiu.spef
+FLAT_PARTITION_SPEF ?= build/wiu_quad/$(FLAT_PARTITION_STAGE).spef
+FLAT_EXTRACT_ALLOW_FAULTS ?= 0
+
+$(FLAT_BUILD)/spef/wiu.spef: $(FLAT_TOP_DB) scripts/extract_spef.tcl
+	@mkdir -p $(@D)
+	FLAT_EXTRACT_DB=$(abspath $<) FLAT_EXTRACT_SPEF=$(abspath $@) FLAT_EXTRACT_RULES=$(FLAT_RULES) \
+	  FLAT_EXTRACT_ALLOW_FAULTS=$(FLAT_EXTRACT_ALLOW_FAULTS) \
+	  $(PNR) -exit scripts/extract_spef.tcl > $(@D)/wiu.log 2>&1 && test -s $@ || \
+	  { tail -20 $(@D)/wiu.log; rm -f $@; exit 1; }
+
+# One session for each mode and corner, each on one thread. With make -j 4
+# four run side by side.
+$(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/session.json): $(FLAT_BUILD)/%/session.json: \
+    $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) \
+    constraints/wiu.sdc scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	  FLAT_OUT=$(@D) FLAT_THREADS=1 \
+	  $(PNR) -exit scripts/flat_timing.tcl > $(@D)/session.log 2>&1 && test -s $@ || \
+	  { tail -20 $(@D)/session.log; exit 1; }
+
+$(FLAT_BUILD)/summary.json: $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/session.json) scripts/flat_summary.py
+	$(PYTHON) scripts/flat_summary.py --build $(FLAT_BUILD) --sessions $(FLAT_SESSIONS) \
+	  --budgets signoff/wiu_quad.toml
+
+flat-timing: $(FLAT_BUILD)/summary.json
+	@cat $(FLAT_BUILD)/report.txt
+
+# The record's slack table is written from a flat run's summary and committed.
+# RUN names the flat run as the record cites it.
+budget-record: $(FLAT_BUILD)/summary.json scripts/budget_table.py
+	@test -n "$(RUN)" || { echo "budget-record: name the flat run, as in RUN='flat run 1'"; exit 1; }
+	$(PYTHON) scripts/budget_table.py --summary $< --run "$(RUN)" --out doc/budget_slack.inc
+
+# Targets of the specification that the sign-off command does not measure
+FLAT_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+FLAT_TARGET_LEFS := $(addprefix $(FLAT_KIT_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_128x64.lef fakeregfile_32x46.lef)
+FLAT_PARTITION_FLOORPLAN ?= build/wiu_quad/floorplan.def
+FLAT_TOP_DEF ?= build/wiu/$(FLAT_TOP_STAGE).def
+FLAT_PARTITION_DEF ?= build/wiu_quad/$(FLAT_PARTITION_STAGE).def
+# The abstract that the top was placed with, which sets the channel widths
+FLAT_PARTITION_LEF ?= $(WIU_PARTITION_VIEWS)/wiu_quad.lef
+
+targets: $(FLAT_BUILD)/summary.json scripts/check_targets.py
+	$(PYTHON) scripts/check_targets.py --summary $< \
+	  --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
+	  --partition-floorplan $(FLAT_PARTITION_FLOORPLAN) --partition-def $(FLAT_PARTITION_DEF) \
+	  --top-def $(FLAT_TOP_DEF) --partition-lef $(FLAT_PARTITION_LEF) $(addprefix --lef ,$(FLAT_TARGET_LEFS))
