@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(setup) and the fast corner (hold) by the layout tool's own timer, with 5%
+derates and 25 ps setup uncertainty; none of it is sign-off timing. Figures
+that rest on the register-file macros rest on their typical-only Liberty and
+are estimates.
+
+===== ============ ====================== ============ ========== ========= ============== ========= ==========================
+Run   Level        Stage reached          WNS (ps)     TNS (ps)   Hold (ps) Overflow       DRC       Area
+===== ============ ====================== ============ ========== ========= ============== ========= ==========================
+s1    wiu_quad     synthesis, 5/4/3 coll. see sizing   --         --        --             --        85,726 / 79,242 / 71,852
+                                                                                                     cells
+b1    wiu          bench, five collectors --           --         --        --             --        12 of 12 runs pass,
+                                                                                                     issue rate 1.564
+q1    wiu_quad     global route (five     +13.1        0          +7.5      none left      --        26,383 um2 cells, 68%
+                   collectors)
+t1    wiu          detailed route         +2.0         0          +8.3      none left      0         partition view of 203 um
+                   (interim partition                                                                from q1's clock tree
+                   view)
+q2    wiu_quad     detailed route (three  +30.3        0          +5.4      none left      0         23,917 um2 cells, 66%,
+                   collectors)                                                                       die 194.4 um square
+b2    wiu          bench, three           --           --         --        --             --        11 of 12 runs pass
+                   collectors                                                                        (events), issue rate 1.180
+t2    wiu          clock tree, failed     --           --         --        --             --        tree of 110 levels, 2.2 ns
+===== ============ ====================== ============ ========== ========= ============== ========= ==========================
+
+Records: ``sizing.rst`` (s1, b1, b2), ``wiu_quad.rst`` (q1, q2) and
+``wiu.rst`` (t1, t2).
