@@ -18,10 +18,10 @@ SCAN_PARTITION ?= $(BUILD)/wiu_quad/$(SCAN_STAGE).v
 
 scan-shift: $(LEVELS:%=scan-shift-%)
 
-scan-shift-wiu_quad:
+scan-shift-wiu_quad: $(BUILD)/wiu_quad/$(SCAN_STAGE).odb
 	$(CHECK_RUN) scripts/scan_shift.py wiu_quad --netlist $(BUILD)/wiu_quad/$(SCAN_STAGE).v $(CHECK_OPTIONS)
 
-scan-shift-wiu:
+scan-shift-wiu: $(BUILD)/wiu/$(SCAN_STAGE).odb $(BUILD)/wiu_quad/$(SCAN_STAGE).odb
 	$(CHECK_RUN) scripts/scan_shift.py wiu --netlist $(BUILD)/wiu/$(SCAN_STAGE).v \
 	  --partition $(SCAN_PARTITION) $(CHECK_OPTIONS)
 
