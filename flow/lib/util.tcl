@@ -1,5 +1,10 @@
 # Procs shared by the flow scripts of every level
 
+# um value: microns to database units
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+
 # dbu value: database units to microns
 proc dbu {value} {
   return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
