@@ -22,7 +22,7 @@ count chosen. The locked goal still reads 1.5, so ``bench_issue_rate`` is in
 
 At three collectors the ``events`` run no longer produces a cycle with two
 exits in one quadrant, which it checks for, and fails. Moving the exits
-straight after the release did not help. It is listed in ``tb/pending``.
+straight after the release did not help. It is listed in ``signoff/pending``.
 The other eleven runs pass, latency is 7 cycles.
 
 The synthesized partition at three collectors, after the change of the
