@@ -43,7 +43,8 @@ $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/session.json): $(FLAT_BUILD)/%/session.json: \
 	  $(PNR) -exit scripts/flat_timing.tcl > $(@D)/session.log 2>&1 && test -s $@ || \
 	  { tail -20 $(@D)/session.log; exit 1; }
 
-$(FLAT_BUILD)/summary.json: $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/session.json) scripts/flat_summary.py
+$(FLAT_BUILD)/summary.json: $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/session.json) scripts/flat_summary.py \
+    signoff/wiu_quad.toml
 	$(PYTHON) scripts/flat_summary.py --build $(FLAT_BUILD) --sessions $(FLAT_SESSIONS) \
 	  --budgets signoff/wiu_quad.toml
 

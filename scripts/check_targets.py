@@ -97,9 +97,9 @@ def read_netlist(path):
         instance = re.match(r"(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)$", statement, re.S)
         if not instance:
             raise InputError(f"{path}: cannot read the statement {statement[:80]!r}")
-        master, name, body = instance.groups()
-        pins = {pin: split_connection(net) for pin, net in pin_pattern.findall(body)}
-        if body.strip() and not pins:
+        master, name, connections = instance.groups()
+        pins = {pin: split_connection(net) for pin, net in pin_pattern.findall(connections)}
+        if connections.strip() and not pins:
             raise InputError(f"{path}: no pins read on {name}")
         instances.append((clean_name(name), master, pins))
     if not instances:
@@ -138,7 +138,7 @@ def trace_chains(directions, instances, box_master=None, box_directions=None):
                     drivers[net] = (name, pin)
 
     def box_input(name, bit):
-        master, pins = by_name[name]
+        _, pins = by_name[name]
         base, index = re.match(r"(\w+)\[(\d+)\]$", bit).groups()
         nets = pins.get(base)
         if not nets:
@@ -322,12 +322,17 @@ def main():
                      f"{gap:.2f} um, at most {CHANNEL_LIMIT_UM:.0f} um")
 
     # Scan chains
+    # The top's trace passes a partition from scan_out[i] to scan_in[i], so
+    # each partition chain must run between the bits of one index.
     chains = trace_chains(partition_directions, partition_instances)
     stitched = [port for port, (_, flops, _) in chains.items() if flops > 0]
+    crossed = [port for port, (start, _, _) in chains.items() if start != port.replace("scan_out", "scan_in")]
     lengths = [chains[port][1] for port in stitched]
-    report.check("scan/wiu_quad", len(stitched) == PARTITION_CHAINS and len(chains) == PARTITION_CHAINS,
+    report.check("scan/wiu_quad",
+                 len(stitched) == PARTITION_CHAINS and len(chains) == PARTITION_CHAINS and not crossed,
                  f"{len(stitched)} of {len(chains)} scan outputs reach a scan input through flops"
-                 + (f" ({min(lengths)} to {max(lengths)} flops)" if lengths else "") + f", target {PARTITION_CHAINS}")
+                 + (f" ({min(lengths)} to {max(lengths)} flops)" if lengths else "")
+                 + (f", {len(crossed)} from another index" if crossed else "") + f", target {PARTITION_CHAINS}")
     chains = trace_chains(top_directions, top_instances, "wiu_quad", partition_directions)
     own = [port for port, (_, flops, boxes) in chains.items() if flops > 0 and not boxes]
     through = [port for port, (_, _, boxes) in chains.items() if boxes]

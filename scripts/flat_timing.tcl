@@ -57,7 +57,7 @@ foreach instance $instances {
 # cell without timing would leave paths out, so it stops the run.
 set boxes 0
 foreach cell [get_cells -hierarchical *] {
-  if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ne ""} {
+  if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ni {"" NULL}} {
     continue
   }
   if {![regexp {^(FILLER|DECAP|TAPCELL)} [get_property $cell ref_name]]} {
@@ -83,10 +83,6 @@ source $sdc
 set partition_macros [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
 set_timing_derate -early -cell_delay 0.90 $partition_macros
 set_timing_derate -late -cell_delay 1.10 $partition_macros
-
-# The SDC's set_load on the output ports comes after the parasitics, and a
-# load set so late is not timed until the top's parasitics are read again.
-read_spef $top_spef
 
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set channel [open $out/unannotated.txt w]

@@ -1,0 +1,180 @@
+Partition port budgets
+======================
+
+The partition ``wiu_quad`` is hardened once and placed four times, from
+``u_quad0`` at the north to ``u_quad3`` at the south, so one constraint set
+must hold in all four placed contexts. Every port has a budget that counts
+from the mean clock arrival at the registers. Insertion delay then cancels
+between the levels, as long as each partition's mean register arrival stays
+close to the spine's. The budgets are derived in the design plan, section
+Port budgets, and they stand in the partition's constraints and in its
+sign-off configuration, which is where the table below takes them from.
+
+This page is the budget record that the block implementation specification
+asks for in its section Budgets. It gives each port's budget and the worst
+slack through it in each instance, measured by flat timing across both
+levels, before the rebudget and, once it is done, after it.
+
+Flat timing
+-----------
+
+The sign-off command times each level on its own, with the partition as a
+Liberty view at the top, so it never sees a path through a real partition
+instance. We time the unit flat instead. The top's routed netlist is linked
+with the partition's routed netlist as the hierarchical module ``wiu_quad``,
+so all four instances share the same cells. The top's SPEF is read for the
+top's nets and the partition's SPEF is read once for each instance, with that
+instance's path. The partition's Liberty view is never loaded, so nothing is
+timed through an abstract. The run stops if an instance is left as a box or
+if any cell other than fill, taps and decaps has no timing model.
+
+Each mode (``func`` and ``shift``) and corner (slow SS, fast FF and typical
+TT) is timed in its own session with the unit's constraints, propagated
+clocks and the port budgets from the mean arrival over all registers of the
+hierarchy. The unit's constraints derate only the spine's macros by 10%, so
+the script gives the partition's register-file and list macros the same
+10%, since they also have only a typical view. Figures that rest on these
+macro paths are estimates.
+
+Three measurements are taken beside the usual worst paths:
+
+* Port slack is the worst slack of all paths through a partition pin of one
+  instance, which is the timer's slack on that hierarchical pin. We take
+  setup from the ``func`` slow session and hold from the ``func`` fast one.
+* A register's clock arrival is the middle of its early and late arrival, as
+  the port budgets count it. Macros and clock gates are no sinks and are left
+  out. Each level's mean is compared with the spine's, against the plan's
+  30 ps.
+* Insertion delay is the latest late arrival at any register. Skew is the
+  spread between the earliest and the latest register arrival of ``clk``
+  over both levels, which is stricter than the skew between launch and
+  capture registers of real paths.
+
+``make -j 4 flat-timing`` runs the six sessions four at a time, one thread
+each, and takes about three minutes. ``make targets`` then holds the result
+and the routed layouts to the specification's targets that the sign-off
+command does not measure, and ``make budget-record RUN='flat run N'``
+writes the slack table of this page from the run's summary. The databases
+come from the ``route`` stage of both levels unless ``FLAT_TOP_STAGE``,
+``FLAT_PARTITION_STAGE`` or the single file variables in
+``flow/timing.mk`` name others.
+
+================================== ==========================================================
+Output under ``build/flat/``       Contents
+================================== ==========================================================
+``report.txt``                     worst slack per session, clock arrival per level, port
+                                   slack per group and instance
+``summary.json``                   the same and every port's and bus's slack, for the scripts
+``ports.tsv``                      ports by instances, setup and hold
+``MODE_CORNER/paths.rpt``          the worst setup and hold paths of the session
+``MODE_CORNER/clock.rpt``          the timer's own latency and skew report
+``MODE_CORNER/unannotated.txt``    drivers without parasitics
+``spef/wiu.spef``                  the top's parasitics, extracted from its routed database
+================================== ==========================================================
+
+Flat run 1
+----------
+
+Flat run 1 is the first flat run with extracted parasitics at both levels.
+It times the top's routed database and the partition's routed database, and
+the router reported no violations on either. The partition's SPEF is the one
+that its route stage writes. The top's route stage writes none yet, so the
+top was extracted from its routed database by ``scripts/extract_spef.tcl``
+with the kit's extraction rules.
+
+Note that the two databases come from different partition layouts. The top
+was placed with a partition abstract of 203.04 x 203.04 um, and the routed
+partition is 194.40 x 194.40 um. The partition's own paths and the top's own
+nets are timed as routed, but the top's wires to the partition pins end
+where the older pins were. This can move the boundary wires by a few
+microns, which is small against the misses below but is not measured. The
+outline check of ``make targets`` fails for this reason until the top is
+rebuilt with the current abstract.
+
+======== ========= ========= ======== ========= ========= ========
+Session  Setup WNS Setup TNS Failing  Hold WNS  Hold TNS  Failing
+======== ========= ========= ======== ========= ========= ========
+func SS  -58.7     -470.1    24       -19.0     -19.0     1
+func FF  206.6     0.0       0        -15.0     -25.8     18
+func TT  114.8     0.0       0        -16.7     -16.7     1
+shift SS 801.1     0.0       0        -330.1    -12,961.1 43
+shift FF 824.2     0.0       0        -214.4    -8,569.8  60
+shift TT 816.6     0.0       0        -253.2    -10,150.0 43
+======== ========= ========= ======== ========= ========= ========
+
+Times are in ps, and failing counts endpoints. The clock arrivals of flat
+run 1 at the registers are these:
+
+======== ========= ============= ============ ============= ============
+Level    Registers Mean SS (ps)  Against top  Mean FF (ps)  Against top
+======== ========= ============= ============ ============= ============
+top      3,122     399.6                      248.3
+u_quad0  17,103    434.5         +34.9        274.5         +26.2
+u_quad1  17,103    437.5         +38.0        263.3         +15.0
+u_quad2  17,103    413.9         +14.4        249.1         +0.9
+u_quad3  17,103    435.3         +35.8        275.2         +26.9
+======== ========= ============= ============ ============= ============
+
+The insertion delay is 501.2 ps and the skew across the hierarchy is
+89.1 ps, both at the slow corner, against the specification's 650 ps and
+120 ps. Three of the four partitions clock 35 to 38 ps after the spine at
+the slow corner, which is more than the plan's 30 ps.
+
+.. include:: budget_slack.inc
+
+What fails in flat run 1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dispatch outputs miss setup in ``u_quad1``, ``u_quad2`` and ``u_quad3``.
+The partition is not the cause. In the worst path the dispatch register
+clocks at 463.4 ps and the pin is reached at 647.3 ps, well inside the
+partition's budget. The top then spends 299 ps to the unit pin, where the
+plan gave it 40 ps, because its hold repair put four delay cells on the
+output after the port buffer::
+
+   706.1 v output7883/Y (BUFx2_ASAP7_75t_L)
+   784.5 v hold12810/Y (HB4xp67_ASAP7_75t_L)
+   814.6 v hold12811/Y (HB1xp67_ASAP7_75t_L)
+   856.4 v hold20311/Y (HB2xp67_ASAP7_75t_L)
+   945.7 v hold23193/Y (HB3xp67_ASAP7_75t_L)
+   -58.7   slack (VIOLATED)   dsp_operand[3914], from u_quad2
+
+On this path the same four cells leave 160.5 ps of hold slack at the fast
+corner, so they are not needed against the current partition. They came
+from the top's hold repair against the older partition view that the top
+was built with. Other dispatch outputs of ``u_quad2`` have no delay cells
+and miss hold at the fast corner by up to 1.5 ps (17 endpoints, in both
+modes). Their registers clock behind the slot's clock gate, 53 ps ahead of
+the register at the mean arrival. The hold delay that a dispatch output
+needs therefore depends on the instance, and the top must place it from the
+current partition's timing.
+
+``ib_free_warp`` misses by 42.8 ps from ``u_quad1`` and by 22.6 ps from
+``u_quad2``, as the plan expected of ``ib_free``. The partition delivers
+the bit 135 ps after its register's clock. Behind the pin the top takes
+622 ps to the spine register, 146 ps of it in the pin's buffer and three
+delay cells, and the partition register clocks 91 ps after the spine
+register that captures. The plan holds the two ends of the hop within
+40 ps.
+
+``br_warp`` misses by 21.3 ps into ``u_quad0`` and by 10.6 ps into
+``u_quad3``. At the top, a weak delay cell drives the long wire to the
+partition pin (``hold26934``, HB1xp67, 21.7 fF, 407.8 ps slew, 181 ps).
+
+The remaining misses lie in the top alone and do not touch a partition pin.
+In ``func`` it is the hold miss of ``scan_in[7]`` into the configuration
+acknowledge synchronizer. In ``shift`` both clocks run at 10 ns and the
+paths between ``cfg_clk`` and ``clk`` in the configuration port are timed
+for hold, which gives 43 failing endpoints (``access_addr``,
+``access_wdata``, ``access_write`` and both synchronizers' first stages).
+These belong to the top's own constraints and layout.
+
+Not measured in flat run 1: the hop ends of each quadrant's spine leaf
+against the staging registers they feed, the boundary wire lengths against
+the current partition pins, and crosstalk (couplings are timed as ground).
+
+Rebudget
+--------
+
+The rebudget has not been done. The next flat run after it will add its
+budgets and slack table to this page beside flat run 1's.
