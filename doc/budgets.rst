@@ -173,8 +173,41 @@ Not measured in flat run 1: the hop ends of each quadrant's spine leaf
 against the staging registers they feed, the boundary wire lengths against
 the current partition pins, and crosstalk (couplings are timed as ground).
 
+Flat run 2
+----------
+
+Flat run 2 times the same partition layout (194.40 um, three collectors)
+with a top that was placed and routed against that partition's own views,
+written from its routed database. Both routes reported no violations. This
+is the first flat run in which the two levels match, so it is the "before"
+of the rebudget.
+
+======== ========= ========= ======== ========= ========= ========
+Session  Setup WNS Setup TNS Failing  Hold WNS  Hold TNS  Failing
+======== ========= ========= ======== ========= ========= ========
+func SS  24.6      0.0       0        16.7      0.0       0
+func FF  231.4     0.0       0        0.5       0.0       0
+func TT  169.5     0.0       0        10.4      0.0       0
+shift SS 804.5     0.0       0        -333.5    -13,381.2 42
+shift FF 825.7     0.0       0        -212.6    -8,630.2  42
+shift TT 818.9     0.0       0        -255.0    -10,371.2 42
+======== ========= ========= ======== ========= ========= ========
+
+The functional mode meets setup and hold at every corner. The partitions'
+mean register arrival is 6.7 to 17.7 ps after the spine's (plan: 30 ps),
+insertion delay is 491.8 ps and skew across the hierarchy 61.7 ps. Every
+partition port group has positive slack in all four instances, the least
+being 28.8 ps on the outputs to the spine from ``u_quad1``.
+
+The shift-mode hold misses are the top's alone: with both clocks at 10 ns
+the paths between ``cfg_clk`` and ``clk`` in the configuration port are
+timed for hold, and the top's shift constraints have no exception for them
+yet (42 endpoints). They are listed as open.
+
+.. include:: budget_slack_run2.inc
+
 Rebudget
 --------
 
 The rebudget has not been done. The next flat run after it will add its
-budgets and slack table to this page beside flat run 1's.
+budgets and slack table to this page beside flat run 2's.

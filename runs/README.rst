@@ -24,7 +24,15 @@ q2    wiu_quad     detailed route (three  +30.3        0          +5.4      none
 b2    wiu          bench, three           --           --         --        --             --        11 of 12 runs pass
                    collectors                                                                        (events), issue rate 1.180
 t2    wiu          clock tree, failed     --           --         --        --             --        tree of 110 levels, 2.2 ns
+t3    wiu          detailed route (q2's   +24.5        0          +8.7      none left      0         die 220.8 x 806.0 um,
+                   routed views)                                                                     channels 8.16 um
+f1    flat         t1 with q2 (mismatched -58.7        -470.1     -19.0     --             --        insertion 501 ps,
+                   pair)                                                                             skew 89 ps
+f2    flat         t3 with q2             +24.6 func   0          +0.5 func --             --        insertion 492 ps, skew
+                                          (shift: hold                                               62 ps, partitions +6.7 to
+                                          -333.5)                                                    +17.7 ps on the spine
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 Records: ``sizing.rst`` (s1, b1, b2), ``wiu_quad.rst`` (q1, q2) and
-``wiu.rst`` (t1, t2).
+``wiu.rst`` (t1 to t3). The flat runs f1 and f2 are recorded in
+``doc/budgets.rst``. ``wiu_place.png`` is t3's placement.

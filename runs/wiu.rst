@@ -22,3 +22,12 @@ builder grew a tree of 110 levels with 2.2 ns of latency before the scan
 stitch stopped on flops it could not place in a clock domain. The views are
 now written from the routed database, where the SDC propagates the clock
 (350 ps of partition insertion in the slow view).
+
+t3 is the same flow on those views. The top placed with +69.0 ps, had
++23.0 ps and -71.0 ps of hold after the clock tree, and routed with +24.5 ps
+setup and +8.7 ps hold on extracted wires and no router violation. The die
+is 220.8 x 806.0 um with 8.16 um channels. Flat timing of t3 with the
+partition (f2, in ``doc/budgets.rst``) meets the functional mode at every
+corner: insertion 491.8 ps, skew 61.7 ps, partitions 6.7 to 17.7 ps after
+the spine. The shift mode misses hold between the two clocks in the
+configuration port, which stays open.
