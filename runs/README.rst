@@ -33,6 +33,15 @@ f2    flat         t3 with q2             +24.6 func   0          +0.5 func --  
                                           -333.5)                                                    +17.7 ps on the spine
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
+A clean checkout ran ``.ci/run`` with an empty HOME at commit 30dc0bc:
+synthesis and size 48 s, both levels through detailed routing with the
+floorplan, scan-shift and four-state checks and the partition's early check
+856 s, the top's early check 204 s, equivalence of both levels 72 s, all
+passing, and the sign-off's function checks 1,619 s beside them. Those
+failed only because the events row of ``signoff/pending`` was keyed
+``test=events`` instead of the bench item ``run/test=events``. After the fix,
+``signoff run signoff/wiu.toml --only lock,design,bench`` ended OPEN.
+
 Records: ``sizing.rst`` (s1, b1, b2), ``wiu_quad.rst`` (q1, q2) and
 ``wiu.rst`` (t1 to t3). The flat runs f1 and f2 are recorded in
 ``doc/budgets.rst``. ``wiu_place.png`` is t3's placement.
