@@ -57,19 +57,6 @@ if {$wiu_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Constant partition outputs
-# Bits 45:40 of each dispatched operation are zero by the interface, and the
-# partition drives them from a tie cell, which its timing view cannot show.
-# Stating the constant here keeps those unit outputs from counting as
-# unconstrained. The equivalence and RTL checks cover the value itself.
-set zero_pins {}
-foreach quad {0 1 2 3} {
-  foreach bit {40 41 42 43 44 45 104 105 106 107 108 109} {
-    lappend zero_pins "u_quad$quad/dsp_op\[$bit\]"
-  }
-}
-set_case_analysis 0 [get_pins $zero_pins]
-
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 4 [all_outputs]
@@ -167,17 +154,19 @@ if {$wiu_mode eq "shift"} {
   set_input_delay {*}$cfg_outside -min 0 $cfg_scan_inputs
   set_output_delay {*}$cfg_outside -max $cfg_scan_budget $cfg_scan_outputs
   set_output_delay {*}$cfg_outside -min 0 $cfg_scan_outputs
-
-  # Clock domain crossings
-  # clk and cfg_clk are asynchronous. Every signal between them passes a
-  # two-flop synchronizer, or is held stable by the handshake from before its
-  # qualifier is synchronized until after it is taken, so a bound of one core
-  # period on the path is enough and hold has no meaning.
-  set_max_delay 851 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-  # Reverse direction, for the acknowledge and the read data.
-  set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-  # No hold check between the asynchronous clocks, as above.
-  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-  # No hold check between the asynchronous clocks, as above.
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 }
+
+# Clock domain crossings, in every mode
+# clk and cfg_clk are asynchronous. Every signal between them passes a
+# two-flop synchronizer, or is held stable by the handshake from before its
+# qualifier is synchronized until after it is taken, so a bound of one core
+# period on the path is enough and hold has no meaning. Shift keeps the
+# clocks apart too, because no chain mixes them and the scan flops' data pins
+# still see the functional paths between them.
+set_max_delay 851 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# Reverse direction, for the acknowledge and the read data.
+set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# No hold check between the asynchronous clocks, as above.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# No hold check between the asynchronous clocks, as above.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
