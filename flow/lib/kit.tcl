@@ -14,7 +14,7 @@ set kit(rcx) $kit(dir)/rcx_patterns.rules
 set kit(corners) {slow SS fast FF typical TT}
 set kit(groups) {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 
-# Too weak to drive anything useful, and the clock gates stay as instantiated.
+# Weak cells, flops without a scan twin, and clock gates, which stay as instantiated.
 set kit(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 
 # kit_lefs vts macros: technology LEF, the cell LEF of each Vt tag (L, SL, R), then each macro's LEF
