@@ -9,7 +9,9 @@ global_placement -timing_driven -routability_driven -density $design(density)
 # Chains follow the placement, so they are stitched now and the stitch wires are buffered with the rest.
 scan_stitch $design(scan_chains) $design(scan_in) $design(scan_out) $design(scan_avoid) $design(build)/reports/scan_chains.txt
 
+# Port buffers, so that every port meets one cell the top can rely on; scan ports included
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $design(port_buffer)
 repair_design
 detailed_placement
 

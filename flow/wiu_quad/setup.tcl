@@ -68,6 +68,7 @@ set design(scan_avoid) {u_sync.*stage1}
 
 # placement
 set design(density) 0.62
+set design(port_buffer) BUFx4_ASAP7_75t_L
 set design(slvt_limit) 25.0
 
 # clock tree
