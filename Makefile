@@ -65,6 +65,23 @@ $(LEVELS:%=early-%): early-%: $(BUILD)/%/synth/synth.v
 	echo "early check of $* on $$input"; \
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --early $$input --out $(BUILD)/ci/early-$*
 
+# Sign-off of every level from its GDS, partition first, since the top's levels check reads the
+# partition's run, then the project's own checks on the routed design. Each level's run lands in
+# build/signoff/LEVEL. The partition's views are written before its run, the top is routed on them.
+.PHONY: signoff signoff-wiu_quad signoff-wiu own-checks
+
+signoff: signoff-wiu_quad signoff-wiu own-checks
+
+signoff-wiu_quad: $(BUILD)/wiu_quad/final.gds $(WIU_QUAD_VIEWS) $(BUILD)/wiu_quad/synth/synth.v
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/wiu_quad.toml
+
+signoff-wiu: $(BUILD)/wiu/final.gds $(BUILD)/wiu/synth/synth.v | signoff-wiu_quad
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/wiu.toml
+
+# Scan shift and four-state checks, flat timing and the targets that the sign-off does not measure
+own-checks: | signoff-wiu
+	$(MAKE) --no-print-directory -k SCAN_STAGE=route checks flat-timing targets
+
 # Equivalence of the last netlist that the flow wrote with the RTL
 equiv: $(LEVELS:%=equiv-%)
 

@@ -48,3 +48,18 @@ $(WIU_BUILD)/route.odb $(WIU_BUILD)/route.def $(WIU_BUILD)/route.v &: $(WIU_FLOW
 $(WIU_BUILD)/place.png: $(WIU_FLOW)/picture.tcl $(WIU_BUILD)/place.def
 	WIU_QUAD_LEF=$(WIU_PARTITION_VIEWS)/wiu_quad.lef WIU_DEF=$(WIU_BUILD)/place.def WIU_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(WIU_FLOW)/picture.tcl > $(WIU_BUILD)/logs/picture.log 2>&1
+
+# GDS of the assembled unit: the partition's own GDS in each of its four places, the kit's cells,
+# and the top's memories, which have an abstract only
+WIU_KIT := $(FLOW_HOME)/platforms/asap7
+WIU_LEFS := $(addprefix $(WIU_KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram7_64x28.lef) $(WIU_PARTITION_VIEWS)/wiu_quad.lef
+WIU_GDS_LIBRARIES := build/wiu_quad/final.gds \
+  $(addprefix $(WIU_KIT)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+.PHONY: wiu-gds
+wiu-gds: $(WIU_BUILD)/final.gds
+
+$(WIU_BUILD)/final.gds: $(WIU_BUILD)/route.def build/wiu_quad/final.gds scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py --def $< --tech $(WIU_KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(WIU_LEFS)) $(addprefix --gds ,$(WIU_GDS_LIBRARIES)) \
+	  --allow-empty 'fakeregfile_.*|fakeram7_.*' --out $@ 2> $(WIU_BUILD)/logs/gds.log

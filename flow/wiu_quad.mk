@@ -65,3 +65,13 @@ wiu_quad-picture: $(WIU_QUAD_BUILD)/place.png
 $(WIU_QUAD_BUILD)/%.png: $(WIU_QUAD_BUILD)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $@) LAYOUT_LEFS="$(WIU_QUAD_LEFS)" \
 	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(WIU_QUAD_BUILD)/logs/picture_$*.log 2>&1 && test -f $@
+
+# GDS: the routed DEF with the cells' layout from the kit; the register files have an abstract only
+WIU_QUAD_KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+.PHONY: wiu_quad-gds
+wiu_quad-gds: $(WIU_QUAD_BUILD)/final.gds
+
+$(WIU_QUAD_BUILD)/final.gds: $(WIU_QUAD_BUILD)/route.def scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(WIU_QUAD_LEFS)) $(addprefix --gds ,$(WIU_QUAD_KIT_GDS)) \
+	  --allow-empty 'fakeregfile_.*' --out $@ 2> $(WIU_QUAD_BUILD)/logs/gds.log
