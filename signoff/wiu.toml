@@ -3,6 +3,8 @@
 # holds the committed copy equal to the flow's.
 include = ["signoff/wiu.limits.toml", "signoff/wiu.bumps.toml"]
 design = "designs/wiu.json"
+# The timing audit walks every port one at a time, about 70 minutes at the partition
+patience = 3
 
 [files]
 synth = "build/wiu/synth/synth.v"

@@ -1,6 +1,8 @@
 # wiu_quad partition: sign-off configuration
 include = "signoff/wiu_quad.limits.toml"
 design = "designs/wiu_quad.json"
+# The timing audit walks every port one at a time, about 70 minutes at the partition
+patience = 3
 
 [files]
 synth = "build/wiu_quad/synth/synth.v"
