@@ -161,9 +161,23 @@ proc scan_unstitch {} {
       lappend buffers $inst
     }
   }
+  # Placement repair may have hung functional loads on a scan-out buffer's output, so
+  # those go back onto the buffer's input before it is removed.
   foreach buffer $buffers {
     set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+    }
     odb::dbInst_destroy $buffer
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
     remove_dead_drivers $input
   }
   foreach flop $flops {

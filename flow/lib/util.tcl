@@ -76,10 +76,36 @@ proc macro_area {insts} {
 
 # save_stage dir name: writes name.odb, name.def and the netlist name.v into dir
 proc save_stage {dir name} {
+  check_driven
   file mkdir $dir
   write_db $dir/$name.odb
   write_def $dir/$name.def
   write_verilog $dir/$name.v
+}
+
+# check_driven: stops the stage on a signal net with loads and no driver
+proc check_driven {} {
+  set undriven {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    set drivers [llength [lsearch -all -inline -exact [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      } else {
+        incr drivers
+      }
+    }
+    if {$loads > 0 && $drivers == 0} {
+      lappend undriven [$net getName]
+    }
+  }
+  if {[llength $undriven] > 0} {
+    error "[llength $undriven] nets have loads and no driver, such as [lrange $undriven 0 4]"
+  }
 }
 
 # vt_share tag: share in percent of standard cells of the given Vt tag (taps and fill left out)
