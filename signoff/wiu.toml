@@ -87,6 +87,20 @@ from = ["u_spine.u_shared.u_control.access_rdata*"]
 reason = "held by the core from before the acknowledge rises until the request falls, and taken on the synchronized acknowledge"
 
 # Scan
+[[allow]]
+what = "constant_output"
+names = [
+  "fe_credit_warp[3]", "fe_credit_warp[4]", "fe_credit_warp[5]", "fe_credit_warp[9]",
+  "fe_credit_warp[10]", "fe_credit_warp[11]", "fe_credit_warp[15]", "fe_credit_warp[16]",
+  "fe_credit_warp[17]", "fe_credit_warp[21]", "fe_credit_warp[22]", "fe_credit_warp[23]",
+  "fe_credit_warp[27]", "fe_credit_warp[28]", "fe_credit_warp[29]", "fe_credit_warp[33]",
+  "fe_credit_warp[34]", "fe_credit_warp[35]", "fe_credit_warp[39]", "fe_credit_warp[40]",
+  "fe_credit_warp[41]", "fe_credit_warp[45]", "fe_credit_warp[46]", "fe_credit_warp[47]",
+  "fe_redirect_warp[4]", "fe_redirect_warp[5]", "fe_redirect_warp[10]", "fe_redirect_warp[11]",
+  "fe_redirect_warp[16]", "fe_redirect_warp[17]", "fe_redirect_warp[22]", "fe_redirect_warp[23]",
+]
+reason = "the upper bits of a warp number name its instruction buffer or quadrant, which each lane and quadrant fixes (Rohtak-WIU interface, front-end link)"
+
 
 [[inserted]]
 hold = { scan_en = 0 }
