@@ -439,9 +439,12 @@ module wiu_tb;
     case_name = "events";
     branch_path = 30'h100;
     plain_path = 30'h200;
-    program_image[branch_path + 0] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
+    // The branch comes straight after the second release. With an operation in front of it, the
+    // greedy pick of slot 1 stayed on this warp for two issue pairs, and slot 0 ran out of exits
+    // before slot 1 had any to pair with them.
+    program_image[branch_path + 0] = make_op(KIND_PLAIN, 1'b1, 6'd5, 34'd0);
     program_image[branch_path + 1] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
-    program_image[branch_path + 2] = make_op(KIND_PLAIN, 1'b1, 6'd5, 34'd0);
+    program_image[branch_path + 2] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
     program_image[branch_path + 3] = make_op(KIND_BRANCH, 1'b0, 6'd0, {26'(branch_path + 8), 8'hFF});
     for (int k = 4; k < 8; k++) program_image[branch_path + 30'(k)] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'h3FFFFFFFF);
     program_image[branch_path + 8] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
