@@ -403,6 +403,98 @@ def case_wbqueue():
     return case
 
 
+def thread_steps(case, pc, thread):
+    """Operations a thread runs from pc to its exit, or None if its path comes back to a PC."""
+    seen = set()
+    while pc not in seen:
+        seen.add(pc)
+        word = case.program[pc]
+        kind = (word >> 34) & 3
+        if kind == EXIT:
+            return len(seen)
+        if kind == BRANCH and (word >> thread) & 1:
+            pc = (word >> 8) & wm.TARGET_MASK
+        else:
+            pc += 1
+    return None
+
+
+def divergence_code(code, rng, base, length):
+    """Dense divergent branches, mostly short and forward, some backward, and exits near the end."""
+    registers = list(range(40, 48))
+    tail = base + length - 12
+    code.at(base)
+    while code.pc < base + length - 1:
+        pc = code.pc
+        choice = rng.random()
+        taken = rng.getrandbits(8)
+        reads = [rng.choice(registers) if rng.random() < 0.5 else None for _ in range(3)]
+        dest = rng.choice(registers) if rng.random() < 0.5 else None
+        if pc >= tail and choice < 0.50:
+            code.exit(dest, reads)
+        elif choice < 0.50:
+            target = min(pc + rng.choice((1, 1, 2, 3, 5, 8, 13, 21, 34)), base + length - 1)
+            code.branch(taken, target, dest, reads)
+        elif choice < 0.55 and pc > base:
+            code.branch(taken, max(base, pc - rng.randint(1, 12)), dest, reads)
+        elif choice < 0.56:
+            code.exit(dest, reads)
+        else:
+            code.plain(dest, reads)
+    code.exit(reads=(registers[0], registers[1]))
+
+
+def divergence_launches(case, rng, base, length, warps):
+    """A start PC and mask for each warp, so that each one's run has divergent branches and an
+    exit that leaves entries behind."""
+    launches = []
+    for warp in warps:
+        while True:
+            start = base + 4 * rng.randrange(length // 6)
+            mask = 0xFF if rng.random() < 0.3 else rng.randrange(1, 256)
+            trial = wm.Case()
+            trial.program = case.program
+            trial.add_group(0, 1)
+            trial.add_launch(warp, mask, 0, start)
+            dispatches = wm.run_case(trial)[0].dispatches
+            divergent = sum(1 for record in dispatches if record.kind == BRANCH and record.walk)
+            early_exits = sum(1 for record in dispatches[:-1] if record.kind == EXIT)
+            if divergent >= 2 and early_exits >= 1 and len(dispatches) <= 120:
+                break
+        launches.append((warp, mask, start))
+    return launches
+
+
+def divergence_case(name, base, comments):
+    """All 64 warps run one random image of divergent code placed at base."""
+    case, rng = new_case(name, *comments)
+    length = 120
+    shape = random.Random("divergence:%d" % SEED)
+    while True:
+        case.program = {}
+        code = Code(case, shape)
+        divergence_code(code, shape, base, length)
+        paths = [thread_steps(case, base + offset, thread) for offset in range(0, length, 4) for thread in range(8)]
+        if None not in paths:
+            break
+    case.add_group(0, 64)
+    for warp, mask, start in divergence_launches(case, rng, base, length, range(64)):
+        case.add_launch(warp, mask, 0, start)
+    return case
+
+
+def case_divergence():
+    return divergence_case("divergence", 0x2AAAA80, [
+        "random divergent branches, short forward, backward and to p+1, with exits that leave entries;",
+        "all 64 warps run one image at 0x2AAAA80 from their own start PC and mask"])
+
+
+def case_divergence_moved():
+    return divergence_case("divergence_moved", 0x1555500, [
+        "the image of the divergence case moved to 0x1555500, so that every PC bit from 7 to 25 takes",
+        "the other value, run by every warp again after its run of the divergence case"])
+
+
 # Sustained workload
 
 def random_sources(rng):
@@ -469,7 +561,7 @@ def case_workload():
 
 
 CASES = [case_latency, case_stream, case_banks, case_lists, case_barrier, case_launch_high,
-         case_collectors, case_wbqueue, case_workload]
+         case_divergence, case_divergence_moved, case_collectors, case_wbqueue, case_workload]
 
 
 def generate(output):

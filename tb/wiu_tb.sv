@@ -421,6 +421,11 @@ module wiu_tb;
         bench_fail($sformatf("warp %0d launched at %h was first sent to %h", launches[i].warp, launches[i].pc,
                              u_front_end.first_redirect_pc[launches[i].warp]));
     end
+
+    // Every warp runs the random divergence image twice, at two bases, and is launched again
+    // after its exit with no reset between.
+    run_case("divergence");
+    run_case("divergence_moved");
   endtask
 
   task automatic test_barrier();
@@ -933,6 +938,32 @@ module wiu_tb;
     config_expect(ADDR_STATUS2, 32'h0, "STATUS2 at the end");
   endtask
 
+  // Every warp leaves the first barrier and keeps issuing, and no warp is reported as arrived or
+  // exited before its final exit
+  task automatic check_workload_progress();
+    logic [31:0] value;
+    int retired_before;
+    int retired_after;
+    for (int w = 0; w < WARPS; w++) begin
+      if (launch_requested[w] && dispatched[w] < expect_count[w] &&
+          (dispatch_cycle[w].size() == 0 || cycle - dispatch_cycle[w][$] > longint'(STALL_CYCLES)))
+        bench_fail($sformatf("workload: warp %0d has not dispatched for %0d cycles, %0d of %0d done",
+                             w, STALL_CYCLES, dispatched[w], expect_count[w]));
+    end
+    retired_before = retired_count();
+    config_read(ADDR_WG_STATE, value);
+    retired_after = retired_count();
+    if (value[6:0] != 0 || int'(value[14:8]) < retired_before || int'(value[14:8]) > retired_after)
+      bench_fail($sformatf("workload: WG_STATE[0] reads %h with %0d to %0d warps retired", value, retired_before, retired_after));
+  endtask
+
+  function automatic int retired_count();
+    int total;
+    total = 0;
+    for (int w = 0; w < WARPS; w++) total += retired[w];
+    return total;
+  endfunction
+
   // Issue rate per partition over a window after every warp is launched
   task automatic test_workload();
     longint start_count [4];
@@ -950,6 +981,7 @@ module wiu_tb;
       rate += quadrant_rate / 4.0;
     end
     $display("workload: %0d dispatches checked", total_dispatched());
+    check_workload_progress();
     $display("FIGURE issue_rate %.3f", rate);
     config_expect(ADDR_STATUS, 32'h0, "STATUS after the workload");
     config_expect(ADDR_STATUS2, 32'h0, "STATUS2 after the workload");
