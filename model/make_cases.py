@@ -444,6 +444,76 @@ def divergence_code(code, rng, base, length):
     code.exit(reads=(registers[0], registers[1]))
 
 
+def hole_walk_code(code, base):
+    """Inserts the middle of three macro entries last, so the walk passes one entry, and then an
+    all-taken branch moves the head onto the second and its target goes between the first two
+    macro entries."""
+    code.at(base)
+    code.branch(0x01, base + 40)
+    code.branch(0x02, base + 60)
+    code.branch(0x04, base + 80)
+    code.branch(0x08, base + 70)
+    code.branch(0xF0, base + 65)
+    code.at(base + 40)
+    while code.pc < base + 90:
+        offset = code.pc - base
+        code.plain(40 + offset % 6, (40 + (offset + 1) % 6,))
+    code.exit(reads=(40, 41, 42))
+
+
+def backward_code(code, base):
+    """Divergent backward branches while a second entry waits, first at p+1 and then further on.
+    Threads that go back meet an escape branch that they jumped over on their way in."""
+    code.at(base)
+    code.branch(0x0F, base + 11)
+    code.branch(0xF0, base + 10)
+    code.plain(50)
+    code.plain(51, (50,))
+    code.plain(52)
+    code.branch(0xC0, base + 30)
+    code.branch(0x0C, base + 25)
+    while code.pc < base + 10:
+        code.plain(53, (52,))
+    code.branch(0xC0, base + 5)
+    code.branch(0x30, base + 20)
+    code.branch(0x0C, base + 6)
+    while code.pc < base + 40:
+        offset = code.pc - base
+        code.plain(50 + offset % 4, (50 + (offset + 2) % 4,))
+    code.exit(reads=(50, 51))
+
+
+def case_walks():
+    case, rng = new_case("walks", "list engine walks in every quadrant: a hole filled from the macro list after a walk",
+                         "has passed an entry, and divergent backward branches with a second entry at p+1 and beyond")
+    code = Code(case, rng)
+    hole_walk_code(code, 0x3000)
+    backward_code(code, 0x3100)
+    case.add_group(0, 8)
+    for quadrant in range(4):
+        case.add_launch(16 * quadrant + 5 * quadrant, 0xFF, 0, 0x3000)
+    for quadrant in range(4):
+        case.add_launch(16 * quadrant + (12 + 5 * quadrant) % 16, 0xFF, 0, 0x3100)
+    return case
+
+
+def case_redirects():
+    case, rng = new_case("redirects", "all 64 warps split at a branch, wait at one barrier and then exit from the head,",
+                         "so that 16 redirects to the other entry are pending at once in every quadrant")
+    base = 0x3200
+    case.add_group(1, 64)
+    for warp in range(64):
+        case.add_launch(warp, 0xFF, 1, base)
+    code = Code(case, rng, base)
+    code.branch(0xF0, base + 8)
+    code.barrier()
+    code.exit()
+    code.at(base + 8)
+    code.plain(12)
+    code.exit(reads=(12,))
+    return case
+
+
 def divergence_launches(case, rng, base, length, warps):
     """A start PC and mask for each warp, so that each one's run has divergent branches and an
     exit that leaves entries behind."""
@@ -561,7 +631,7 @@ def case_workload():
 
 
 CASES = [case_latency, case_stream, case_banks, case_lists, case_barrier, case_launch_high,
-         case_divergence, case_divergence_moved, case_collectors, case_wbqueue, case_workload]
+         case_divergence, case_divergence_moved, case_walks, case_redirects, case_collectors, case_wbqueue, case_workload]
 
 
 def generate(output):

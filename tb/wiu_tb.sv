@@ -426,6 +426,7 @@ module wiu_tb;
     // after its exit with no reset between.
     run_case("divergence");
     run_case("divergence_moved");
+    run_case("walks");
   endtask
 
   task automatic test_barrier();
@@ -481,6 +482,9 @@ module wiu_tb;
     if (u_lanes.exit_pairs == 0) bench_fail("events: no cycle dispatched two exits in one quadrant");
     if (u_lanes.resolutions_near_exit_pairs == 0) bench_fail("events: no two exits met a branch resolution");
     if (u_lanes.exits_everywhere == 0) bench_fail("events: no cycle dispatched exits in all four quadrants");
+
+    // Sixteen redirects pending at once in each quadrant, for the front end's order check
+    run_case("redirects");
   endtask
 
   task automatic test_collectors();

@@ -27,6 +27,8 @@ module wiu_tb_front_end
   logic [29:0] first_redirect_pc [WARPS];
   int          sent [WARPS];
   int          next_warp [8];
+  int          last_redirect [4];
+  longint      redirect_delay;
 
   // Lane traffic that a test places directly
   logic [7:0]  inject_valid = '0;
@@ -51,6 +53,29 @@ module wiu_tb_front_end
       sent[w] = 0;
     end
     for (int i = 0; i < 8; i++) next_warp[i] = 0;
+    for (int w = 0; w < WARPS; w++) redirect_owed[w] = -1;
+    for (int q = 0; q < 4; q++) last_redirect[q] = 15;
+    redirect_delay = 1000;
+  endfunction
+
+  // Redirects go round robin over the warps of a quadrant. An exit that leaves entries makes its
+  // redirect pending from the cycle it is dispatched, so a redirect for warp g must not pass over
+  // such a warp that lies between the last one reported and g. The delay from the exit to its
+  // redirect is taken as the least one seen, which is never below the true one.
+  function automatic void check_redirect_order(int q, int warp);
+    int local_warp;
+    local_warp = warp % 16;
+    if (redirect_owed[warp] >= 0 && cycle - redirect_owed[warp] < redirect_delay) redirect_delay = cycle - redirect_owed[warp];
+    for (int step = 1; step < 16; step++) begin
+      int other;
+      other = 16 * q + (last_redirect[q] + step) % 16;
+      if (other == warp) break;
+      if (redirect_owed[other] >= 0 && redirect_owed[other] + redirect_delay <= cycle)
+        bench_fail($sformatf("cycle %0d: redirect of warp %0d after warp %0d passes over warp %0d, whose exit at cycle %0d left entries",
+                             cycle, warp, 16 * q + last_redirect[q], other, redirect_owed[other]));
+    end
+    last_redirect[q] = local_warp;
+    redirect_owed[warp] = -1;
   endfunction
 
   // Place an operation on a lane at the next edge, outside the model's own fetch
@@ -99,6 +124,7 @@ module wiu_tb_front_end
           if (!launch_requested[warp]) bench_fail($sformatf("cycle %0d: redirect for warp %0d, which was never launched", cycle, warp));
           if (fetching[warp]) bench_fail($sformatf("cycle %0d: redirect for warp %0d to %h while it is still fetched at %h", cycle, warp, pc, fetch_pc[warp]));
           if (!program_image.exists(pc)) bench_fail($sformatf("cycle %0d: redirect for warp %0d to %h, where the program has no operation", cycle, warp, pc));
+          check_redirect_order(q, warp);
           if (redirects[warp] == 0) first_redirect_pc[warp] = pc;
           fetching[warp] = 1;
           fetch_pc[warp] = pc;

@@ -188,6 +188,7 @@ module wiu_tb_lanes
     after_barrier[warp] = (op[35:34] == KIND_BARRIER);
     if (op[35:34] == KIND_BARRIER) barriers_done[warp]++;
     if (op[35:34] == KIND_EXIT && index == expect_count[warp] - 1 && expect_final[warp] == FINAL_EXIT) retired[warp] = 1;
+    if (op[35:34] == KIND_EXIT && index < expect_count[warp] - 1) redirect_owed[warp] = cycle;
 
     // Lane results
     if (op[39]) begin

@@ -58,6 +58,7 @@ package wiu_tb_pkg;
   int          barriers_done [WARPS];
   bit          after_barrier [WARPS];
   bit          retired [WARPS];
+  longint      redirect_owed [WARPS];
   longint      last_dispatch_cycle;
   bit          traffic_on;
   bit          trace;
