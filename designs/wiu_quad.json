@@ -24,6 +24,8 @@
     "top": "wiu_tb",
     "instance": "dut.u_quad0",
     "files": [
+      "sim/macros/fakeregfile_64x64.sv",
+      "sim/macros/fakeram7_64x28.sv",
       "rtl/wiu_sync.sv",
       "rtl/wiu_ib_ram.sv",
       "rtl/wiu_warp_ram.sv",
