@@ -26,6 +26,9 @@ b2    wiu          bench, three           --           --         --        --  
 t2    wiu          clock tree, failed     --           --         --        --             --        tree of 110 levels, 2.2 ns
 t3    wiu          detailed route (q2's   +24.5        0          +8.7      none left      0         die 220.8 x 806.0 um,
                    routed views)                                                                     channels 8.16 um
+b3    wiu          bench, three           --           --         --        --             --        12 of 12 runs pass, issue
+                   collectors, new cases                                                             rate 1.180, mutants 27/30
+                                                                                                     and 18/20
 f1    flat         t1 with q2 (mismatched -58.7        -470.1     -19.0     --             --        insertion 501 ps,
                    pair)                                                                             skew 89 ps
 f2    flat         t3 with q2             +24.6 func   0          +0.5 func --             --        insertion 492 ps, skew
@@ -42,6 +45,6 @@ failed only because the events row of ``signoff/pending`` was keyed
 ``test=events`` instead of the bench item ``run/test=events``. After the fix,
 ``signoff run signoff/wiu.toml --only lock,design,bench`` ended OPEN.
 
-Records: ``sizing.rst`` (s1, b1, b2), ``wiu_quad.rst`` (q1, q2) and
+Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3), ``wiu_quad.rst`` (q1, q2) and
 ``wiu.rst`` (t1 to t3). The flat runs f1 and f2 are recorded in
 ``doc/budgets.rst``. ``wiu_place.png`` is t3's placement.

@@ -25,6 +25,23 @@ exits in one quadrant, which it checks for, and fails. Moving the exits
 straight after the release did not help. It is listed in ``signoff/pending``.
 The other eleven runs pass, latency is 7 cycles.
 
-The synthesized partition at three collectors, after the change of the
-dispatched operation's bits 45:40, has 72,788 cells and 17,067 registers
-(q2's synthesis).
+The cause was the branch warp's plain operation between the second release
+and its branch. The greedy pick of slot 1 stayed on that warp for two issue
+pairs, while slot 0 issued its four exits alone, so no cycle had an exit
+from each slot. With the plain operation moved ahead of the first barrier,
+every quadrant dispatches one exit pair met by the held resolution, and the
+run passes (b3). Both columns below are the events run on the Verilator
+build of the RTL:
+
+========================================= ======= =======
+Events run, three collectors              05431b2 11e5ae2
+========================================= ======= =======
+cycles with two barriers in one quadrant  8       8
+cycles with two exits in one quadrant     0       4
+resolutions within 3 cycles of two exits  0       4
+cycles with exits in all four quadrants   8       6
+========================================= ======= =======
+
+Note that the old arrangement passed on the sign-off's mutant build, where
+launches came 102 cycles apart instead of 94, so its outcome hung on timing.
+The new one passes on both builds and with five random start states.
