@@ -527,6 +527,58 @@ module wiu_tb;
              u_lanes.max_outstanding[1], u_lanes.longest_same_bank_run[1]);
     if (u_lanes.max_outstanding[1] < 31) bench_fail($sformatf("wbqueue: only %0d writes outstanding, the write limit was not reached", u_lanes.max_outstanding[1]));
     if (u_lanes.longest_same_bank_run[1] < 20) bench_fail($sformatf("wbqueue: same-bank pairs for only %0d cycles in a row, 20 wanted", u_lanes.longest_same_bank_run[1]));
+    test_count_limit();
+  endtask
+
+  // In each quadrant, local warps 0 and 8 write with every writeback held until the write count
+  // stops them at its limit. Each other warp then runs six operations that write nothing,
+  // which must all leave while the writes are held, and two writes, which must wait.
+  task automatic test_count_limit();
+    bit noted [WARPS];
+    int left;
+    clear_case();
+    case_name = "count limit";
+    set_group(2, 64);
+    for (int k = 0; k < 16; k++) program_image[30'h1800 + 30'(k)] = make_op(KIND_PLAIN, 1'b1, 6'(16 + k), 34'd0);
+    program_image[30'h1810] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    for (int k = 0; k < 6; k++) program_image[30'h1900 + 30'(k)] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'(k));
+    program_image[30'h1906] = make_op(KIND_PLAIN, 1'b1, 6'd40, 34'd0);
+    program_image[30'h1907] = make_op(KIND_PLAIN, 1'b1, 6'd41, 34'd0);
+    program_image[30'h1908] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    for (int q = 0; q < 4; q++) begin
+      add_launch(16 * q, 8'hFF, 2, 30'h1800);
+      add_launch(16 * q + 8, 8'hFF, 2, 30'h1800);
+      for (int j = 1; j < 16; j++) begin
+        if (j != 8) add_launch(16 * q + j, (j % 3 == 0) ? 8'h3C : 8'hFF, 2, 30'h1900);
+      end
+    end
+    derive_all_expect();
+    u_lanes.hold_writebacks = 1;
+    u_lanes.hold_target = 64;
+    u_lanes.hold_idle_cycles = 400;
+    foreach (noted[w]) noted[w] = 0;
+    left = 56;
+    fork
+      launch_all();
+      while (left > 0) begin
+        @(posedge clk);
+        for (int w = 0; w < WARPS; w++) begin
+          if (w % 8 != 0 && !noted[w] && launch_requested[w] && dispatched[w] >= 6) begin
+            noted[w] = 1;
+            left--;
+            if (u_lanes.outstanding_writes[w / 16] < 31)
+              bench_fail($sformatf("count limit: warp %0d left its operations that write nothing with only %0d writes outstanding",
+                                   w, u_lanes.outstanding_writes[w / 16]));
+          end
+        end
+      end
+    join
+    u_lanes.hold_target = 31;
+    u_lanes.hold_idle_cycles = 24;
+    wait_case_done();
+    u_lanes.hold_writebacks = 0;
+    check_final_states();
+    $display("count limit: 56 warps passed the held writes with operations that write nothing, and waited to write");
   endtask
 
   // Register k of warp j sits in bank k mod 8
