@@ -421,6 +421,12 @@ module wiu_tb;
         bench_fail($sformatf("warp %0d launched at %h was first sent to %h", launches[i].warp, launches[i].pc,
                              u_front_end.first_redirect_pc[launches[i].warp]));
     end
+
+    // Every warp runs the random divergence image twice, at two bases, and is launched again
+    // after its exit with no reset between.
+    run_case("divergence");
+    run_case("divergence_moved");
+    run_case("walks");
   endtask
 
   task automatic test_barrier();
@@ -439,9 +445,12 @@ module wiu_tb;
     case_name = "events";
     branch_path = 30'h100;
     plain_path = 30'h200;
-    program_image[branch_path + 0] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
+    // The branch comes straight after the second release. With an operation in front of it, the
+    // greedy pick of slot 1 stayed on this warp for two issue pairs, and slot 0 ran out of exits
+    // before slot 1 had any to pair with them.
+    program_image[branch_path + 0] = make_op(KIND_PLAIN, 1'b1, 6'd5, 34'd0);
     program_image[branch_path + 1] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
-    program_image[branch_path + 2] = make_op(KIND_PLAIN, 1'b1, 6'd5, 34'd0);
+    program_image[branch_path + 2] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
     program_image[branch_path + 3] = make_op(KIND_BRANCH, 1'b0, 6'd0, {26'(branch_path + 8), 8'hFF});
     for (int k = 4; k < 8; k++) program_image[branch_path + 30'(k)] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'h3FFFFFFFF);
     program_image[branch_path + 8] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
@@ -473,6 +482,9 @@ module wiu_tb;
     if (u_lanes.exit_pairs == 0) bench_fail("events: no cycle dispatched two exits in one quadrant");
     if (u_lanes.resolutions_near_exit_pairs == 0) bench_fail("events: no two exits met a branch resolution");
     if (u_lanes.exits_everywhere == 0) bench_fail("events: no cycle dispatched exits in all four quadrants");
+
+    // Sixteen redirects pending at once in each quadrant, for the front end's order check
+    run_case("redirects");
   endtask
 
   task automatic test_collectors();
@@ -515,6 +527,58 @@ module wiu_tb;
              u_lanes.max_outstanding[1], u_lanes.longest_same_bank_run[1]);
     if (u_lanes.max_outstanding[1] < 31) bench_fail($sformatf("wbqueue: only %0d writes outstanding, the write limit was not reached", u_lanes.max_outstanding[1]));
     if (u_lanes.longest_same_bank_run[1] < 20) bench_fail($sformatf("wbqueue: same-bank pairs for only %0d cycles in a row, 20 wanted", u_lanes.longest_same_bank_run[1]));
+    test_count_limit();
+  endtask
+
+  // In each quadrant, local warps 0 and 8 write with every writeback held until the write count
+  // stops them at its limit. Each other warp then runs six operations that write nothing,
+  // which must all leave while the writes are held, and two writes, which must wait.
+  task automatic test_count_limit();
+    bit noted [WARPS];
+    int left;
+    clear_case();
+    case_name = "count limit";
+    set_group(2, 64);
+    for (int k = 0; k < 16; k++) program_image[30'h1800 + 30'(k)] = make_op(KIND_PLAIN, 1'b1, 6'(16 + k), 34'd0);
+    program_image[30'h1810] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    for (int k = 0; k < 6; k++) program_image[30'h1900 + 30'(k)] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'(k));
+    program_image[30'h1906] = make_op(KIND_PLAIN, 1'b1, 6'd40, 34'd0);
+    program_image[30'h1907] = make_op(KIND_PLAIN, 1'b1, 6'd41, 34'd0);
+    program_image[30'h1908] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    for (int q = 0; q < 4; q++) begin
+      add_launch(16 * q, 8'hFF, 2, 30'h1800);
+      add_launch(16 * q + 8, 8'hFF, 2, 30'h1800);
+      for (int j = 1; j < 16; j++) begin
+        if (j != 8) add_launch(16 * q + j, (j % 3 == 0) ? 8'h3C : 8'hFF, 2, 30'h1900);
+      end
+    end
+    derive_all_expect();
+    u_lanes.hold_writebacks = 1;
+    u_lanes.hold_target = 64;
+    u_lanes.hold_idle_cycles = 400;
+    foreach (noted[w]) noted[w] = 0;
+    left = 56;
+    fork
+      launch_all();
+      while (left > 0) begin
+        @(posedge clk);
+        for (int w = 0; w < WARPS; w++) begin
+          if (w % 8 != 0 && !noted[w] && launch_requested[w] && dispatched[w] >= 6) begin
+            noted[w] = 1;
+            left--;
+            if (u_lanes.outstanding_writes[w / 16] < 31)
+              bench_fail($sformatf("count limit: warp %0d left its operations that write nothing with only %0d writes outstanding",
+                                   w, u_lanes.outstanding_writes[w / 16]));
+          end
+        end
+      end
+    join
+    u_lanes.hold_target = 31;
+    u_lanes.hold_idle_cycles = 24;
+    wait_case_done();
+    u_lanes.hold_writebacks = 0;
+    check_final_states();
+    $display("count limit: 56 warps passed the held writes with operations that write nothing, and waited to write");
   endtask
 
   // Register k of warp j sits in bank k mod 8
@@ -930,6 +994,32 @@ module wiu_tb;
     config_expect(ADDR_STATUS2, 32'h0, "STATUS2 at the end");
   endtask
 
+  // Every warp leaves the first barrier and keeps issuing, and no warp is reported as arrived or
+  // exited before its final exit
+  task automatic check_workload_progress();
+    logic [31:0] value;
+    int retired_before;
+    int retired_after;
+    for (int w = 0; w < WARPS; w++) begin
+      if (launch_requested[w] && dispatched[w] < expect_count[w] &&
+          (dispatch_cycle[w].size() == 0 || cycle - dispatch_cycle[w][$] > longint'(STALL_CYCLES)))
+        bench_fail($sformatf("workload: warp %0d has not dispatched for %0d cycles, %0d of %0d done",
+                             w, STALL_CYCLES, dispatched[w], expect_count[w]));
+    end
+    retired_before = retired_count();
+    config_read(ADDR_WG_STATE, value);
+    retired_after = retired_count();
+    if (value[6:0] != 0 || int'(value[14:8]) < retired_before || int'(value[14:8]) > retired_after)
+      bench_fail($sformatf("workload: WG_STATE[0] reads %h with %0d to %0d warps retired", value, retired_before, retired_after));
+  endtask
+
+  function automatic int retired_count();
+    int total;
+    total = 0;
+    for (int w = 0; w < WARPS; w++) total += retired[w];
+    return total;
+  endfunction
+
   // Issue rate per partition over a window after every warp is launched
   task automatic test_workload();
     longint start_count [4];
@@ -947,6 +1037,7 @@ module wiu_tb;
       rate += quadrant_rate / 4.0;
     end
     $display("workload: %0d dispatches checked", total_dispatched());
+    check_workload_progress();
     $display("FIGURE issue_rate %.3f", rate);
     config_expect(ADDR_STATUS, 32'h0, "STATUS after the workload");
     config_expect(ADDR_STATUS2, 32'h0, "STATUS2 after the workload");
