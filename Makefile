@@ -49,7 +49,7 @@ collectors:
 
 # Sign-off checks that need no layout
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/wiu.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function-wiu
