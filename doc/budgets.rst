@@ -206,6 +206,42 @@ yet (42 endpoints). They are listed as open.
 
 .. include:: budget_slack_run2.inc
 
+Flat runs 3 to 5
+----------------
+
+These runs follow the layouts of the first full pass. Flat run 3 times t4
+with q2, after the top's shift constraints bounded the crossings between
+``cfg_clk`` and ``clk``. Flat run 4 times t5 with q3 (partition port
+buffers), and flat run 5 times t6 with q4 (the re-stitch fix), the pair
+that went to sign-off.
+
+====== ============ ========= ========= =========== ====== ============
+Run    Func SS      Func FF   Shift FF  Insertion   Skew   Partitions
+       setup (ps)   hold (ps) hold (ps) (ps)        (ps)   vs spine (ps)
+====== ============ ========= ========= =========== ====== ============
+3      +20.9        +4.0      +4.0      470.5       58.0   +0.8 to +15.6
+4      +32.4        +4.8      +4.8      503.7       65.6   +18.0 to +20.1
+5      +1.2         +3.2      +3.2      507.9       58.7   +9.7 to +15.2
+====== ============ ========= ========= =========== ====== ============
+
+No session of these runs has a failing endpoint. In flat run 5 the worst
+setup path is the ``ib_free`` hop from ``u_quad2`` to its spine section
+(``u_staging.ib_free_warp[1]`` to the section's buffer macro), and the
+outputs to the spine from ``u_quad2`` keep only 1.2 ps. The worst hold is
+on a top output, ``fe_redirect_pc[91]``. Worst slack of each port group in
+flat run 5 (setup at func SS, hold at func FF, over all four instances):
+
+================= ======== ========== ======== ========
+Group             Budget   Least      Most     Hold
+================= ======== ========== ======== ========
+refill inputs     340      174.9      192.2    56.4
+spine inputs      200      119.2      153.4    23.2
+spine outputs     200      1.2        52.1     46.8
+dispatch outputs  380      46.1       88.7     21.9
+writeback inputs  420      88.6       94.3     14.3
+branch inputs     440      130.2      137.7    24.9
+================= ======== ========== ======== ========
+
 Rebudget
 --------
 

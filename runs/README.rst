@@ -34,6 +34,26 @@ f1    flat         t1 with q2 (mismatched -58.7        -470.1     -19.0     --  
 f2    flat         t3 with q2             +24.6 func   0          +0.5 func --             --        insertion 492 ps, skew
                                           (shift: hold                                               62 ps, partitions +6.7 to
                                           -333.5)                                                    +17.7 ps on the spine
+t4    wiu          detailed route (shift  +17.2        0          +6.4      none left      0         die 220.8 x 806.0 um
+                   crossings bounded)
+f3    flat         t4 with q2             +20.9        0          +4.0      --             --        insertion 471 ps, skew
+                                                                                                     58 ps, shift hold met
+p1    wiu_quad     sign-off, whole run    +47.2        0          +3.0      --             0         FAIL: port buffers,
+                   on q2                                                                             bench setup, time-out
+q3    wiu_quad     detailed route (port   +51.3        0          +6.9      none left      0         one undriven net after
+                   buffers)                                                                          the re-stitch
+t5    wiu          detailed route (q3's   +32.1        0          +5.1      none left      0         7,539 hold cells
+                   views)
+f4    flat         t5 with q3             +32.4        0          +4.8      --             --        insertion 504 ps, skew
+                                                                                                     66 ps
+w0    wiu          sign-off layout and    --           --         --        --             --        all passed but 32
+                   timing checks on t5                                                               constant outputs
+q4    wiu_quad     detailed route         +44.2        0          +7.0      none left      0         24,012 um2 cells, 66%
+                   (re-stitch fix)
+t6    wiu          detailed route (q4's   +0.7         0          +9.2      none left      0         18,551 hold cells
+                   views)
+f5    flat         t6 with q4             +1.2         0          +3.2      --             --        insertion 508 ps, skew
+                                                                                                     59 ps
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 30dc0bc:

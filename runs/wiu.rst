@@ -31,3 +31,45 @@ partition (f2, in ``doc/budgets.rst``) meets the functional mode at every
 corner: insertion 491.8 ps, skew 61.7 ps, partitions 6.7 to 17.7 ps after
 the spine. The shift mode misses hold between the two clocks in the
 configuration port, which stays open.
+
+t4 to t6 and the top's first sign-off checks
+--------------------------------------------
+
+t4 reran t3's flow after the shift-mode constraints of the configuration
+port were bounded. It routed with +17.2 ps setup and +6.4 ps hold and no
+router violation. Flat run 3 (t4 with q2) then met hold in shift mode too,
+at +4.0 ps, where flat run 2 had missed by 333.5 ps.
+
+t5 is the same top on q3's views (partition port buffers), routed with
++32.1 ps and +5.1 ps, and t6 on q4's views (the re-stitch fix), routed
+with +0.7 ps and +9.2 ps. Both have no router violation. The top's hold
+repair grows with each partition view: 7,539 delay cells at global route
+in t5 and 18,551 in t6, nearly all on paths from unit inputs into the
+spine sections (``intake_op``, 67 ps short before repair) and on dispatch
+outputs. This is the weakness noted for t1, and it costs t6 most of its
+setup margin.
+
+w0 is ``signoff run --only`` of the layout and timing checks on t5, stopped
+during the timing audit. Everything that finished passed but one item:
+
+============ ======= ===================================================
+Check        Verdict Figure or cause
+============ ======= ===================================================
+slack        PASS    36 of 36 items
+electrical   PASS    13 of 13 items
+routing      PASS    6 of 6 items
+lvs          PASS    the partition traced to its pins
+macros       PASS    15 of 15 items
+grid         PASS    7 of 7 items
+crossings    PASS    6 of 6 items
+structure    FAIL    32 constant outputs: the upper warp-number bits of
+                     ``fe_credit_warp`` and ``fe_redirect_warp``
+============ ======= ===================================================
+
+Those bits are fixed by the interface (each lane carries the warps of one
+instruction buffer, and each quadrant reports its own warps), so they are
+now listed under ``[[allow]]`` with that reason.
+
+Flat run 5 (t6 with q4, ``doc/budgets.rst``) meets every mode and corner:
+setup +1.2 ps on the ``ib_free`` hop from ``u_quad2``, hold +3.2 ps,
+insertion 507.9 ps and skew 58.7 ps.

@@ -27,3 +27,56 @@ cleared; detailed routing ended with no violation. The scan-shift check
 passed on q2's placed netlist: 16 chains of 1,064 to 1,065 flops, 17,037 in
 all, each inverting once per flop. Sign-off's own timing, DRC and LVS have
 not been run on this layout.
+
+First sign-off run (p1)
+-----------------------
+
+p1 is the first whole ``signoff run`` of the partition, on q2's layout with
+the denser list-macro grid (commit 05431b2 plus that grid), streamed to GDS
+by ``scripts/gds_merge.py``. It ended FAIL after 88 minutes. What passed
+and what did not:
+
+============ ======= ===================================================================
+Check        Verdict Figure or cause
+============ ======= ===================================================================
+slack        PASS    setup +47.2 ps (func SS), hold +3.0 ps (func FF), 36 of 36 items
+drc          PASS    0 violations, 48,277 markers in rules that stock blocks break too
+lvs          PASS    7 of 7, register files taken as black boxes at their LEF pins
+routing      PASS    0 router violations, 1,021,167 um of wire
+placement    PASS    65.95% utilization, 194.4 um square die
+equiv, rtl   PASS    with scan_en = 0
+electrical   FAIL    28 ports met logic with no buffer (``ib_valid``, ``ib_warp`` ...)
+sdc, clocks, ERROR   the timing audit had not finished after the 60-minute time-out
+constrained,
+exceptions
+bench and    ERROR   the partition's bench did not build: the top's memories had no
+all that             [[macro]] entry in the partition's configuration
+needs it
+record       ERROR   no row in ``runs/signoff.csv`` yet
+============ ======= ===================================================================
+
+The worst setup path runs from a list macro's read data into
+``u_list.entry_before``::
+
+   pass setup/func/SS 0.047156 ns, u_list.g_ram[1].u_ram.u_macro/rdata_out[1] to u_list.entry_before$_DFFE_PP_/D
+   pass hold/func/FF 0.00296 ns, u_list.engine_warp[0]$_DFFE_PP_/QN to u_list.g_ram[0].u_ram.u_macro/raddr_in[3]
+
+Paths that touch a register-file macro rest on its typical-only Liberty and
+are estimates. Fixes that followed: every partition port gets a BUFx4 in
+placement (q3), the partition's configuration names the top's two memories
+with their models, and the sign-off runs with ``patience = 3``.
+
+q3 and the undriven net
+-----------------------
+
+q3 is q2's flow with the port buffers. It routed with +51.3 ps setup and
++6.9 ps hold and no router violation, and the port check of p1 would have
+passed. A second whole run (p2, stopped after 50 minutes) then failed
+``structure`` on one undriven pin, ``_38901_.C1``. The clock-tree stage
+re-stitches the chains. It removed the scan-out buffer of chain 14, whose
+output net placement repair had also given seven functional loads, so
+those loads lost their driver. ``scan_unstitch`` now moves such loads back
+to the buffer's input before it removes the buffer, and every stage now
+stops on a signal net with loads and no driver (``check_driven`` in
+``save_stage``). That check failed on q3's clock-tree database with
+``net11066`` and passes on q2's.
