@@ -102,6 +102,12 @@ names = [
 reason = "the upper bits of a warp number name its instruction buffer or quadrant, which each lane and quadrant fixes (Rohtak-WIU interface, front-end link)"
 
 
+# The bump sites are written by the top's power-grid stage and committed, so a run reads them
+# without the layout; this holds the copy to the last build.
+[[rebuilt]]
+committed = "signoff/wiu.bumps.toml"
+built = "build/wiu/bumps.toml"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
