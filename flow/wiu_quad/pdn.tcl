@@ -17,7 +17,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Each macro takes M5 straps of its own onto its M4 supply bars, at a pitch that keeps every strap over
-# the bars. The list macros, in the control band where M5 is free, get twice as many, because only one
+# the bars. The list macros, in the control band where M5 is free, get four times as many, because only one
 # M6 strap of each net crosses some of them.
 define_pdn_grid -name registers -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo {0 0 0 0}
 add_pdn_stripe -grid registers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.5
@@ -25,7 +25,7 @@ add_pdn_connect -grid registers -layers {M4 M5}
 add_pdn_connect -grid registers -layers {M5 M6}
 
 define_pdn_grid -name lists -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {0 0 0 0}
-add_pdn_stripe -grid lists -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.5
+add_pdn_stripe -grid lists -layer M5 -width 0.12 -spacing 0.072 -pitch 0.6 -offset 0.3
 add_pdn_connect -grid lists -layers {M4 M5}
 add_pdn_connect -grid lists -layers {M5 M6}
 
