@@ -54,17 +54,26 @@ t6    wiu          detailed route (q4's   +0.7         0          +9.2      none
                    views)
 f5    flat         t6 with q4             +1.2         0          +3.2      --             --        insertion 508 ps, skew
                                                                                                      59 ps
+w1    wiu          sign-off, all layout,  +6.6         0          +9.0      --             --        18 checks pass; IR could
+                   logic and timing                                                                  not run (old bump sites)
+                   checks on t6
+w2    wiu          sign-off power, IR     --           --         --        --             --        77.8 mW; VDD drop 2.19%
+                   on t6                                                                             (limit 2%)
+q5    wiu_quad     detailed route (0.6 um +49.1        0          +5.7      none left      0         IR 1.12% VDD, 1.19% VSS
+                   list-macro straps)                                                                (limit 1%)
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
-A clean checkout ran ``.ci/run`` with an empty HOME at commit 30dc0bc:
-synthesis and size 48 s, both levels through detailed routing with the
-floorplan, scan-shift and four-state checks and the partition's early check
-856 s, the top's early check 204 s, equivalence of both levels 72 s, all
-passing, and the sign-off's function checks 1,619 s beside them. Those
-failed only because the events row of ``signoff/pending`` was keyed
-``test=events`` instead of the bench item ``run/test=events``. After the fix,
-``signoff run signoff/wiu.toml --only lock,design,bench`` ended OPEN.
+A clean checkout ran ``.ci/run`` with an empty HOME at commit 9571a0a and
+passed: synthesis and size 37 s, both levels through detailed routing with
+the floorplan, scan-shift and four-state checks and the partition's early
+check 769 s, the top's early check 202 s, equivalence of both levels 74 s,
+and the sign-off's lock, design, bench, mutant and coverage checks 1,124 s
+beside them. The commits after it change the list-macro grid (q5) and the
+documents.
 
-Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3), ``wiu_quad.rst`` (q1, q2) and
-``wiu.rst`` (t1 to t3). The flat runs f1 and f2 are recorded in
-``doc/budgets.rst``. ``wiu_place.png`` is t3's placement.
+Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
+``wiu_quad.rst`` (q1 to q5, p1 to p3) and ``wiu.rst`` (t1 to t6, w0 to
+w2). The flat runs f1 to f5 are recorded in ``doc/budgets.rst``.
+``wiu_place.png`` is t3's placement and ``wiu_quad_route.png`` q5's routed
+partition. ``excerpts/`` holds short excerpts of the sign-off reports and
+flat timing.

@@ -73,3 +73,37 @@ now listed under ``[[allow]]`` with that reason.
 Flat run 5 (t6 with q4, ``doc/budgets.rst``) meets every mode and corner:
 setup +1.2 ps on the ``ib_free`` hop from ``u_quad2``, hold +3.2 ps,
 insertion 507.9 ps and skew 58.7 ps.
+
+Sign-off of the top in parts (w1, w2)
+-------------------------------------
+
+The top has had no whole sign-off run yet. w1 ran every layout, logic and
+timing check that does not rest on the partition's own run on t6 (with q4's
+views and GDS), and w2 the power, IR and rebuilt checks after the bump
+sites were renewed. The bench, coverage and mutant checks of the unit ran
+on the testbench's final commit (b3). Not run at the top: drc, levels,
+record and the whole run itself.
+
+============ ======= ===================================================
+Check        Verdict Figure or cause
+============ ======= ===================================================
+slack        PASS    setup +6.6 ps on the ``ib_free`` hop from
+                     ``u_quad2``, hold +9.0 ps on ``cfg_wdata[7]``
+sdc,         PASS    8 exceptions over 308 endpoints, 34,436 endpoints
+exceptions,          timed
+constrained,
+clocks
+electrical   PASS    13 of 13 items
+structure    PASS    the 32 constant warp-number bits listed
+lvs, routing PASS    the partition traced to its pins
+power        PASS    77.8 mW on the workload run
+ir           FAIL    VDD 2.19% (15.3 mV) at spine buffer macro
+                     ``u_spine.g_section[0]...u_buffer.u_ram`` against
+                     2%; VSS within
+============ ======= ===================================================
+
+w1's first IR attempt could not run: the committed bump sites came from an
+older floorplan and lay above the die. They are now renewed from the top's
+grid stage and held to the build by a ``[[rebuilt]]`` entry. The top's
+drop, like the partition's, peaks where a macro's current enters its
+supply bars, here a spine buffer register file.

@@ -80,3 +80,26 @@ to the buffer's input before it removes the buffer, and every stage now
 stops on a signal net with loads and no driver (``check_driven`` in
 ``save_stage``). That check failed on q3's clock-tree database with
 ``net11066`` and passes on q2's.
+
+IR drop at the list macros (q5)
+-------------------------------
+
+p3 measured 1.81% (VDD) and 1.88% (VSS) of static drop at list macro 3,
+against the partition's 1% share. In the sign-off's current map the
+macro's supply current enters at the corner of its lowest M4 bar, and the
+largest branch currents are the first few V4 and V5 cuts beside it, on the
+macro grid's M5 straps (pitch 1.2 um). q5 halves that pitch to 0.6 um over
+the list macros only.
+
+====== ================ ========= ========= ============ ========
+Layout List M5 pitch    VDD drop  VSS drop  Setup / hold Router
+====== ================ ========= ========= ============ ========
+q4     1.2 um           1.81%     1.88%     +44.2 / +7.0 0
+q5     0.6 um           1.12%     1.19%     +49.1 / +5.7 0
+====== ================ ========= ========= ============ ========
+
+q4's figures are from p3 and q5's from a run of the power and IR checks
+alone. q5 still misses by about 0.15 points. The next step is more M6
+supply straps across the control band, where one strap of each net now
+crosses some list macros. q5 is the layout that the current flow builds;
+no whole sign-off run has been made on it.
