@@ -54,6 +54,8 @@ t6    wiu          detailed route (q4's   +0.7         0          +9.2      none
                    views)
 f5    flat         t6 with q4             +1.2         0          +3.2      --             --        insertion 508 ps, skew
                                                                                                      59 ps
+p3    wiu_quad     sign-off, whole run    +49.0        0          +6.9      --             0         FAIL: IR 1.81/1.88%; old
+                   on q4                                                                             events run; 22 passed
 w1    wiu          sign-off, all layout,  +6.6         0          +9.0      --             --        18 checks pass; IR could
                    logic and timing                                                                  not run (old bump sites)
                    checks on t6
@@ -74,6 +76,7 @@ documents.
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q5, p1 to p3) and ``wiu.rst`` (t1 to t6, w0 to
 w2). The flat runs f1 to f5 are recorded in ``doc/budgets.rst``.
-``wiu_place.png`` is t3's placement and ``wiu_quad_route.png`` q5's routed
+``signoff.csv`` holds the figures that p3 recorded (``signoff run
+--record``), against which later runs are compared. ``wiu_place.png`` is t3's placement and ``wiu_quad_route.png`` q5's routed
 partition. ``excerpts/`` holds short excerpts of the sign-off reports and
 flat timing.

@@ -103,3 +103,41 @@ alone. q5 still misses by about 0.15 points. The next step is more M6
 supply straps across the control band, where one strap of each net now
 crosses some list macros. q5 is the layout that the current flow builds;
 no whole sign-off run has been made on it.
+
+Whole sign-off run p3 (q4)
+--------------------------
+
+p3 is the partition's whole run on q4 with ``patience = 3``, at commit
+20402bb. It took 175 minutes, most of it in the timing audit, which walks
+the 2,544 ports one at a time (about 80 minutes in each mode). It ended
+FAIL with 22 checks passing and ``--record`` wrote its figures to
+``runs/signoff.csv``.
+
+============== ======= =================================================================
+Check          Verdict Figure or cause
+============== ======= =================================================================
+slack          PASS    setup +49.0 ps (``u_list.engine_head_pc`` to ``target_before_next``),
+                       hold +6.9 ps, shift hold +6.9 ps
+sdc, clocks,   PASS    2 exceptions, 82,100 endpoints timed
+constrained,
+exceptions
+electrical     PASS    every port now meets a buffer
+structure      PASS    no undriven net after the re-stitch fix
+drc            PASS    0 errors on 80 windows, 48,308 markers in rules stock blocks break
+lvs, routing   PASS    register files taken as black boxes
+equiv, rtl     PASS    with scan_en = 0
+power          PASS    327.7 mW on the workload run, macros at the specification's mW
+ir             FAIL    VDD 1.81%, VSS 1.88% at list macro 3 (limit 1%), see q5 above
+bench          OPEN    the events run as it stood before the testbench work (listed then)
+coverage,      FAIL    the same events run failed inside each of them
+mutants,
+gatesim
+============== ======= =================================================================
+
+The bench, coverage, mutant and gate-level checks in p3 ran the testbench
+of commit 20402bb, whose events run did not yet make two exits in one
+cycle. The testbench work that followed (b3) fixed that run; its own
+sign-off runs at f3f426b pass the partition's bench (12 of 12) and reach
+100% of lines and branches, and catch 25 of 30 mutants, one short of the
+bar, which is listed. Gate-level simulation has not been rerun on the
+new testbench.
