@@ -63,6 +63,8 @@ w2    wiu          sign-off power, IR     --           --         --        --  
                    on t6                                                                             (limit 2%)
 q5    wiu_quad     detailed route (0.6 um +49.1        0          +5.7      none left      0         IR 1.12% VDD, 1.19% VSS
                    list-macro straps)                                                                (limit 1%)
+t7    wiu          detailed route (q5's   -19.6        -625.3     +9.2      none left      0         scan_en into cfg_clk
+                   views)                                                                            flops, flow mode only
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 9571a0a and

@@ -107,3 +107,15 @@ older floorplan and lay above the die. They are now renewed from the top's
 grid stage and held to the build by a ``[[rebuilt]]`` entry. The top's
 drop, like the partition's, peaks where a macro's current enters its
 supply bars, here a spine buffer register file.
+
+t7 is the top routed on q5's views, the pair that the current flow builds.
+It has no router violation but ends at -19.6 ps (-625.3 ps TNS) in the
+flow's own timing, all on ``scan_en`` into the scan enables of the
+``cfg_clk`` flops in the configuration port, which the flow mode bounds by
+0.851 ns. In t6 the same paths met by +0.7 ps. The sign-off's modes do not
+time these paths this way (``scan_en`` is held at 0 in func, and both
+clocks run at 10 ns in shift), so w1 did not see them, but the flow's
+buffer tree on ``scan_en`` must reach those flops sooner. The CI does not
+yet stop on negative slack after routing; it stops on router violations,
+undriven nets and the early check. No flat run or sign-off check has been
+made on t7.
