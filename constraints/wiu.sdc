@@ -154,6 +154,22 @@ if {$wiu_mode eq "shift"} {
   set_input_delay {*}$cfg_outside -min 0 $cfg_scan_inputs
   set_output_delay {*}$cfg_outside -max $cfg_scan_budget $cfg_scan_outputs
   set_output_delay {*}$cfg_outside -min 0 $cfg_scan_outputs
+
+  if {$wiu_mode eq "flow"} {
+    # scan_en is free in the flow mode only, so that hold is repaired on the
+    # shift paths. It is a static test pin: it settles before the shift or
+    # capture clocks start and stays until they stop, and the sign-off's
+    # shift mode runs both clocks at 10 ns. Its tree reaches the flops of
+    # both clocks, so it is timed in each domain as that domain's scan port,
+    # like scan_in[7], and the copy launched by one clock into the other
+    # clock's flops is not timed: that pair stands for no transfer.
+    set_input_delay {*}$cfg_outside -max $cfg_scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
+    # scan_en from clk's copy into the cfg_clk flops: static pin, see above.
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+    # scan_en from cfg_clk's copy into the clk flops: static pin, see above.
+    set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  }
 }
 
 # Clock domain crossings, in every mode

@@ -65,6 +65,9 @@ q5    wiu_quad     detailed route (0.6 um +49.1        0          +5.7      none
                    list-macro straps)                                                                (limit 1%)
 t7    wiu          detailed route (q5's   -19.6        -625.3     +9.2      none left      0         scan_en into cfg_clk
                    views)                                                                            flops, flow mode only
+t8    wiu          detailed route (q5's   +43.9        0          +5.2      none left      0         scan_en timed in each
+                   views, scan_en by                                                                 clock's domain; 10,383
+                   domain)                                                                           hold cells
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 9571a0a and

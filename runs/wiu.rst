@@ -119,3 +119,13 @@ buffer tree on ``scan_en`` must reach those flops sooner. The CI does not
 yet stop on negative slack after routing; it stops on router violations,
 undriven nets and the early check. No flat run or sign-off check has been
 made on t7.
+
+t8 is t7 with the flow mode's ``scan_en`` timed in each clock's domain:
+the port keeps its clk budget for the clk flops and gets a cfg_clk budget
+of 30% of that period for the cfg_clk flops, as ``scan_in[7]`` does, and
+the copy launched by one clock into the other clock's flops is not timed.
+``scan_en`` is a static test pin, and the sign-off's modes hold it at 0
+(func) or run both clocks at 10 ns (shift), so they are unchanged. t8
+routed with +43.9 ps setup and +5.2 ps hold in the flow's timing, no
+router violation, and 10,383 hold cells against t7's 17,308 (the log's
+hold repair counts).
