@@ -99,9 +99,14 @@ $(LEVELS:%=equiv-%): equiv-%: $(BUILD)/%/synth/synth.v
 # early check and the equivalence checks follow. Every step runs, and any
 # failure fails the run.
 CI_FLOW_TARGETS ?= wiu_quad-route wiu_quad-views wiu-route
-CI_CHECK_TARGETS ?= wiu_quad-check checks
+CI_CHECK_TARGETS ?= wiu_quad-check checks route-slack
 CI_JOBS ?= 3
 CI_STEPS := "synth size" "-k -j $(CI_JOBS) $(CI_FLOW_TARGETS) $(CI_CHECK_TARGETS) ci-early-wiu_quad" early-wiu equiv
+
+# Routed slack of each level in the flow's own timing: setup and hold at least zero
+.PHONY: route-slack
+route-slack: $(BUILD)/wiu_quad/route.odb $(BUILD)/wiu/route.odb
+	$(PYTHON) scripts/check_route_slack.py $(BUILD)/wiu_quad/reports/route.rpt $(BUILD)/wiu/reports/route.rpt
 
 .PHONY: ci-early-wiu_quad
 ci-early-wiu_quad: $(BUILD)/wiu_quad/place.def
