@@ -68,6 +68,10 @@ t7    wiu          detailed route (q5's   -19.6        -625.3     +9.2      none
 t8    wiu          detailed route (q5's   +43.9        0          +5.2      none left      0         scan_en timed in each
                    views, scan_en by                                                                 clock's domain; 10,383
                    domain)                                                                           hold cells
+q6    wiu_quad     detailed route (wide   +25.4        0          +6.1      none left      0         24,048 um2 cells, 67%
+                   list-macro straps)
+p4    wiu_quad     sign-off power, IR     --           --         --        --             --        327.8 mW; IR 0.89% VDD,
+                   on q6                                                                             0.80% VSS (limit 1%)
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 9571a0a and
@@ -79,7 +83,7 @@ beside them. The commits after it change the list-macro grid (q5) and the
 documents.
 
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
-``wiu_quad.rst`` (q1 to q5, p1 to p3) and ``wiu.rst`` (t1 to t6, w0 to
+``wiu_quad.rst`` (q1 to q6, p1 to p4) and ``wiu.rst`` (t1 to t6, w0 to
 w2). The flat runs f1 to f5 are recorded in ``doc/budgets.rst``.
 ``signoff.csv`` holds the figures that p3 recorded (``signoff run
 --record``), against which later runs are compared. ``wiu_place.png`` is t3's placement and ``wiu_quad_route.png`` q5's routed

@@ -104,6 +104,41 @@ supply straps across the control band, where one strap of each net now
 crosses some list macros. q5 is the layout that the current flow builds;
 no whole sign-off run has been made on it.
 
+Wide straps over the list macros (q6)
+-------------------------------------
+
+q5's current map (the sign-off's ``ir/VDD.current.csv``) puts each list
+macro's current into one node at the macro's centre, on the two supply
+bars next to it (list macro 3 at 54.048, 121.584), not at a bar's corner
+as the record above reads it. From there it runs a few tenths of a micron
+along a 0.096 um M4 bar, through the V4 and V5 cuts of the nearest
+crossings and up to the M6 pin straps, which lie 0.27 um away. With the
+sign-off's resistances (M4 0.487 ohm a square, 11.8 ohm a V4 or V5 cut),
+the bar and the cuts of the two or three nearest crossings hold nearly all
+of the drop. More M6 straps would not shorten that path.
+
+q6 widens the list-macro M5 straps from 0.12 to 0.216 um at 0.576 um
+pitch. At that width the kit's wide supply vias apply: each crossing gets
+two 0.216 um V4 cuts and four V5 cuts in place of two and two. The
+register-file grid is unchanged. A second layout that also widened the
+register-file straps (q6b) placed differently, and its worst node moved to
+a clock leaf buffer at 1.02% on VSS, so q6 keeps those straps as they were.
+
+====== ========================== ========= ========= ============ ========
+Layout List M5 straps              VDD drop  VSS drop  Setup / hold Router
+====== ========================== ========= ========= ============ ========
+q5     0.12 um at 0.6 um          1.12%     1.19%     +49.1 / +5.7 0
+q6     0.216 um at 0.576 um       0.89%     0.80%     +25.4 / +6.1 0
+q6b    q6, register files 0.216   0.86%     1.02%     +26.6 / +7.5 0
+====== ========================== ========= ========= ============ ========
+
+The drop figures are from runs of the power and IR checks alone (p4 on q6,
+p4b on q6b). On q6 the worst nodes are now clock leaf buffers in the
+register-file slices (``clkbuf_leaf_206_clk``, 6.26 mV), no longer a
+macro, and the margin is about a tenth of a point. Setup fell by 24 ps
+against q5 because placement moved, and still meets. The pending row
+``wiu_quad:ir:*`` is removed.
+
 Whole sign-off run p3 (q4)
 --------------------------
 
