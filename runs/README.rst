@@ -72,6 +72,12 @@ q6    wiu_quad     detailed route (wide   +25.4        0          +6.1      none
                    list-macro straps)
 p4    wiu_quad     sign-off power, IR     --           --         --        --             --        327.8 mW; IR 0.89% VDD,
                    on q6                                                                             0.80% VSS (limit 1%)
+t9    wiu          detailed route (q5's   +49.1        0          +5.4      none left      0         M5 and M6 straps over
+                   views, memory grid)                                                               the spine macros
+w3    wiu          sign-off power, IR     --           --         --        --             --        77.3 mW; IR 1.22% VDD,
+                   on t9                                                                             1.09% VSS (limit 2%)
+t10   wiu          detailed route (q6's   +45.3        0          +8.8      none left      0         4,354 hold cells
+                   views)
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 9571a0a and
@@ -83,8 +89,8 @@ beside them. The commits after it change the list-macro grid (q5) and the
 documents.
 
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
-``wiu_quad.rst`` (q1 to q6, p1 to p4) and ``wiu.rst`` (t1 to t6, w0 to
-w2). The flat runs f1 to f5 are recorded in ``doc/budgets.rst``.
+``wiu_quad.rst`` (q1 to q6, p1 to p4) and ``wiu.rst`` (t1 to t10, w0 to
+w3). The flat runs f1 to f5 are recorded in ``doc/budgets.rst``.
 ``signoff.csv`` holds the figures that p3 recorded (``signoff run
 --record``), against which later runs are compared. ``wiu_place.png`` is t3's placement and ``wiu_quad_route.png`` q5's routed
 partition. ``excerpts/`` holds short excerpts of the sign-off reports and

@@ -129,3 +129,35 @@ the copy launched by one clock into the other clock's flops is not timed.
 routed with +43.9 ps setup and +5.2 ps hold in the flow's timing, no
 router violation, and 10,383 hold cells against t7's 17,308 (the log's
 hold repair counts).
+
+IR drop at the spine macros (t9, w3)
+------------------------------------
+
+In w2's current map the buffer macro's current enters one node at its
+centre and runs along the two M4 rails next to it to the nearest stacked
+via up to the M7 straps. The standard cells beside the macro saw 3.5 mV of
+drop and the macro's node 15.3 mV, so about 12 mV lay in those few cuts.
+t9 gives each spine macro a grid of its own: 0.216 um M5 straps at
+1.152 um pitch, which take the kit's wide supply vias (two long V4 cuts and
+four V5 cuts a crossing), and M6 straps at 2.7 um pitch joined to the M7
+straps. t9 is routed on q5's views with +49.1 ps setup, +5.4 ps hold and no
+router violation.
+
+========= ======================= ========= ========= ==========================
+Run       Spine macro grid        VDD drop  VSS drop  Worst node
+========= ======================= ========= ========= ==========================
+w2 (t6)   M4 to M7 stacked vias   2.19%     within 2% spine buffer macro, 15.3 mV
+w3 (t9)   M5 and M6 straps        1.22%     1.09%     warp table macro, 8.55 mV
+========= ======================= ========= ========= ==========================
+
+The deeper tree of t9 (16 levels) also showed that the top's scan stitch
+traced a flop's clock through at most 16 cells. It stopped the clock stage
+with 70 flops clocked from no port, and the trace now goes up to 64 cells.
+The pending row ``wiu:ir:*`` is removed.
+
+t10 is the top on q6's views with the same grid. It routed with +45.3 ps
+setup and +8.8 ps hold in the flow's timing, no router violation, and
+4,354 hold cells. The worst hold before repair lies on the spine's intake
+registers, fed from the west-edge ports, whose clock comes later than the
+mean arrival that the port budgets count from.
+

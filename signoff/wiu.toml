@@ -113,9 +113,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
-
-# Generated files
-
-[[rebuilt]]
-committed = "signoff/wiu.bumps.toml"
-built = "build/wiu/bumps.toml"

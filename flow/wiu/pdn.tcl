@@ -38,13 +38,21 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions bring their supply as M6 straps over their whole area, and
-# the spine macros as M4 rails. Both join the M7 straps above them. Vias
-# from M6 to M7 at the default cut pitch stand 34 nm apart, against 45 nm in
-# the deck.
+# the spine macros as M4 rails. Vias from M6 to M7 at the default cut pitch
+# stand 34 nm apart, against 45 nm in the deck.
 define_pdn_grid -name partitions -macro -cells $design(partition) -halo 0 -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Spine macros. A macro's current enters its rails at one node, and stacked
+# vias from M4 straight to the M7 straps left 12 mV of drop next to it. Wide
+# M5 straps (two long V4 cuts and four V5 cuts a crossing) and M6 straps
+# over each macro spread it over many cuts.
 define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram7_64x28} -halo 1.0 -voltage_domains CORE
-add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch 0.078
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 1.152 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
 
 pdngen -failed_via_report $design(build)/reports/pdn_failed_vias.rpt
 

@@ -4,7 +4,7 @@
 # buffers, inverters and clock gates; empty if the trace ends elsewhere
 proc clock_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
