@@ -242,6 +242,32 @@ writeback inputs  420      88.6       94.3     14.3
 branch inputs     440      130.2      137.7    24.9
 ================= ======== ========== ======== ========
 
+Flat run 6
+----------
+
+Flat run 6 times t10 with q6, the pair that the current flow builds (wide
+list-macro straps, spine macro grid, ``scan_en`` timed by domain). Every
+session meets its clock with no failing endpoint: func SS setup +25.4 ps,
+func FF hold +6.1 ps, shift FF hold +6.1 ps, insertion 476.4 ps and skew
+58.1 ps. The partitions now reach their registers 7.3 to 23.2 ps before the
+spine (flat run 5: 9.7 to 15.2 ps after), inside the 30 ps budget. The
+worst setup path lies inside ``u_quad3``'s list controller
+(``u_list.engine_head_pc`` to ``u_list.target_before_next``), and the worst
+hold inside ``u_quad1``, from a staging entry to the issue slot. Worst
+slack of each port group (setup at func SS, hold at func FF, over all four
+instances):
+
+================= ======== ========== ======== ========
+Group             Budget   Least      Most     Hold
+================= ======== ========== ======== ========
+refill inputs     340      185.8      192.3    70.3
+spine inputs      200      128.6      189.0    9.6
+spine outputs     200      45.7       70.6     38.8
+dispatch outputs  380      98.0       123.8    29.8
+writeback inputs  420      91.2       105.9    7.3
+branch inputs     440      123.4      135.2    9.5
+================= ======== ========== ======== ========
+
 Rebudget
 --------
 

@@ -16,7 +16,7 @@ define run_wiu_stage
 	  || { tail -n 40 $(WIU_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: wiu-floorplan wiu-pdn wiu-place wiu-cts wiu-route wiu-picture
+.PHONY: wiu-floorplan wiu-pdn wiu-place wiu-cts wiu-route wiu-picture wiu-route-picture
 
 wiu-floorplan: $(WIU_BUILD)/floorplan.odb
 wiu-pdn: $(WIU_BUILD)/pdn.odb
@@ -24,6 +24,7 @@ wiu-place: $(WIU_BUILD)/place.odb
 wiu-cts: $(WIU_BUILD)/cts.odb
 wiu-route: $(WIU_BUILD)/route.odb
 wiu-picture: $(WIU_BUILD)/place.png
+wiu-route-picture: $(WIU_BUILD)/route.png
 
 $(WIU_BUILD)/floorplan.odb: $(WIU_FLOW)/floorplan.tcl $(WIU_SCRIPTS) $(WIU_NETLIST) \
     constraints/wiu.sdc $(WIU_PARTITION_VIEWS)/wiu_quad.lef
@@ -45,9 +46,9 @@ $(WIU_BUILD)/cts.odb $(WIU_BUILD)/cts.def $(WIU_BUILD)/cts.v &: $(WIU_FLOW)/cloc
 $(WIU_BUILD)/route.odb $(WIU_BUILD)/route.def $(WIU_BUILD)/route.v &: $(WIU_FLOW)/route.tcl $(WIU_BUILD)/cts.odb
 	$(call run_wiu_stage,route)
 
-$(WIU_BUILD)/place.png: $(WIU_FLOW)/picture.tcl $(WIU_BUILD)/place.def
-	WIU_QUAD_LEF=$(WIU_PARTITION_VIEWS)/wiu_quad.lef WIU_DEF=$(WIU_BUILD)/place.def WIU_PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(WIU_FLOW)/picture.tcl > $(WIU_BUILD)/logs/picture.log 2>&1
+$(WIU_BUILD)/%.png: $(WIU_FLOW)/picture.tcl $(WIU_BUILD)/%.def
+	WIU_QUAD_LEF=$(WIU_PARTITION_VIEWS)/wiu_quad.lef WIU_DEF=$(WIU_BUILD)/$*.def WIU_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(WIU_FLOW)/picture.tcl > $(WIU_BUILD)/logs/picture_$*.log 2>&1
 
 # GDS of the assembled unit: the partition's own GDS in each of its four places, the kit's cells,
 # and the top's memories, which have an abstract only

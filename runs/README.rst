@@ -78,6 +78,8 @@ w3    wiu          sign-off power, IR     --           --         --        --  
                    on t9                                                                             1.09% VSS (limit 2%)
 t10   wiu          detailed route (q6's   +45.3        0          +8.8      none left      0         4,354 hold cells
                    views)
+f6    flat         t10 with q6            +25.4        0          +6.1      --             --        insertion 476 ps, skew
+                                                                                                     58 ps; targets pass
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 9571a0a and
@@ -90,8 +92,8 @@ documents.
 
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q6, p1 to p4) and ``wiu.rst`` (t1 to t10, w0 to
-w3). The flat runs f1 to f5 are recorded in ``doc/budgets.rst``.
+w3). The flat runs f1 to f6 are recorded in ``doc/budgets.rst``.
 ``signoff.csv`` holds the figures that p3 recorded (``signoff run
---record``), against which later runs are compared. ``wiu_place.png`` is t3's placement and ``wiu_quad_route.png`` q5's routed
-partition. ``excerpts/`` holds short excerpts of the sign-off reports and
+--record``), against which later runs are compared. ``wiu_place.png`` is t3's placement, ``wiu_quad_route.png`` q6's routed
+partition and ``wiu_route.png`` the routed top t10 (partitions as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports and
 flat timing.
