@@ -38,6 +38,16 @@ module wiu_quad_collect #(
   output logic [1:0][63:0]                   dsp_op
 );
 
+  // Invariant checks start once a reset has acted, because registers and
+  // the reset synchronizer's stages may start anywhere in simulation.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int C = COLLECTORS;
 
   // Collector state
@@ -311,7 +321,7 @@ module wiu_quad_collect #(
 
   // Invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(|(allocate & busy)));
       assert (!(|(issue_collector[0] & issue_collector[1])));
       for (int c = 0; c < C; c++) begin

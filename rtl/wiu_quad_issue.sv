@@ -30,6 +30,16 @@ module wiu_quad_issue #(
   output logic                               first_slot
 );
 
+  // Invariant checks start once a reset has acted, because registers and
+  // the reset synchronizer's stages may start anywhere in simulation.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Collector choice for this cycle
   logic [COLLECTORS-1:0] lowest_free;
   logic [COLLECTORS-1:0] second_free;
@@ -158,7 +168,7 @@ module wiu_quad_issue #(
     assign issue_write[b] = issue[b] && issue_op[b][39];
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert ((pick & (pick - 8'd1)) == 8'd0);
       end
     end
@@ -171,7 +181,7 @@ module wiu_quad_issue #(
   assign taken[1] = issue_collector[1] & collector_free;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(issue[0] && issue[1] && |(issue_collector[0] & issue_collector[1])));
       assert (!issue[0] || (taken[0] != '0 && (taken[0] & (taken[0] - 1'b1)) == '0));
       assert (!issue[1] || (taken[1] != '0 && (taken[1] & (taken[1] - 1'b1)) == '0));

@@ -36,6 +36,16 @@ module wiu_quad_list (
   output logic              launch_error
 );
 
+  // Invariant checks start once a reset has acted, because registers and
+  // the reset synchronizer's stages may start anywhere in simulation.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] KIND_BRANCH = 2'd1;
   localparam logic [1:0] KIND_BARRIER = 2'd2;
   localparam logic [1:0] KIND_EXIT = 2'd3;
@@ -253,7 +263,7 @@ module wiu_quad_list (
     // which all need a warp that is empty, busy or waiting.
     // The list keeps its shape: sorted, disjoint and never an empty mask.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!issued || (!launched && !finished && !exit_done));
         assert (!head_valid[w] || head_mask[w] != 8'd0);
         assert (!second_valid[w] || busy[w] || (head_pc[w] < second_pc[w] && (head_mask[w] & second_mask[w]) == 8'd0));

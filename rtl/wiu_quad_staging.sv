@@ -21,6 +21,16 @@ module wiu_quad_staging (
   output logic             overflow
 );
 
+  // Invariant checks start once a reset has acted, because registers and
+  // the reset synchronizer's stages may start anywhere in simulation.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [15:0] refill;
   logic [15:0] full;
 
@@ -99,7 +109,7 @@ module wiu_quad_staging (
 
     // pops come only from the scheduler, which checks head_valid
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!pop[w] || head_valid[w]);
       end
     end

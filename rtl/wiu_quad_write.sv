@@ -29,6 +29,16 @@ module wiu_quad_write (
   output logic            stray_write
 );
 
+  // Invariant checks start once a reset has acted, because registers and
+  // the reset synchronizer's stages may start anywhere in simulation.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Writeback registers
   logic [1:0]      arrived;
   logic [1:0][9:0] arrived_reg;
@@ -215,7 +225,7 @@ module wiu_quad_write (
   // The write count keeps the queue from overflowing: a load only meets a
   // queued write that leaves in the same cycle.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (count <= 6'd32);
       assert (!(|(queue_load & entry_valid & ~({16{dequeue}} & head))));
     end
