@@ -527,7 +527,67 @@ module wiu_tb;
              u_lanes.max_outstanding[1], u_lanes.longest_same_bank_run[1]);
     if (u_lanes.max_outstanding[1] < 31) bench_fail($sformatf("wbqueue: only %0d writes outstanding, the write limit was not reached", u_lanes.max_outstanding[1]));
     if (u_lanes.longest_same_bank_run[1] < 20) bench_fail($sformatf("wbqueue: same-bank pairs for only %0d cycles in a row, 20 wanted", u_lanes.longest_same_bank_run[1]));
+    test_queue_fill();
+    test_stray_burst();
     test_count_limit();
+  endtask
+
+  // Every warp writes rows 0 and 1 of bank 0 with every writeback held, and then reads both.
+  // The 32 results of a quadrant come back in same-bank pairs, so the queue grows by one entry
+  // a cycle and each later write waits there behind older ones.
+  task automatic test_queue_fill();
+    clear_case();
+    case_name = "queue fill";
+    set_group(3, 64);
+    for (int j = 0; j < 16; j++) begin
+      logic [29:0] start;
+      start = 30'h2000 + 30'(8 * j);
+      program_image[start] = make_op(KIND_PLAIN, 1'b1, held_register(j, 0), 34'd0);
+      program_image[start + 30'd1] = make_op(KIND_PLAIN, 1'b1, held_register(j, 8), 34'd0);
+      program_image[start + 30'd2] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'd0, 3'b011,
+                                             held_register(j, 0), held_register(j, 8));
+      program_image[start + 30'd3] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    end
+    // One quadrant at a time, so that launches of a quadrant come well within the hold's idle limit
+    for (int q = 0; q < 4; q++) begin
+      for (int j = 0; j < 16; j++) add_launch(16 * q + j, 8'hFF, 3, 30'h2000 + 30'(8 * j));
+    end
+    derive_all_expect();
+    u_lanes.clear_measurements();
+    u_lanes.hold_writebacks = 1;
+    u_lanes.hold_idle_cycles = 400;
+    launch_all();
+    u_lanes.hold_idle_cycles = 24;
+    wait_case_done();
+    u_lanes.hold_writebacks = 0;
+    check_final_states();
+    $display("queue fill: longest runs of same-bank pairs %0d, %0d, %0d and %0d cycles",
+             u_lanes.longest_same_bank_run[0], u_lanes.longest_same_bank_run[1],
+             u_lanes.longest_same_bank_run[2], u_lanes.longest_same_bank_run[3]);
+    for (int q = 0; q < 4; q++) begin
+      if (u_lanes.longest_same_bank_run[q] < 15)
+        bench_fail($sformatf("queue fill: quadrant %0d had same-bank pairs for only %0d cycles in a row, 15 wanted",
+                             q, u_lanes.longest_same_bank_run[q]));
+    end
+  endtask
+
+  // Twelve cycles of two writebacks to bank 0 with no pending write, in every quadrant. All but
+  // the first wait in the queue, and the count limit that follows fails if they moved the count.
+  task automatic test_stray_burst();
+    logic [255:0] data;
+    for (int l = 0; l < 8; l++) data[32*l +: 32] = 32'h5EED0000 | 32'(l);
+    for (int k = 0; k < 12; k++) begin
+      wait_negedge();
+      for (int q = 0; q < 4; q++) begin
+        u_lanes.inject_writeback(2 * q, {4'(k), held_register(k, 48)}, 8'hFF, data);
+        u_lanes.inject_writeback(2 * q + 1, {4'(k), held_register(k, 56)}, 8'hFF, data);
+      end
+    end
+    repeat (40) @(posedge clk);
+    config_expect(ADDR_STATUS, 32'h22220000, "stray burst");
+    config_write(ADDR_STATUS, 32'h22220000);
+    config_expect(ADDR_STATUS, 32'h0, "stray burst, after the clear");
+    $display("stray burst: 24 writebacks with no pending write in each quadrant");
   endtask
 
   // In each quadrant, local warps 0 and 8 write with every writeback held until the write count
