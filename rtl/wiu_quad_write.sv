@@ -60,13 +60,17 @@ module wiu_quad_write (
   // Bank of each port, bank = (register + warp) mod 8
   logic [1:0][2:0] port_bank_index;
   logic [1:0][7:0] port_bank;
-  logic [1:0]      counted;
 
   for (genvar p = 0; p < 2; p++) begin : g_port
     assign port_bank_index[p] = arrived_reg[p][2:0] + arrived_reg[p][8:6];
     assign port_bank[p] = 8'b1 << port_bank_index[p];
-    assign counted[p] = query_pending[p];
   end
+
+  // A writeback to a register with no pending write is dropped and only
+  // flagged on stray_write.
+  logic [1:0] accepted;
+
+  assign accepted = arrived & query_pending;
 
   // Queue state
   logic [15:0]      head;
@@ -74,10 +78,8 @@ module wiu_quad_write (
   logic [15:0]      entry_valid;
   logic [15:0][9:0] entry_reg;
   logic [15:0][2:0] entry_bank;
-  logic [15:0]      entry_counted;
   logic [9:0]       head_reg;
   logic [2:0]       head_bank;
-  logic             head_counted;
   logic             queue_valid;
 
   assign queue_head = head;
@@ -91,12 +93,12 @@ module wiu_quad_write (
   logic [1:0] enqueue;
 
   assign queue_wins = {8{queue_valid}} & (8'b1 << head_bank);
-  assign port0_wins = {8{arrived[0]}} & port_bank[0] & ~queue_wins;
-  assign port1_wins = {8{arrived[1]}} & port_bank[1] & ~queue_wins & ~port0_wins;
+  assign port0_wins = {8{accepted[0]}} & port_bank[0] & ~queue_wins;
+  assign port1_wins = {8{accepted[1]}} & port_bank[1] & ~queue_wins & ~port0_wins;
   assign dequeue = |queue_wins;
   assign written[0] = |port0_wins;
   assign written[1] = |port1_wins;
-  assign enqueue = arrived & ~written;
+  assign enqueue = accepted & ~written;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -129,7 +131,6 @@ module wiu_quad_write (
       if (queue_load[e]) begin
         entry_reg[e] <= arrived_reg[queue_select[e]];
         entry_bank[e] <= port_bank_index[queue_select[e]];
-        entry_counted[e] <= counted[queue_select[e]];
       end
     end
   end
@@ -141,12 +142,12 @@ module wiu_quad_write (
   logic [15:0]       head_after;
   logic [15:0]       head_next;
   logic [15:0]       valid_next;
-  logic [1:0][13:0]  incoming;
-  logic [13:0]       stored_head;
-  logic [13:0]       stored_after;
-  logic [13:0]       new_head;
-  logic [13:0]       new_after;
-  logic [13:0]       oldest_next;
+  logic [1:0][12:0]  incoming;
+  logic [12:0]       stored_head;
+  logic [12:0]       stored_after;
+  logic [12:0]       new_head;
+  logic [12:0]       new_after;
+  logic [12:0]       oldest_next;
 
   assign head_after = {head[14:0], head[15]};
   assign head_next = dequeue ? head_after : head;
@@ -154,13 +155,13 @@ module wiu_quad_write (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      incoming[p] = {counted[p], port_bank_index[p], arrived_reg[p]};
+      incoming[p] = {port_bank_index[p], arrived_reg[p]};
     end
     stored_head = '0;
     stored_after = '0;
     for (int e = 0; e < 16; e++) begin
-      stored_head = stored_head | ({14{head[e]}} & {entry_counted[e], entry_bank[e], entry_reg[e]});
-      stored_after = stored_after | ({14{head_after[e]}} & {entry_counted[e], entry_bank[e], entry_reg[e]});
+      stored_head = stored_head | ({13{head[e]}} & {entry_bank[e], entry_reg[e]});
+      stored_after = stored_after | ({13{head_after[e]}} & {entry_bank[e], entry_reg[e]});
     end
     new_head = incoming[|(head & queue_select)];
     new_after = incoming[|(head_after & queue_select)];
@@ -172,7 +173,7 @@ module wiu_quad_write (
   end
 
   always_ff @(posedge clk) begin
-    {head_counted, head_bank, head_reg} <= oldest_next;
+    {head_bank, head_reg} <= oldest_next;
   end
 
   always_ff @(posedge clk) begin
@@ -194,7 +195,6 @@ module wiu_quad_write (
   end
 
   // Write count: issued writes not yet made, plus the queued ones once more.
-  // A stray writeback was never issued, so it counts only while it is queued.
   // The issues of the last cycle are added at the check and one cycle later
   // into the count, which keeps the pick out of the adder.
   logic [5:0] count;
@@ -213,10 +213,10 @@ module wiu_quad_write (
       count_settled <= count
                      + 6'(enqueue[0])
                      + 6'(enqueue[1])
-                     - 6'(written[0] && counted[0])
-                     - 6'(written[1] && counted[1])
+                     - 6'(written[0])
+                     - 6'(written[1])
                      - 6'(dequeue)
-                     - 6'(dequeue && head_counted);
+                     - 6'(dequeue);
       issued_write <= issue_write;
       stray_write <= |(arrived & ~query_pending);
     end
