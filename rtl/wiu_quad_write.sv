@@ -67,7 +67,9 @@ module wiu_quad_write (
   end
 
   // A writeback to a register with no pending write is dropped and only
-  // flagged on stray_write.
+  // flagged on stray_write. It still takes part in the port arbitration, and
+  // is kept out of the write, the pending clear and the queue at the end, so
+  // that the pending lookup stays off the arbitration path.
   logic [1:0] accepted;
 
   assign accepted = arrived & query_pending;
@@ -93,8 +95,8 @@ module wiu_quad_write (
   logic [1:0] enqueue;
 
   assign queue_wins = {8{queue_valid}} & (8'b1 << head_bank);
-  assign port0_wins = {8{accepted[0]}} & port_bank[0] & ~queue_wins;
-  assign port1_wins = {8{accepted[1]}} & port_bank[1] & ~queue_wins & ~port0_wins;
+  assign port0_wins = {8{arrived[0]}} & port_bank[0] & ~queue_wins;
+  assign port1_wins = {8{arrived[1]}} & port_bank[1] & ~queue_wins & ~port0_wins;
   assign dequeue = |queue_wins;
   assign written[0] = |port0_wins;
   assign written[1] = |port1_wins;
@@ -102,7 +104,7 @@ module wiu_quad_write (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      write_enable[b] = queue_wins[b] || port0_wins[b] || port1_wins[b];
+      write_enable[b] = queue_wins[b] || (port0_wins[b] && accepted[0]) || (port1_wins[b] && accepted[1]);
       write_source[b] = {port1_wins[b], port0_wins[b], queue_wins[b]};
       write_row[b] = ({7{queue_wins[b]}} & {head_reg[9:6], head_reg[5:3]})
                    | ({7{port0_wins[b]}} & {arrived_reg[0][9:6], arrived_reg[0][5:3]})
@@ -111,7 +113,7 @@ module wiu_quad_write (
   end
 
   // Pending bits clear as the writes are made
-  assign clear_valid = {written[1], written[0], dequeue};
+  assign clear_valid = {written[1] && accepted[1], written[0] && accepted[0], dequeue};
   assign clear_register = {arrived_reg[1], arrived_reg[0], head_reg};
 
   // Enqueue at the tail, port 0 first
@@ -213,8 +215,8 @@ module wiu_quad_write (
       count_settled <= count
                      + 6'(enqueue[0])
                      + 6'(enqueue[1])
-                     - 6'(written[0])
-                     - 6'(written[1])
+                     - 6'(written[0] && accepted[0])
+                     - 6'(written[1] && accepted[1])
                      - 6'(dequeue)
                      - 6'(dequeue);
       issued_write <= issue_write;
