@@ -44,17 +44,76 @@ define_pdn_grid -name partitions -macro -cells $design(partition) -halo 0 -volta
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Spine macros. A macro's current enters its rails at one node, and stacked
-# vias from M4 straight to the M7 straps left 12 mV of drop next to it. Wide
-# M5 straps (two long V4 cuts and four V5 cuts a crossing) and M6 straps
-# over each macro spread it over many cuts.
+# vias from M4 straight to the M7 straps left 12 mV of drop next to it. M5
+# and M6 straps over each macro spread it over many cuts. The M5 straps
+# stay at 0.12 um, since wider ones take vias with M4 pads that break the
+# deck's M4.W.3 rule.
 define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram7_64x28} -halo 1.0 -voltage_domains CORE
-add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 1.152 -offset 0.3
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 0.576 -offset 0.3
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
 
 pdngen -failed_via_report $design(build)/reports/pdn_failed_vias.rpt
+
+# The generator draws the M4 pads of the spine macros' V4 vias as tall as
+# the macros' rails (0.096 um, four tracks), which the deck's M4.W.3 rule
+# forbids while the macros have no layout of their own. Such vias get a copy
+# whose M4 pad is only the cuts' height, with 11 nm past them at the ends.
+proc thin_m4_pads {} {
+  set block [ord::get_db_block]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set v4 [[ord::get_db_tech] findLayer V4]
+  set copies [dict create]
+  foreach via [$block getVias] {
+    set pad ""
+    set cuts {}
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $m4} {
+        set pad $box
+      } elseif {[$box getTechLayer] eq $v4} {
+        lappend cuts $box
+      }
+    }
+    if {$pad eq "" || ![llength $cuts]} {
+      continue
+    }
+    set x_min [tcl::mathfunc::min {*}[lmap cut $cuts {$cut xMin}]]
+    set x_max [tcl::mathfunc::max {*}[lmap cut $cuts {$cut xMax}]]
+    set y_min [tcl::mathfunc::min {*}[lmap cut $cuts {$cut yMin}]]
+    set y_max [tcl::mathfunc::max {*}[lmap cut $cuts {$cut yMax}]]
+    if {[$pad yMax] - [$pad yMin] <= $y_max - $y_min} {
+      continue
+    }
+    set copy [odb::dbVia_create $block "[$via getName]_THIN"]
+    foreach box [$via getBoxes] {
+      if {$box eq $pad} {
+        set end [$block micronsToDbu 0.011]
+        odb::dbBox_create $copy $m4 [expr {$x_min - $end}] $y_min [expr {$x_max + $end}] $y_max
+      } else {
+        odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    dict set copies $via $copy
+  }
+  set swapped 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || ![dict exists $copies [$sbox getBlockVia]]} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        odb::dbSBox_create $swire [dict get $copies [$sbox getBlockVia]] $x $y [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        incr swapped
+      }
+    }
+  }
+  puts "wiu: [dict size $copies] V4 vias with tall M4 pads, $swapped placed copies thinned"
+}
+thin_m4_pads
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -dont_require_terminals -error_file $design(build)/reports/pdn_$net.rpt

@@ -29,6 +29,13 @@ global_connect
 detailed_route -output_drc $design(build)/reports/route_drc.rpt \
   -bottom_routing_layer $design(min_layer) -top_routing_layer $design(max_layer)
 
+# A route that ends with violations stops the flow here, with the router's
+# report in reports/route_drc.rpt and the global-route database kept.
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "route: $violations router violations left, see reports/route_drc.rpt"
+}
+
 # Last repair on extracted wires, with routing again where cells changed
 repair_routed_timing -hold_margin $design(hold_margin) -extract_args [list -ext_model_file $kit(rcx)] \
   -repair_args {-skip_vt_swap}

@@ -18,8 +18,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Each macro takes M5 straps of its own onto its M4 supply bars, at a pitch that keeps every strap over
 # the bars. The list macros, in the control band where M5 is free, get 0.216 um straps at a quarter of the
-# pitch. Their drop sits in the cuts next to the one node where a macro's current enters, and at that width
-# the kit's wide supply vias give each crossing two long V4 cuts and four V5 cuts.
+# pitch, because their drop sits in the cuts next to the one node where a macro's current enters: the wide
+# straps take four V5 cuts a crossing. Their V4 vias keep two columns of cuts, since the wide supply via
+# and arrays of three or more draw M4 pads four tracks tall, which the deck's M4.W.3 rule forbids.
 define_pdn_grid -name registers -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo {0 0 0 0}
 add_pdn_stripe -grid registers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.5
 add_pdn_connect -grid registers -layers {M4 M5}
@@ -27,7 +28,7 @@ add_pdn_connect -grid registers -layers {M5 M6}
 
 define_pdn_grid -name lists -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {0 0 0 0}
 add_pdn_stripe -grid lists -layer M5 -width 0.216 -spacing 0.072 -pitch 0.576 -offset 0.3
-add_pdn_connect -grid lists -layers {M4 M5}
+add_pdn_connect -grid lists -layers {M4 M5} -dont_use_vias {.*widePWR.*} -max_columns 2
 add_pdn_connect -grid lists -layers {M5 M6}
 
 pdngen
