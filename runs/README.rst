@@ -67,7 +67,7 @@ t7    wiu          detailed route (q5's   -19.6        -625.3     +9.2      none
                    views)                                                                            flops, flow mode only
 t8    wiu          detailed route (q5's   +43.9        0          +5.2      none left      0         scan_en timed in each
                    views, scan_en by                                                                 clock's domain; 10,383
-                   domain)                                                                           hold cells
+                   domain)                                                                           hold cells (main round)
 q6    wiu_quad     detailed route (wide   +25.4        0          +6.1      none left      0         24,048 um2 cells, 67%
                    list-macro straps)
 p4    wiu_quad     sign-off power, IR     --           --         --        --             --        327.8 mW; IR 0.89% VDD,
@@ -76,10 +76,22 @@ t9    wiu          detailed route (q5's   +49.1        0          +5.4      none
                    views, memory grid)                                                               the spine macros
 w3    wiu          sign-off power, IR     --           --         --        --             --        77.3 mW; IR 1.22% VDD,
                    on t9                                                                             1.09% VSS (limit 2%)
-t10   wiu          detailed route (q6's   +45.3        0          +8.8      none left      0         4,354 hold cells
-                   views)
+t10   wiu          detailed route (q6's   +45.3        0          +8.8      none left      0         4,354 hold cells in
+                   views)                                                                            the last round
 f6    flat         t10 with q6            +25.4        0          +6.1      --             --        insertion 476 ps, skew
                                                                                                      58 ps; targets pass
+w4    wiu          sign-off, whole run    +54.1        0          +8.0      --             838       FAIL: gatesim, drc
+                   on t10                                                                            (M4.W.3), record; 26
+                                                                                                     passed
+w5    wiu          sign-off gatesim on    --           --         --        --             --        24 of 24 runs pass
+                   t10 (reset_seen)
+q7    wiu_quad     detailed route (0.12   +30.7        0          +6.0      --             579       route not closed
+                   um list straps)
+q8    wiu_quad     global route (strays   -11.4        -23.9      +8.2      --             1,536     route not closed
+                   dropped in arbitration)
+q9    wiu_quad     detailed route         +32.2        0          +7.1      none left      0         72,654 cells
+t12   wiu          detailed route (q9's   +31.6        0          +9.3      none left      0         18,231 hold cells
+                   views)
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 9571a0a and
@@ -91,8 +103,8 @@ beside them. The commits after it change the list-macro grid (q5) and the
 documents.
 
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
-``wiu_quad.rst`` (q1 to q6, p1 to p4) and ``wiu.rst`` (t1 to t10, w0 to
-w3). The flat runs f1 to f6 are recorded in ``doc/budgets.rst``.
+``wiu_quad.rst`` (q1 to q9, p1 to p4) and ``wiu.rst`` (t1 to t12, w0 to
+w5). The flat runs f1 to f6 are recorded in ``doc/budgets.rst``.
 ``signoff.csv`` holds the figures that p3 recorded (``signoff run
 --record``), against which later runs are compared. ``wiu_place.png`` is t3's placement, ``wiu_quad_route.png`` q6's routed
 partition and ``wiu_route.png`` the routed top t10 (partitions as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports and

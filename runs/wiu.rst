@@ -126,9 +126,9 @@ of 30% of that period for the cfg_clk flops, as ``scan_in[7]`` does, and
 the copy launched by one clock into the other clock's flops is not timed.
 ``scan_en`` is a static test pin, and the sign-off's modes hold it at 0
 (func) or run both clocks at 10 ns (shift), so they are unchanged. t8
-routed with +43.9 ps setup and +5.2 ps hold in the flow's timing, no
-router violation, and 10,383 hold cells against t7's 17,308 (the log's
-hold repair counts).
+routed with +43.9 ps setup and +5.2 ps hold in the flow's timing and no
+router violation. The route stage's main hold repair round inserted 10,383
+buffers, against 17,308 in t7's.
 
 IR drop at the spine macros (t9, w3)
 ------------------------------------
@@ -156,8 +156,48 @@ with 70 flops clocked from no port, and the trace now goes up to 64 cells.
 The pending row ``wiu:ir:*`` is removed.
 
 t10 is the top on q6's views with the same grid. It routed with +45.3 ps
-setup and +8.8 ps hold in the flow's timing, no router violation, and
-4,354 hold cells. The worst hold before repair lies on the spine's intake
+setup and +8.8 ps hold in the flow's timing and no router violation. Its
+last hold repair round inserted 4,354 buffers; the other rounds' counts were
+not kept. The worst hold before repair lies on the spine's intake
 registers, fed from the west-edge ports, whose clock comes later than the
 mean arrival that the port budgets count from.
+
+Whole sign-off run w4 (t10)
+---------------------------
+
+w4 is the top's first whole run, on t10 with q6 at commit d9540ff, with
+eight jobs. It took 35 minutes, the timing audit 18 of them, and drc ran on
+373 of the die's 1,863 windows. It ended FAIL with 26 checks passing,
+among them slack (+54.1 ps setup, +8.0 ps hold), the timing audit, lvs,
+routing, power (77.8 mW) and ir (1.22% VDD, 1.09% VSS). Short excerpts are
+in ``excerpts/w4.txt``.
+
+============ ======= ==========================================================
+Check        Verdict Figure or cause
+============ ======= ==========================================================
+gatesim      FAIL    0 of 24: the partition's RTL invariants fired at time 0
+                     from random starts, before any reset had acted
+drc          FAIL    ``M4.W.3``, 838 markers over the partition's list macros
+                     (see q7 to q9 in ``wiu_quad.rst``)
+levels       OPEN    no whole run of the partition on q6 (listed)
+goals        OPEN    issue rate 1.18 against the locked 1.5 (listed)
+record       ERROR   ``runs/signoff.csv`` had no row for the top
+============ ======= ==========================================================
+
+The invariants now start once a reset has acted (commit aca7f6b, the same
+netlist), and ``--only gatesim`` then passed 24 of 24 runs (w5).
+
+t11 and t12
+-----------
+
+t11 was the top on q7's views, which did not route clean. t12 is the top on
+q9's views, with the spine macros' straps at 0.12 um and each V4 via's M4
+pad cut down to its cuts by the power-grid stage. It routed with +31.6 ps
+setup, +9.3 ps hold and no router violation. Hold repair inserted 18,231
+buffers (50 after the clock tree, 150, 17,634 and 397 in the route stage's
+rounds). Before repair 5,292 endpoints missed hold, the worst by 79.6 ps
+at the spine's intake registers (``intake_op``), which take the west-edge
+ports with no minimum delay and whose clock comes later than the mean
+arrival that the port budgets count from. Those buffers are an open item of
+area and power, not of timing.
 

@@ -139,6 +139,38 @@ macro, and the margin is about a tenth of a point. Setup fell by 24 ps
 against q5 because placement moved, and still meets. The pending row
 ``wiu_quad:ir:*`` is removed.
 
+Pad heights and the stray writeback (q7 to q9)
+-----------------------------------------------
+
+The top's whole run w4 sampled 373 drc windows and failed ``M4.W.3`` 838
+times, all over the partition's list macros (``M4 vertical width may not be
+an even integer multiple of its minimum width``). q6's wide supply vias
+draw their M4 pads 0.216 um wide and 0.096 um tall, as tall as the macro's
+rail, and the macro has no layout of its own to merge them into. q7 kept
+0.12 um straps at 0.384 um pitch, whose two-cut vias have 0.024 um pads, but
+its detailed route ended with 579 violations over the register files and
+the stage saved the database anyway. The route stages now stop on any
+violation left. q9 keeps q6's 0.216 um straps, which give four V5 cuts a
+crossing, with two-column V4 vias (0.024 um pads).
+
+A review of the writeback queue found that stray writebacks were written,
+against the interface's error table, and the RTL now drops them (commit
+10e7828). With the pending lookup in the port arbitration, q8 lost 11.4 ps
+at global route, inserted 2,063 repair buffers and ended detailed routing
+with 1,536 violations. Commit 904652b keeps the lookup at the end of the
+path, and q9 is built from that netlist (72,654 cells).
+
+====== ================================ ============ ============ ========
+Layout Change                           Setup / hold Router       Cells
+====== ================================ ============ ============ ========
+q6     0.216 um list straps, wide vias  +25.4 / +6.1 0            72,788
+q7     0.12 um straps at 0.384 um       +30.7 / +6.0 579 left     72,788
+q8     q9's grid, strays dropped at     -11.4 at GR  1,536 left   73,923
+       the arbitration
+q9     0.216 um straps, two-cut V4,     +32.2 / +7.1 0            72,654
+       strays dropped at the end
+====== ================================ ============ ============ ========
+
 Whole sign-off run p3 (q4)
 --------------------------
 
