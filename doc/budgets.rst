@@ -242,30 +242,38 @@ writeback inputs  420      88.6       94.3     14.3
 branch inputs     440      130.2      137.7    24.9
 ================= ======== ========== ======== ========
 
-Flat run 6
-----------
+Flat runs 6 and 7
+-----------------
 
-Flat run 6 times t10 with q6, the pair that the current flow builds (wide
-list-macro straps, spine macro grid, ``scan_en`` timed by domain). Every
-session meets its clock with no failing endpoint: func SS setup +25.4 ps,
-func FF hold +6.1 ps, shift FF hold +6.1 ps, insertion 476.4 ps and skew
-58.1 ps. The partitions now reach their registers 7.3 to 23.2 ps before the
-spine (flat run 5: 9.7 to 15.2 ps after), inside the 30 ps budget. The
-worst setup path lies inside ``u_quad3``'s list controller
-(``u_list.engine_head_pc`` to ``u_list.target_before_next``), and the worst
-hold inside ``u_quad1``, from a staging entry to the issue slot. Worst
-slack of each port group (setup at func SS, hold at func FF, over all four
-instances):
+Flat run 6 times t10 with q6, and flat run 7 times t12 with q9, the pair
+that the current flow builds (wide list-macro straps with two-cut V4 vias,
+spine macro grid, ``scan_en`` timed by domain, stray writebacks dropped).
+No session of either run has a failing endpoint.
+
+====== ============ ========= ========= =========== ====== ============
+Run    Func SS      Func FF   Shift FF  Insertion   Skew   Partitions
+       setup (ps)   hold (ps) hold (ps) (ps)        (ps)   vs spine (ps)
+====== ============ ========= ========= =========== ====== ============
+6      +25.4        +6.1      +6.1      476.4       58.1   -23.2 to -7.3
+7      +32.0        +2.7      +2.7      520.8       67.2   -28.4 to -24.0
+====== ============ ========= ========= =========== ====== ============
+
+In flat run 7 the partitions reach their registers 24.0 to 28.4 ps before
+the spine, close to the 30 ps budget. The worst setup path is the
+``ib_free`` hop from ``u_quad2`` to its spine section, and the worst hold
+path runs from the port ``fe_warp[20]`` to a spine intake register. Worst
+slack of each port group in flat run 7 (setup at func SS, hold at func FF,
+over all four instances):
 
 ================= ======== ========== ======== ========
 Group             Budget   Least      Most     Hold
 ================= ======== ========== ======== ========
-refill inputs     340      185.8      192.3    70.3
-spine inputs      200      128.6      189.0    9.6
-spine outputs     200      45.7       70.6     38.8
-dispatch outputs  380      98.0       123.8    29.8
-writeback inputs  420      91.2       105.9    7.3
-branch inputs     440      123.4      135.2    9.5
+refill inputs     340      149.3      174.3    69.4
+spine inputs      200      82.7       143.7    6.8
+spine outputs     200      32.0       65.0     45.0
+dispatch outputs  380      36.2       84.6     26.9
+writeback inputs  420      85.2       89.3     6.6
+branch inputs     440      122.9      127.3    10.7
 ================= ======== ========== ======== ========
 
 Rebudget

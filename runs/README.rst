@@ -92,6 +92,8 @@ q8    wiu_quad     global route (strays   -11.4        -23.9      +8.2      --  
 q9    wiu_quad     detailed route         +32.2        0          +7.1      none left      0         72,654 cells
 t12   wiu          detailed route (q9's   +31.6        0          +9.3      none left      0         18,231 hold cells
                    views)
+f7    flat         t12 with q9            +32.0        0          +2.7      --             --        insertion 521 ps, skew
+                                                                                                     67 ps; targets pass
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 9571a0a and
@@ -104,7 +106,7 @@ documents.
 
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q9, p1 to p4) and ``wiu.rst`` (t1 to t12, w0 to
-w5). The flat runs f1 to f6 are recorded in ``doc/budgets.rst``.
+w5). The flat runs f1 to f7 are recorded in ``doc/budgets.rst``.
 ``signoff.csv`` holds the figures that p3 recorded (``signoff run
 --record``), against which later runs are compared. ``wiu_place.png`` is t3's placement, ``wiu_quad_route.png`` q6's routed
 partition and ``wiu_route.png`` the routed top t10 (partitions as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports and
