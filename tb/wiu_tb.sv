@@ -571,23 +571,25 @@ module wiu_tb;
     end
   endtask
 
-  // Twelve cycles of two writebacks to bank 0 with no pending write, in every quadrant. All but
-  // the first wait in the queue, and the count limit that follows fails if they moved the count.
+  // Two writebacks to bank 0 with no pending write in every quadrant, for 24 cycles. All are
+  // dropped, so none may reach the queue, whose 16 entries a queued burst of this length would
+  // overflow. The write limit that follows fails if the burst moved the count.
   task automatic test_stray_burst();
     logic [255:0] data;
     for (int l = 0; l < 8; l++) data[32*l +: 32] = 32'h5EED0000 | 32'(l);
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 24; k++) begin
       wait_negedge();
       for (int q = 0; q < 4; q++) begin
-        u_lanes.inject_writeback(2 * q, {4'(k), held_register(k, 48)}, 8'hFF, data);
-        u_lanes.inject_writeback(2 * q + 1, {4'(k), held_register(k, 56)}, 8'hFF, data);
+        u_lanes.inject_writeback(2 * q, {4'(k % 16), held_register(k, 48)}, 8'hFF, data);
+        u_lanes.inject_writeback(2 * q + 1, {4'(k % 16), held_register(k, 56)}, 8'hFF, data);
       end
     end
     repeat (40) @(posedge clk);
     config_expect(ADDR_STATUS, 32'h22220000, "stray burst");
     config_write(ADDR_STATUS, 32'h22220000);
     config_expect(ADDR_STATUS, 32'h0, "stray burst, after the clear");
-    $display("stray burst: 24 writebacks with no pending write in each quadrant");
+    $display("stray burst: 48 writebacks with no pending write in each quadrant");
+    test_write_limit("stray burst");
   endtask
 
   // In each quadrant, local warps 0 and 8 write with every writeback held until the write count
@@ -666,17 +668,92 @@ module wiu_tb;
     @(negedge clk);
   endtask
 
-  task automatic test_errors();
+  // Local warp 3 of each quadrant writes r7 and r15, both in bank 2, and waits at a barrier. Both
+  // ports of its quadrant then carry a writeback to those registers in one cycle, which must be
+  // dropped. The release comes from a partner's exit, and the read that follows must see the
+  // values of the warp's own writes, as the reference model gives them.
+  task automatic test_stray_writeback();
     logic [255:0] data;
+    int waiting;
+
+    clear_case();
+    case_name = "stray writeback";
+    program_image[30'h300] = make_op(KIND_PLAIN, 1'b1, 6'd7, 34'd0);
+    program_image[30'h301] = make_op(KIND_PLAIN, 1'b1, 6'd15, 34'd0);
+    program_image[30'h302] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
+    program_image[30'h303] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'd0, 3'b011, 6'd7, 6'd15);
+    program_image[30'h304] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    program_image[30'h308] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    set_group(4, 5);
+    for (int q = 0; q < 4; q++) add_launch(16 * q + 3, 8'hFF, 4, 30'h300);
+    add_launch(9, 8'hFF, 4, 30'h308);
+    derive_all_expect();
+
+    start_traffic();
+    configure_groups();
+    for (int i = 0; i < 4; i++) launch_one(i);
+    waiting = 0;
+    while (waiting < 4 || !u_lanes.idle()) begin
+      @(posedge clk);
+      waiting = 0;
+      for (int q = 0; q < 4; q++) if (dispatched[16 * q + 3] == 3) waiting++;
+    end
+    repeat (20) @(posedge clk);
+    for (int q = 0; q < 4; q++) config_expect(ADDR_WARP_STATE + 8'(16 * q + 3), 32'h42, "writer waiting at the barrier");
+
+    for (int l = 0; l < 8; l++) data[32*l +: 32] = 32'hC0DE0000 | 32'(l);
+    wait_negedge();
+    for (int q = 0; q < 4; q++) begin
+      u_lanes.inject_writeback(2 * q, {4'd3, 6'd7}, 8'h5A, data);
+      u_lanes.inject_writeback(2 * q + 1, {4'd3, 6'd15}, 8'hA5, ~data);
+    end
+    repeat (20) @(posedge clk);
+    status_check_clear(ADDR_STATUS, 32'h22220000, "writeback with no pending write");
+
+    launch_one(4);
+    wait_case_done();
+    check_final_states();
+    $display("stray writeback: r7 and r15 of local warp 3 kept their values in every quadrant");
+  endtask
+
+  // Local warp 5 of each quadrant issues 32 writes with every writeback held. A count of zero at
+  // the start lets exactly 31 of them issue, because one warp issues at most one write a cycle.
+  task automatic test_write_limit(string what);
+    clear_case();
+    case_name = {what, ", write limit"};
+    for (int k = 0; k < 32; k++) program_image[30'h1A00 + 30'(k)] = make_op(KIND_PLAIN, 1'b1, 6'(16 + k), 34'd0);
+    program_image[30'h1A20] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    set_group(8, 4);
+    for (int q = 0; q < 4; q++) add_launch(16 * q + 5, 8'hFF, 8, 30'h1A00);
+    derive_all_expect();
+    u_lanes.clear_measurements();
+    u_lanes.hold_writebacks = 1;
+    u_lanes.hold_target = 64;
+    u_lanes.hold_idle_cycles = 100;
+    launch_all();
+    wait_case_done();
+    u_lanes.hold_writebacks = 0;
+    u_lanes.hold_target = 31;
+    u_lanes.hold_idle_cycles = 24;
+    check_final_states();
+    $display("%s: one writer held at %0d, %0d, %0d and %0d writes outstanding", what,
+             u_lanes.max_outstanding[0], u_lanes.max_outstanding[1],
+             u_lanes.max_outstanding[2], u_lanes.max_outstanding[3]);
+    for (int q = 0; q < 4; q++) begin
+      if (u_lanes.max_outstanding[q] != 31)
+        bench_fail($sformatf("%s: quadrant %0d let one writer reach %0d outstanding writes, expected 31",
+                             what, q, u_lanes.max_outstanding[q]));
+    end
+  endtask
+
+  task automatic test_errors();
     logic [63:0] exit_op;
     logic [63:0] barrier_op;
-    logic [63:0] read_op;
 
     clear_case();
     case_name = "errors";
     exit_op = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
     barrier_op = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
-    read_op = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'd0, 3'b001, 6'd7);
 
     // Register map
     config_expect(ADDR_ID, ID_VALUE, "ID");
@@ -723,35 +800,13 @@ module wiu_tb;
     repeat (20) @(posedge clk);
     status_check_clear(ADDR_STATUS, 32'h11110000, "resolution with no branch outstanding");
 
-    // Writeback with no pending write: the data is still written, and a later read sees it
-    for (int l = 0; l < 8; l++) data[32*l +: 32] = 32'hC0DE0000 | 32'(l);
-    wait_negedge();
-    for (int q = 0; q < 4; q++) u_lanes.inject_writeback(2 * q + q % 2, {4'd3, 6'd7}, 8'h5A, data);
-    repeat (20) @(posedge clk);
-    status_check_clear(ADDR_STATUS, 32'h22220000, "writeback with no pending write");
-    program_image[30'h300] = read_op;
-    program_image[30'h301] = exit_op;
-    for (int q = 0; q < 4; q++) begin
-      logic [767:0] operands;
-      logic [23:0] lanes_defined;
-      int warp;
-      warp = 16 * q + 3;
-      operands = '0;
-      operands[255:0] = data;
-      lanes_defined = {16'hFFFF, 8'h5A};
-      expect_op[warp].push_back(dispatched_word(read_op, 4'd3, 8'hFF));
-      expect_chk[warp].push_back(operand_check(operands, lanes_defined));
-      expect_def[warp].push_back(lanes_defined);
-      expect_op[warp].push_back(dispatched_word(exit_op, 4'd3, 8'hFF));
-      expect_chk[warp].push_back(32'h0);
-      expect_def[warp].push_back(24'hFFFFFF);
-      expect_count[warp] = 2;
-      expect_final[warp] = FINAL_EXIT;
-      add_launch(warp, 8'hFF, 4, 30'h300);
-    end
-    set_group(4, 4);
+    // Writeback with no pending write
+    test_stray_writeback();
+    test_write_limit("errors");
 
     // A warp left waiting at a barrier whose partner comes later
+    clear_case();
+    case_name = "errors";
     program_image[30'h400] = barrier_op;
     program_image[30'h401] = exit_op;
     program_image[30'h500] = exit_op;
@@ -766,9 +821,8 @@ module wiu_tb;
 
     start_traffic();
     configure_groups();
-    for (int i = 0; i < 4; i++) launch_one(i);
-    launch_one(4);
-    launch_one(5);
+    launch_one(0);
+    launch_one(1);
     repeat (200) @(posedge clk);
     if (dispatched[2] != 1) bench_fail($sformatf("warp 2 dispatched %0d operations before its partner arrived", dispatched[2]));
     config_expect(ADDR_WARP_STATE + 8'd2, 32'h52, "warp waiting at a barrier");
@@ -794,7 +848,7 @@ module wiu_tb;
     config_expect(ADDR_STATUS, 32'h0, "STATUS after the launch errors");
 
     // The partner arrives and both leave the barrier
-    launch_one(6);
+    launch_one(2);
     wait_case_done();
     check_final_states();
 
