@@ -17,8 +17,9 @@ module wiu_quad_scoreboard (
   logic [15:0][63:0] pending;
   logic [15:0][63:0] pending_next;
 
-  // A set wins over a clear of the same bit, because issue only sets a bit
-  // that is clear and a clear of a clear bit comes from a stray writeback.
+  // A set wins over a clear of the same bit. Issue only sets a bit that is
+  // clear and a writeback only clears a set one, so the two meet only when a
+  // lane repeats a writeback.
   // The destination is decoded per warp from the head, ahead of the pick.
   always_comb begin
     pending_next = pending;
