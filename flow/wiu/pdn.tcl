@@ -28,8 +28,8 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
@@ -41,7 +41,25 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # the spine macros as M4 rails. Vias from M6 to M7 at the default cut pitch
 # stand 34 nm apart, against 45 nm in the deck.
 define_pdn_grid -name partitions -macro -cells $design(partition) -halo 0 -voltage_domains CORE
+
+# A partition's current enters its M6 pins at their middles, so a narrow
+# VDD strap runs over the middle column with a VSS strap on each side of it,
+# 0.16 um away, the closest that the grid generator draws them. Without them
+# the pins' own M6 carried each strap's current over a micron or more to the
+# next M7 strap (15 mV of drop in w6). The partitions' grid repeats the M7
+# straps of the top's own grid, which it replaces over them.
+set quad_master [$quad getMaster]
+set quad_middle [expr {[dbu [$quad_master getWidth]] / 2}]
+set quad_offset [expr {fmod($m7_offset + $core_x - [dbu [[$quad getBBox] xMin]], $m7_pitch)}]
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -pitch $m7_pitch -offset $quad_offset -starts_with POWER
+add_pdn_stripe -grid partitions -layer M7 -width 0.16 -pitch 400 -offset [expr {$quad_middle - 0.08}] \
+  -nets VDD -number_of_straps 1
+add_pdn_stripe -grid partitions -layer M7 -width 0.16 -pitch 400 -offset [expr {$quad_middle - 0.4}] \
+  -nets VSS -number_of_straps 1
+add_pdn_stripe -grid partitions -layer M7 -width 0.16 -pitch 400 -offset [expr {$quad_middle + 0.24}] \
+  -nets VSS -number_of_straps 1
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Spine macros. A macro's current enters its rails at one node, and stacked
 # vias from M4 straight to the M7 straps left 12 mV of drop next to it. M5
@@ -122,8 +140,8 @@ foreach net {VDD VSS} {
 # Bump sites. Each rail has a bump every 40 um in x and y. The columns
 # hold both rails, VDD and VSS alternating every 20 um in y, so the spine
 # and the east strip have bumps of both nets right above them. A bump is a
-# 16 um pad over the M9 straps of its net and feeds every point of those
-# straps under it. These points, 2 um apart, are the power sources of the
+# 16 um pad over the M9 straps of its net and feeds every point of each
+# strap that lies wholly under it. These points, 2 um apart, are the power sources of the
 # sign-off's drop analysis. The pattern is centred on the die.
 set bump_pitch 40.0
 set pad_half 8.0
@@ -164,15 +182,22 @@ for {set column 0} {$column < $columns} {incr column} {
         lappend inside $strap
       }
     }
-    set strap [nearest $vdd_x $inside]
-    if {$strap eq "" || abs($strap - $vdd_x) > $pad_half} {
+    set under {}
+    foreach strap $inside {
+      if {abs($strap - $vdd_x) <= $pad_half - 1.0} {
+        lappend under $strap
+      }
+    }
+    if {![llength $under]} {
       error "wiu: no $net_name strap under the bump column at $vdd_x um"
     }
     for {set row 0} {$row < $rows} {incr row} {
       set y [expr {$first_y + $shift + $row * $bump_pitch}]
       dict incr bumps $net_name
-      for {set point [expr {$y - $pad_half}]} {$point <= $y + $pad_half + 1e-6} {set point [expr {$point + 2.0}]} {
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap $point]
+      foreach strap $under {
+        for {set point [expr {$y - $pad_half}]} {$point <= $y + $pad_half + 1e-6} {set point [expr {$point + 2.0}]} {
+          dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap $point]
+        }
       }
     }
   }
