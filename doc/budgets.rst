@@ -242,13 +242,14 @@ writeback inputs  420      88.6       94.3     14.3
 branch inputs     440      130.2      137.7    24.9
 ================= ======== ========== ======== ========
 
-Flat runs 6 and 7
------------------
+Flat runs 6 to 8
+----------------
 
-Flat run 6 times t10 with q6, and flat run 7 times t12 with q9, the pair
-that the current flow builds (wide list-macro straps with two-cut V4 vias,
-spine macro grid, ``scan_en`` timed by domain, stray writebacks dropped).
-No session of either run has a failing endpoint.
+Flat run 6 times t10 with q6, flat run 7 times t12 with q9, and flat run 8
+times t13 with q9, the pair that the current flow builds (wide list-macro
+straps with two-cut V4 vias, spine macro grid, strengthened top mesh,
+``scan_en`` timed by domain, stray writebacks dropped). No session of these
+runs has a failing endpoint.
 
 ====== ============ ========= ========= =========== ====== ============
 Run    Func SS      Func FF   Shift FF  Insertion   Skew   Partitions
@@ -256,24 +257,25 @@ Run    Func SS      Func FF   Shift FF  Insertion   Skew   Partitions
 ====== ============ ========= ========= =========== ====== ============
 6      +25.4        +6.1      +6.1      476.4       58.1   -23.2 to -7.3
 7      +32.0        +2.7      +2.7      520.8       67.2   -28.4 to -24.0
+8      +32.2        +7.1      +7.1      517.2       60.9   -24.3 to -18.2
 ====== ============ ========= ========= =========== ====== ============
 
-In flat run 7 the partitions reach their registers 24.0 to 28.4 ps before
-the spine, close to the 30 ps budget. The worst setup path is the
-``ib_free`` hop from ``u_quad2`` to its spine section, and the worst hold
-path runs from the port ``fe_warp[20]`` to a spine intake register. Worst
-slack of each port group in flat run 7 (setup at func SS, hold at func FF,
-over all four instances):
+In flat run 8 the partitions reach their registers 18.2 to 24.3 ps before
+the spine, inside the 30 ps budget. The worst setup path lies inside
+``u_quad2``, from list macro 1's read data to ``u_list.entry_before``, and
+the worst hold path inside ``u_quad1``'s scoreboard. Worst slack of each
+port group in flat run 8 (setup at func SS, hold at func FF, over all four
+instances):
 
 ================= ======== ========== ======== ========
 Group             Budget   Least      Most     Hold
 ================= ======== ========== ======== ========
-refill inputs     340      149.3      174.3    69.4
-spine inputs      200      82.7       143.7    6.8
-spine outputs     200      32.0       65.0     45.0
-dispatch outputs  380      36.2       84.6     26.9
-writeback inputs  420      85.2       89.3     6.6
-branch inputs     440      122.9      127.3    10.7
+refill inputs     340      165.3      172.0    61.7
+spine inputs      200      109.5      166.1    11.7
+spine outputs     200      72.1       76.8     31.8
+dispatch outputs  380      84.7       108.8    18.7
+writeback inputs  420      86.5       92.1     12.0
+branch inputs     440      122.5      129.4    15.1
 ================= ======== ========== ======== ========
 
 Rebudget

@@ -88,12 +88,22 @@ w5    wiu          sign-off gatesim on    --           --         --        --  
 q7    wiu_quad     detailed route (0.12   +30.7        0          +6.0      --             579       route not closed
                    um list straps)
 q8    wiu_quad     global route (strays   -11.4        -23.9      +8.2      --             1,536     route not closed
-                   dropped in arbitration)
+                   dropped in arbiter)
 q9    wiu_quad     detailed route         +32.2        0          +7.1      none left      0         72,654 cells
 t12   wiu          detailed route (q9's   +31.6        0          +9.3      none left      0         18,231 hold cells
                    views)
 f7    flat         t12 with q9            +32.0        0          +2.7      --             --        insertion 521 ps, skew
                                                                                                      67 ps; targets pass
+w6    wiu          sign-off, whole run    --           --         --        --             --        IR 5.82% / 5.54% with the
+                   on t12 (stopped)                                                                  partitions' power
+t13   wiu          detailed route (mesh   +56.0        0          +9.8      none left      0         20,168 hold cells
+                   and partition straps)
+f8    flat         t13 with q9            +32.2        0          +7.1      --             --        insertion 517 ps, skew
+                                                                                                     61 ps; targets pass
+w7    wiu          sign-off, whole run    +64.2        0          +9.4      --             0         FAIL on ir alone (3.05% /
+                   on t13                                                                            3.12%); 28 passed
+p5    wiu_quad     sign-off, whole run    +35.3        0          +6.8      --             0         SIGNOFF PASS, 27 checks;
+                   on q9                                                                             IR 0.81% / 0.83%
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 9571a0a and
@@ -105,9 +115,9 @@ beside them. The commits after it change the list-macro grid (q5) and the
 documents.
 
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
-``wiu_quad.rst`` (q1 to q9, p1 to p4) and ``wiu.rst`` (t1 to t12, w0 to
-w5). The flat runs f1 to f7 are recorded in ``doc/budgets.rst``.
-``signoff.csv`` holds the figures that p3 recorded (``signoff run
---record``), against which later runs are compared. ``wiu_place.png`` is t3's placement, ``wiu_quad_route.png`` q6's routed
-partition and ``wiu_route.png`` the routed top t10 (partitions as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports and
+``wiu_quad.rst`` (q1 to q9, p1 to p5) and ``wiu.rst`` (t1 to t13, w0 to
+w7). The flat runs f1 to f8 are recorded in ``doc/budgets.rst``.
+``signoff.csv`` holds the figures that p5 and w7 recorded (``signoff run
+--record``), against which later runs are compared. ``wiu_place.png`` is t3's placement, ``wiu_quad_route.png`` q9's routed
+partition and ``wiu_route.png`` the routed top t13 (partitions as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports and
 flat timing.

@@ -1,4 +1,19 @@
 name,figure,value
+wiu,bench_issue_rate,1.18
+wiu,bench_latency_cycles,7
+wiu,cell_area_um2,4761.62
+wiu,core_area_um2,176807
+wiu,die_area_um2,177930
+wiu,excepted_endpoints,308
+wiu,exceptions,8
+wiu,hold_slack_ns,0.009394
+wiu,max_delays_ns,0.851
+wiu,period_ns,0.851
+wiu,power_mw,1389.6
+wiu,setup_slack_ns,0.064193
+wiu,synth_cells,15038
+wiu,timed_endpoints,34436
+wiu,wire_length_um,261881
 wiu_quad,bench_issue_rate,1.18
 wiu_quad,bench_latency_cycles,7
 wiu_quad,cell_area_um2,14559.1

@@ -201,3 +201,75 @@ ports with no minimum delay and whose clock comes later than the mean
 arrival that the port budgets count from. Those buffers are an open item of
 area and power, not of timing.
 
+The partitions' power at the top (w6, t13)
+------------------------------------------
+
+w6 is the top's whole run on t12 with q9, after the partition's p5 had
+passed. Its IR check failed at 5.82% on VDD (40.8 mV at ``u_quad3``) and
+5.54% on VSS, where w3 and w4 had passed at 1.2%. Until p5 there was no run
+of the partition on its GDS, so the top's analysis gave the partitions no
+power. It now takes p5's 327.9 mW for each copy (8.7 W/mm2 over the
+partition). The run was stopped during drc once the top was rebuilt under
+it, so its drc result is not used. Its other checks had passed.
+
+In w6's current map each partition's current enters its M6 pins at their
+middles (x = 118.368 um). From there about 15 mV lay in the 1.3 um of M6
+to the next VDD strap on M7, and the rest in the M8 and M9 mesh between
+the partitions and the bumps. t13 answers both:
+
+================== ===================================== ====================================
+Part of the grid   t12                                   t13
+================== ===================================== ====================================
+M7 over a          core straps only, 1.3 um away         0.16 um VDD strap over the middle,
+partition's middle                                       a VSS strap 0.16 um to each side
+M8 and M9 straps   1.6 um at 10 um pitch                 2.0 um (the layers' widest) at 6 um
+                                                         pitch
+Bump feed          one M9 strap under each pad           every strap of the net under the
+                                                         16 um pad
+================== ===================================== ====================================
+
+t13 routed with +56.0 ps setup, +9.8 ps hold and no router violation. Hold
+repair inserted 20,168 buffers, as in t12 nearly all at the spine's intake
+registers. The bump sites are renewed in ``signoff/wiu.bumps.toml``.
+
+Whole sign-off run w7 (t13)
+---------------------------
+
+w7 is the top's whole run on t13 with q9 at commit 8d98581, with eight
+jobs and ``--record``. It took 34 minutes and ended SIGNOFF FAIL with 28
+checks passing and one failing, ir. The pending row ``wiu:ir:*`` was
+written while the run was going, and a run reads the pending list when it
+starts, so the verdict is FAIL rather than OPEN. ``--record`` added the
+top's figures to ``runs/signoff.csv``. Excerpts are in ``excerpts/w7.txt``.
+
+============== ======= =================================================================
+Check          Verdict Figure
+============== ======= =================================================================
+slack          PASS    setup +64.2 ps, hold +9.4 ps (``cfg_wdata`` into the
+                       configuration port)
+sdc, clocks,   PASS    the timing audit of both modes
+constrained,
+exceptions
+drc            PASS    373 of 1,863 windows, only markers in rules that stock blocks
+                       break; the M4.W.3 markers of w4 are gone
+lvs, routing   PASS    the partitions traced to their pins
+levels         PASS    the partition's p5 says PASS on this GDS and RTL
+power          PASS    1,390 mW on the workload run, each partition at p5's 327.9 mW
+ir             FAIL    3.05% VDD (21.3 mV), 3.12% VSS (21.8 mV) at the partitions'
+                       pin middles, against 2% (listed)
+bench, gatesim PASS    12 of 12 runs; 24 of 24 gate-level runs
+coverage       PASS    100% of lines and branches
+mutants        PASS    28 of 30 (all) and 18 of 20 (control)
+goals          OPEN    issue rate 1.18 against the locked 1.5 (listed)
+============== ======= =================================================================
+
+t13's straps over the partitions' middles and its stronger mesh took the
+drop from 5.82% to 3.05%. It is still over the top's 2% share, and with the
+partition's own 0.83% also over the specification's 3% a rail. In w7's
+current map the current at each pin middle still splits between the
+narrow VDD strap, which is 2.5 ohm a micron and reaches an M8 strap only
+every 6 um, and the pin's own M6 towards the next wide M7 strap. More
+partition pin straps would give each middle less current, and M8 straps
+over the pin middles would shorten the narrow strap's path; the first
+changes the partition and needs its whole run again. Neither is done here.
+

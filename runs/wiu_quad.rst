@@ -125,7 +125,7 @@ register-file straps (q6b) placed differently, and its worst node moved to
 a clock leaf buffer at 1.02% on VSS, so q6 keeps those straps as they were.
 
 ====== ========================== ========= ========= ============ ========
-Layout List M5 straps              VDD drop  VSS drop  Setup / hold Router
+Layout List M5 straps             VDD drop  VSS drop  Setup / hold Router
 ====== ========================== ========= ========= ============ ========
 q5     0.12 um at 0.6 um          1.12%     1.19%     +49.1 / +5.7 0
 q6     0.216 um at 0.576 um       0.89%     0.80%     +25.4 / +6.1 0
@@ -170,6 +170,40 @@ q8     q9's grid, strays dropped at     -11.4 at GR  1,536 left   73,923
 q9     0.216 um straps, two-cut V4,     +32.2 / +7.1 0            72,654
        strays dropped at the end
 ====== ================================ ============ ============ ========
+
+Whole sign-off run p5 (q9)
+--------------------------
+
+p5 is the partition's whole run on q9 at commit 776eaef, with eight jobs
+and ``--record``. It took 68 minutes, the timing audit 67 of them, and
+ended **SIGNOFF PASS** with 27 checks passing. ``--record`` wrote its
+figures to ``runs/signoff.csv``. Excerpts are in ``excerpts/p5.txt``.
+
+============== ======= =================================================================
+Check          Verdict Figure
+============== ======= =================================================================
+slack          PASS    setup +35.3 ps (list macro 1's read data to ``entry_before``),
+                       hold +6.8 ps (a scan path in the list controller)
+sdc, clocks,   PASS    the timing audit of both modes
+constrained,
+exceptions
+drc            PASS    80 of 400 windows, only markers in rules that stock blocks break
+lvs, routing   PASS    register files taken as black boxes at their LEF pins
+power, ir      PASS    327.9 mW on the workload run; 0.81% VDD, 0.83% VSS at list macro 3
+bench          PASS    12 of 12 runs, latency 7 cycles, issue rate 1.18
+coverage       PASS    100% of 749 lines and 187 branches
+mutants        PASS    27 of 30 (all) and 19 of 20 (control)
+gatesim        PASS    24 of 24 runs on the synthesized and the final netlist
+equiv, rtl,    PASS    with scan_en = 0
+structure
+============== ======= =================================================================
+
+The drop at list macro 3 is 0.81% here against 0.89% at a clock leaf buffer
+on q6: the two-cut V4 vias hold it at the macro, and q9's placement no
+longer puts a clock leaf buffer at the worst node. Of the four survivors,
+three of the 30 change an entry mask or a second-entry PC while that entry
+is invalid, so nothing reads them, and the one of the 20 is a term of the
+list's PC-follows test that its other term already implies.
 
 Whole sign-off run p3 (q4)
 --------------------------
