@@ -106,13 +106,13 @@ p5    wiu_quad     sign-off, whole run    +35.3        0          +6.8      --  
                    on q9                                                                             IR 0.81% / 0.83%
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
-A clean checkout ran ``.ci/run`` with an empty HOME at commit 9571a0a and
-passed: synthesis and size 37 s, both levels through detailed routing with
-the floorplan, scan-shift and four-state checks and the partition's early
-check 769 s, the top's early check 202 s, equivalence of both levels 74 s,
-and the sign-off's lock, design, bench, mutant and coverage checks 1,124 s
-beside them. The commits after it change the list-macro grid (q5) and the
-documents.
+A clean checkout ran ``.ci/run`` with an empty HOME at commit 4a9ea93 and
+passed in 873 s: synthesis and size 14 s, both levels through detailed
+routing with the floorplan, routed-slack, scan-shift and four-state checks
+and the partition's early check 340 s, the top's early check 76 s,
+equivalence of both levels 35 s, and the sign-off's lock, design, bench,
+mutant and coverage checks 873 s beside them. Its routes gave the same
+slack as q9 and t13. The commit after it changes this paragraph only.
 
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q9, p1 to p5) and ``wiu.rst`` (t1 to t13, w0 to
