@@ -746,6 +746,90 @@ module wiu_tb;
     end
   endtask
 
+  // Repeated writebacks of one pending write. Local warp 6 of each quadrant writes ten registers
+  // with every writeback held, and the test returns each result itself, with repeats that carry
+  // other data. Only the first writeback of a register may be written and counted, so each repeat
+  // must be dropped as a stray. The reads at the end wait for the last write, which the lane model
+  // returns after the repeats, and must see the first data.
+  localparam int REPEAT_WARP = 6;
+  localparam int REPEAT_STEPS = 6;
+
+  function automatic logic [9:0] repeat_register(int k);
+    return {4'(REPEAT_WARP), held_register(REPEAT_WARP, k)};
+  endfunction
+
+  function automatic logic [255:0] repeat_data(int k);
+    logic [255:0] data;
+    for (int l = 0; l < 8; l++) data[32*l +: 32] = 32'hBAD00000 | (32'(k) << 8) | 32'(l);
+    return data;
+  endfunction
+
+  task automatic return_pair(int first_k, bit first_repeat, int second_k, bit second_repeat);
+    wait_negedge();
+    for (int q = 0; q < 4; q++) begin
+      if (first_repeat) u_lanes.inject_writeback(2 * q, repeat_register(first_k), 8'hFF, repeat_data(first_k));
+      else u_lanes.return_held(2 * q, repeat_register(first_k));
+      if (second_repeat) u_lanes.inject_writeback(2 * q + 1, repeat_register(second_k), 8'hFF, repeat_data(second_k));
+      else u_lanes.return_held(2 * q + 1, repeat_register(second_k));
+    end
+  endtask
+
+  task automatic test_repeated_writeback();
+    // Register k of the warp sits in bank k mod 8: one in bank 5, eight in bank 3, the gate in bank 7
+    int writes [10] = '{5, 3, 11, 19, 27, 35, 43, 51, 59, 7};
+    // Bank 3 pairs, one per cycle, port 0 first; a marked entry is a repeat
+    int step_register [REPEAT_STEPS][2] = '{'{3, 11}, '{19, 27}, '{35, 43}, '{43, 35}, '{51, 51}, '{59, 43}};
+    bit step_repeat [REPEAT_STEPS][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{1, 1}, '{0, 1}, '{0, 1}};
+    int waiting;
+
+    clear_case();
+    case_name = "repeated writeback";
+    for (int k = 0; k < 10; k++) program_image[30'h1C00 + 30'(k)] = make_op(KIND_PLAIN, 1'b1, held_register(REPEAT_WARP, writes[k]), 34'd0);
+    program_image[30'h1C0A] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'd0, 3'b111, held_register(REPEAT_WARP, 5),
+                                      held_register(REPEAT_WARP, 35), held_register(REPEAT_WARP, 7));
+    program_image[30'h1C0B] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'd0, 3'b111, held_register(REPEAT_WARP, 43),
+                                      held_register(REPEAT_WARP, 51), held_register(REPEAT_WARP, 59));
+    program_image[30'h1C0C] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'd0, 3'b111, held_register(REPEAT_WARP, 3),
+                                      held_register(REPEAT_WARP, 11), held_register(REPEAT_WARP, 19));
+    program_image[30'h1C0D] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'd0, 3'b001, held_register(REPEAT_WARP, 27));
+    program_image[30'h1C0E] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
+    set_group(9, 4);
+    for (int q = 0; q < 4; q++) add_launch(16 * q + REPEAT_WARP, (q % 2 == 0) ? 8'hFF : 8'h5A, 9, 30'h1C00);
+    derive_all_expect();
+    u_lanes.clear_measurements();
+    u_lanes.hold_writebacks = 1;
+    u_lanes.hold_target = 64;
+    u_lanes.hold_idle_cycles = 100000;
+    launch_all();
+    waiting = 0;
+    while (waiting < 4) begin
+      @(posedge clk);
+      waiting = 0;
+      for (int q = 0; q < 4; q++) if (dispatched[16 * q + REPEAT_WARP] >= 10) waiting++;
+    end
+    repeat (10) @(posedge clk);
+
+    // Both ports carry one register in one cycle, with the queue empty: port 0 is the first
+    return_pair(5, 1'b0, 5, 1'b1);
+    repeat (20) @(posedge clk);
+    status_check_clear(ADDR_STATUS, 32'h22220000, "repeated writeback in one cycle");
+
+    // The pairs keep bank 3 busy, so the queue holds the firsts while their repeats arrive. The
+    // repeats come on either port, beside their first in one cycle, and in the cycle in which
+    // their first leaves the queue.
+    for (int k = 0; k < REPEAT_STEPS; k++)
+      return_pair(step_register[k][0], step_repeat[k][0], step_register[k][1], step_repeat[k][1]);
+    repeat (20) @(posedge clk);
+    status_check_clear(ADDR_STATUS, 32'h22220000, "repeated writeback while its first is queued");
+
+    u_lanes.hold_writebacks = 0;
+    u_lanes.hold_target = 31;
+    u_lanes.hold_idle_cycles = 24;
+    wait_case_done();
+    check_final_states();
+    $display("repeated writeback: every quadrant kept the first data of 9 registers and dropped 6 repeats");
+  endtask
+
   task automatic test_errors();
     logic [63:0] exit_op;
     logic [63:0] barrier_op;
@@ -803,6 +887,8 @@ module wiu_tb;
     // Writeback with no pending write
     test_stray_writeback();
     test_write_limit("errors");
+    test_repeated_writeback();
+    test_write_limit("repeated writeback");
 
     // A warp left waiting at a barrier whose partner comes later
     clear_case();

@@ -147,6 +147,21 @@ module wiu_tb_lanes
     inject_br_target[q] = target;
   endfunction
 
+  // A held result that a test returns itself, on a port and in a cycle of its choice
+  function automatic void return_held(int port, logic [9:0] register);
+    int q;
+    q = port / 2;
+    for (int k = 0; k < writebacks[q].size(); k++) begin
+      if (writebacks[q][k].register == register) begin
+        inject_writeback(port, register, writebacks[q][k].mask, writebacks[q][k].data);
+        writebacks[q].delete(k);
+        outstanding_writes[q]--;
+        return;
+      end
+    end
+    bench_fail($sformatf("cycle %0d: quadrant %0d holds no result for register %h", cycle, q, register));
+  endfunction
+
   // Dispatch check against the warp's expected sequence
   function automatic void check_dispatch(int q, int p, ref release_t released [$]);
     logic [63:0]  op;
