@@ -1,11 +1,15 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 // Top-level testbench of the unit: one directed run per +test= name
 module wiu_tb;
   import wiu_tb_pkg::*;
 
   localparam real CFG_PERIOD_NS = 3.333;
-  localparam real CFG_PHASE_NS = 1.237;
+  // The clk edges fall on whole picoseconds and the cfg_clk edges half a picosecond off them, so
+  // no edge of one clock meets an edge of the other. The two periods have no common factor, so on
+  // a picosecond grid the edges would meet every 3,333 cycles of clk, and the order of evaluation
+  // would then decide which clock's flops see the other's new value.
+  localparam real CFG_PHASE_NS = 1.2375;
   localparam int  CORE_RESET_CYCLES = 16;
   localparam int  CFG_RESET_CYCLES = 4;
   localparam int  STALL_CYCLES = 2000;
@@ -46,6 +50,23 @@ module wiu_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // Clock edges and the bench's changes of the asynchronous pins never share a time step
+  realtime clk_edge_time = -1.0;
+  realtime cfg_edge_time = -1.0;
+  realtime pin_change_time = -1.0;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    if (clk_edge_time == cfg_edge_time || clk_edge_time == pin_change_time)
+      bench_fail($sformatf("clk edge at %.4f ns meets a cfg_clk edge or a pin change", clk_edge_time));
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_edge_time = $realtime;
+    if (cfg_edge_time == clk_edge_time || cfg_edge_time == pin_change_time)
+      bench_fail($sformatf("cfg_clk edge at %.4f ns meets a clk edge or a pin change", cfg_edge_time));
+  end
+
   // Unit ports
   logic          rst_n = 1'b0;
   logic          cfg_rst_n = 1'b0;
@@ -77,6 +98,12 @@ module wiu_tb;
   logic          scan_en = 1'b0;
   logic [71:0]   scan_in = '0;
   logic [71:0]   scan_out;
+
+  always @(rst_n, cfg_rst_n, cfg_req, cfg_write, cfg_addr, cfg_wdata) begin
+    pin_change_time = $realtime;
+    if (pin_change_time == clk_edge_time || pin_change_time == cfg_edge_time)
+      bench_fail($sformatf("reset or configuration pin changes at %.4f ns, on a clock edge", pin_change_time));
+  end
 
   wiu dut (
     .clk              (clk),

@@ -47,7 +47,11 @@ module wiu_tb_cfg_master
   endfunction
 
   // The master shares the configuration reset: it drops its request and gives up the transfer,
-  // unless a test holds the request through the reset on purpose
+  // unless a test holds the request through the reset on purpose.
+  // It drives and samples on the falling edge of cfg_clk, half a cycle away from the edge at
+  // which the unit samples cfg_req and drives cfg_ack. With both on the rising edge the order of
+  // evaluation decided whether the unit saw a new request at once, and the mutants check's build
+  // took each transfer one cfg_clk cycle later than the RTL.
   initial begin
     forever begin
       int waited;
@@ -56,26 +60,26 @@ module wiu_tb_cfg_master
       response_rdata = '0;
       ack_seen = 0;
 
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
       waited = 0;
       while ((!cfg_rst_n && !hold_through_reset) || cfg_ack) begin
-        @(posedge cfg_clk);
+        @(negedge cfg_clk);
         waited++;
         if (waited > TIMEOUT_CYCLES) bench_fail($sformatf("configuration port busy for %0d cycles before access to %h", waited, request_addr));
       end
 
-      cfg_req <= 1'b1;
-      cfg_write <= request_write;
-      cfg_addr <= request_addr;
-      cfg_wdata <= request_wdata;
+      cfg_req = 1'b1;
+      cfg_write = request_write;
+      cfg_addr = request_addr;
+      cfg_wdata = request_wdata;
       -> raised;
 
       waited = 0;
       do begin
-        @(posedge cfg_clk);
+        @(negedge cfg_clk);
         waited++;
         if (!cfg_rst_n && !hold_through_reset) begin
-          cfg_req <= 1'b0;
+          cfg_req = 1'b0;
           response_aborted = 1;
           break;
         end
@@ -86,12 +90,12 @@ module wiu_tb_cfg_master
       if (!response_aborted) begin
         ack_seen = 1;
         response_rdata = cfg_rdata;
-        cfg_req <= 1'b0;
+        cfg_req = 1'b0;
         if (trace) $display("%t cfg %s %h data %h", $realtime, request_write ? "write" : "read", request_addr,
                             request_write ? request_wdata : response_rdata);
         waited = 0;
         do begin
-          @(posedge cfg_clk);
+          @(negedge cfg_clk);
           waited++;
           if (!cfg_rst_n && !hold_through_reset) begin
             response_aborted = 1;

@@ -97,9 +97,10 @@ module wiu_tb_checks
       else bench_fail($sformatf("cycle %0d: redirect of quadrant %0d names warp %h", cycle, q, fe_redirect_warp[6*q +: 6]));
   end
 
-  // Handshake
+  // Handshake. The master drops cfg_req half a cycle after it sees cfg_ack, so the request is
+  // checked at the edge that raised the acknowledge.
   a_ack_after_request: assert property (@(posedge cfg_clk) disable iff (!cfg_ready || !cfg_rst_n)
-    $rose(cfg_ack) |-> cfg_req)
+    $rose(cfg_ack) |-> $past(cfg_req))
     else bench_fail("cfg_ack rose without a request");
 
   a_read_data_stable: assert property (@(posedge cfg_clk) disable iff (!cfg_ready || !cfg_rst_n || !rst_n)
