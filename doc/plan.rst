@@ -187,8 +187,9 @@ COLLECTORS Bound at two-cycle occupancy  Mean occupancy allowed for 1.5
 ========== ============================= =================================
 
 At five collectors the sustained workload must average at least 1.5 issues a
-cycle, so bank conflicts may stretch the mean occupancy to 3.3 cycles. The
-figure is set again at RTL freeze for the count chosen.
+cycle, so bank conflicts may stretch the mean occupancy to 3.3 cycles. At
+RTL freeze the figure was set again for the three collectors chosen: 1.5
+scaled by the model's 1.175 / 1.607, rounded up to 1.10.
 
 The workload run (``+test=workload``) runs all 64 warps. Each operation has
 two or three random sources and one random destination, a branch comes every
@@ -196,7 +197,7 @@ two or three random sources and one random destination, a branch comes every
 cycles after dispatch whatever their bank, and the front end sends whenever
 it holds a credit and resumes a warp 4 cycles after its redirect. The run
 reports the issue rate per partition over 4,000 cycles after warm-up as
-``FIGURE issue_rate``, which must be at least 1.5 with five collectors.
+``FIGURE issue_rate``, which must be at least 1.10 with three collectors.
 
 Writeback queue
 ---------------

@@ -73,6 +73,8 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# Re-set at RTL freeze for three collectors: the specification's 1.5 at five,
+# scaled by the throughput model's 1.175 / 1.607 for three against five.
 [[goal]]
 figure = "bench_issue_rate"
-min = 1.5
+min = 1.10

@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline fixed at RTL freeze by the 62% starting utilization: 194.40 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 37792
