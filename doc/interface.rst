@@ -362,6 +362,10 @@ two writebacks to one bank in one cycle                the oldest queued write t
                                                        queue, which writes its oldest entry whenever its bank's
                                                        write port is free
 writeback to a register with no pending write          dropped, wc_error[1] pulsed
+two writebacks to one pending register, on both ports   port 0's is written; port 1's is dropped as a stray,
+in one cycle                                           wc_error[1] pulsed
+writeback to a register whose write waits in the        dropped as a stray, wc_error[1] pulsed; the queued write is
+writeback queue                                        made, and the write count falls once
 resolution for a warp with no branch outstanding       dropped, wc_error[0] pulsed
 release for a warp that is not waiting at a barrier     ignored
 lane ``i`` carries a warp of another buffer            operation dropped, no credit consumed, STATUS[i] set

@@ -66,14 +66,6 @@ module wiu_quad_write (
     assign port_bank[p] = 8'b1 << port_bank_index[p];
   end
 
-  // A writeback to a register with no pending write is dropped and only
-  // flagged on stray_write. It still takes part in the port arbitration, and
-  // is kept out of the write, the pending clear and the queue at the end, so
-  // that the pending lookup stays off the arbitration path.
-  logic [1:0] accepted;
-
-  assign accepted = arrived & query_pending;
-
   // Queue state
   logic [15:0]      head;
   logic [15:0]      tail;
@@ -83,6 +75,44 @@ module wiu_quad_write (
   logic [9:0]       head_reg;
   logic [2:0]       head_bank;
   logic             queue_valid;
+  logic             dequeue;
+
+  // A writeback to a register with no pending write is dropped and only
+  // flagged on stray_write. It still takes part in the port arbitration, and
+  // is kept out of the write, the pending clear and the queue at the end, so
+  // that the pending lookup stays off the arbitration path.
+  // A repeat of a writeback still finds its register pending while the first
+  // waits in the queue or comes on port 0 in the same cycle. It is dropped as
+  // a stray too, or the write count would be decremented twice. Both matches
+  // are made a cycle ahead, from the incoming registers against the queue as
+  // it will stand, so that they stay off the write-count path.
+  logic [1:0]  queued;
+  logic [1:0]  queued_next;
+  logic        repeated;
+  logic [15:0] staying;
+  logic [1:0]  accepted;
+  logic [1:0]  enqueue;
+
+  assign staying = entry_valid & ~({16{dequeue}} & head);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      queued_next[p] = 1'b0;
+      for (int e = 0; e < 16; e++) begin
+        queued_next[p] = queued_next[p] || (staying[e] && entry_reg[e] == wb_reg[p]);
+      end
+      for (int q = 0; q < 2; q++) begin
+        queued_next[p] = queued_next[p] || (enqueue[q] && arrived_reg[q] == wb_reg[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queued <= queued_next;
+    repeated <= wb_reg[1] == wb_reg[0];
+  end
+
+  assign accepted = arrived & query_pending & ~queued & {!(arrived[0] && repeated), 1'b1};
 
   assign queue_head = head;
 
@@ -90,9 +120,7 @@ module wiu_quad_write (
   logic [7:0] queue_wins;
   logic [7:0] port0_wins;
   logic [7:0] port1_wins;
-  logic       dequeue;
   logic [1:0] written;
-  logic [1:0] enqueue;
 
   assign queue_wins = {8{queue_valid}} & (8'b1 << head_bank);
   assign port0_wins = {8{arrived[0]}} & port_bank[0] & ~queue_wins;
@@ -220,7 +248,7 @@ module wiu_quad_write (
                      - 6'(dequeue)
                      - 6'(dequeue);
       issued_write <= issue_write;
-      stray_write <= |(arrived & ~query_pending);
+      stray_write <= |(arrived & ~accepted);
     end
   end
 
