@@ -1,0 +1,58 @@
+# Hand-off constraints of one level and mode, read as the sign-off reads them and written out
+
+foreach name {HANDOFF_LEVEL HANDOFF_MODE HANDOFF_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "handoff: $name is not set"
+  }
+}
+set level $::env(HANDOFF_LEVEL)
+set mode $::env(HANDOFF_MODE)
+set out [file normalize $::env(HANDOFF_OUT)]
+if {$level ni {wiu_quad wiu}} {
+  error "handoff: unknown level $level"
+}
+if {$mode ni {func shift}} {
+  error "handoff: unknown mode $mode"
+}
+source [file dirname [info script]]/../$level/setup.tcl
+set_thread_count 1
+
+# All three corners are loaded, so that each port budget's reference register
+# is the one nearest the mean arrival at every corner and one file serves all.
+set corners {slow typical fast}
+read_kit $corners $design(vts) $design(macros)
+if {$level eq "wiu"} {
+  read_lef $design(partition_views)/$design(partition).lef
+  foreach corner $corners {
+    set view $design(partition_views)/$design(partition)_$corner.lib
+    if {![file exists $view]} {
+      error "handoff: missing partition view $view"
+    }
+    read_liberty -corner $corner $view
+  }
+}
+read_db $design(build)/route.odb
+extract_parasitics -for_timing -ext_model_file $kit(rcx)
+
+# The routed tree is in place and the mode is set as a variable, as for the sign-off.
+set ::clock_tree_built 1
+set ::WIU_MODE $mode
+read_sdc $design(sdc)
+
+file mkdir $out
+set path $out/${level}_$mode.sdc
+write_sdc -digits 4 $path
+
+# write_sdc names the slow corner's library on each port driver, which a
+# session of another corner has not loaded, so the library is taken out again.
+set channel [open $path]
+set text [read $channel]
+close $channel
+set drivers [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+if {[regexp -line {^set_driving_cell .*-library } $text]} {
+  error "handoff: a port driver in $path still names its library"
+}
+set channel [open $path w]
+puts -nonewline $channel $text
+close $channel
+puts "handoff: $drivers port drivers written without their library"
