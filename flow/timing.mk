@@ -13,7 +13,7 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 PNR ?= $(error PNR is not set: the tool variables come from tools/tools.mk)
 PYTHON ?= python3
 
-.PHONY: flat-timing budget-record targets
+.PHONY: flat-timing flat-record budget-record targets
 
 # Parasitics of each level. The partition's route stage writes its SPEF. The
 # top's does not yet, so the top is extracted here from its database with the
@@ -72,3 +72,9 @@ targets: $(FLAT_BUILD)/summary.json scripts/check_targets.py
 	  --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
 	  --partition-floorplan $(FLAT_PARTITION_FLOORPLAN) --partition-def $(FLAT_PARTITION_DEF) \
 	  --top-def $(FLAT_TOP_DEF) --partition-lef $(FLAT_PARTITION_LEF) $(addprefix --lef ,$(FLAT_TARGET_LEFS))
+
+# A flat run's committed record, runs/flat_RUN.rst: worst slack of every session,
+# clock insertion, skew and partition arrivals, and the worst setup and hold paths
+flat-record: $(FLAT_BUILD)/summary.json scripts/flat_record.py
+	@test -n "$(RUN)" || { echo "flat-record: name the flat run, as in RUN=f9"; exit 1; }
+	$(PYTHON) scripts/flat_record.py --build $(FLAT_BUILD) --run "$(RUN)" --out runs/flat_$(RUN).rst

@@ -77,6 +77,22 @@ def read_session(build, name):
     for key in ("setup", "hold", "clock", "ports"):
         if key not in session:
             raise SummaryError(f"session {name} has no {key}")
+
+    # Every session leaves its worst paths, port slack and clock report beside its record.
+    paths = build / name / "paths.rpt"
+    clock = build / name / "clock.rpt"
+    for report in (paths, clock):
+        if not report.exists():
+            raise SummaryError(f"session {name} wrote no {report}")
+    text = paths.read_text()
+    for side in ("max", "min"):
+        if f"Path Type: {side}" not in text:
+            raise SummaryError(f"{paths} holds no {side} path")
+    text = clock.read_text()
+    for section in ("latency", "setup skew", "hold skew"):
+        if section not in text:
+            raise SummaryError(f"{clock} has no {section}")
+    read_ports(Path(session["ports"]))
     return session
 
 
