@@ -116,7 +116,10 @@ slack as q9 and t13. The commit after it changes this paragraph only.
 
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q9, p1 to p5) and ``wiu.rst`` (t1 to t13, w0 to
-w7). The flat runs f1 to f8 are recorded in ``doc/budgets.rst``.
+w7). The flat runs f1 to f8 are recorded in the port budget record, and
+``flat_f8.rst`` is f8's summary as ``make flat-record`` writes it. It comes
+from a rerun of f8's six sessions on t13 and q9 at commit 09afe11, whose
+reports were the same as f8's byte for byte.
 ``signoff.csv`` holds the figures that p5 and w7 recorded (``signoff run
 --record``), against which later runs are compared. ``wiu_place.png`` is t3's placement, ``wiu_quad_route.png`` q9's routed
 partition and ``wiu_route.png`` the routed top t13 (partitions as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports and

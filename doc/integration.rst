@@ -1,0 +1,289 @@
+Rohtak-WIU integration
+======================
+
+The unit ``wiu`` is handed to the chip as a hard block of 220.752 x
+806.016 um in ASAP7. It holds four copies of the hardened partition
+``wiu_quad`` (194.40 um square, all in R0 at x = 21.168 um, ``u_quad0`` at
+the north), the spine along the west edge and a 5.2 um strip of port
+buffers along the east edge. This page gives what the chip needs to place,
+power, clock, reset, time and test it, and how every view is rebuilt. Its
+ports and registers are described in the Rohtak-WIU interface, and its
+derivations in the Rohtak-WIU design plan.
+
+Unless a figure names another run, it comes from flat run f8 (layouts t13
+and q9, recorded in ``runs/flat_f8.rst``) or from the views that ``make
+handoff`` writes from those two layouts.
+
+Pins
+----
+
+Every signal pin sits on the west or east edge, on M4 or M6, and the top
+and bottom edges carry none. The unit routes signals on M1 to M7, and M8
+and M9 hold its power mesh. The LEF blocks every layer from M1 to M9 over
+the whole outline, so nothing of the chip can be routed across it.
+
+============================================ ===== ============ =====================================
+Ports                                        Edge  Layers       Placement
+============================================ ===== ============ =====================================
+``fe_op``, ``fe_warp``, ``fe_credit*``,      west  M4, M6       beside the spine section of each
+``fe_redirect*``                                                quadrant
+``clk``, ``cfg_clk``, ``rst_n``,             west  M4, M6       near mid-height, y = 391 to 415 um
+``cfg_rst_n``, ``cfg_*``, ``fe_valid``,
+``scan_en``
+``scan_in``, ``scan_out`` (72 each)          west  M4, M6       along the whole edge
+``dsp_*``, ``wb_*``, ``br_*``                east  M4, M6       in the y range of the partition slice
+                                                                that drives or takes each bit
+============================================ ===== ============ =====================================
+
+The clock pins are ``clk`` at y = 398.3 um on M4 and ``cfg_clk`` at
+y = 409.0 um on M6. The east edge carries 9,036 pins at about two thirds of
+the M4 and M6 tracks, so the chip should bring each lane's wires straight
+in at its own height. The exact pin shapes are in the LEF.
+
+Power
+-----
+
+The supply enters from bumps on the M9 straps. M8 and M9 straps are 2.0 um
+wide, VDD and VSS alternate 3 um apart, and each net repeats every 6 um.
+M7 straps of 0.544 um, alternating every 2.7 um, take the current down to the spine's rails
+and to the partitions, whose supply pins are M6 straps over their whole
+area. Each rail has 120 bump sites of 16 um, in six columns 40 um apart in
+x, with VDD at y = 13.0 + 40k um and VSS at y = 33.0 + 40k um (k = 0 to
+19). ``signoff/wiu.bumps.toml`` lists every point of every M9 strap under a
+pad, and these points are the sources of the sign-off's drop analysis. The
+chip's bumps must sit on these sites, or the drop figures below no longer
+hold. Note that the LEF's VDD and VSS pins are only the ends of the M9
+straps at the north and south edges, so the connection to the bumps has to
+be made by the chip's own bump cells over the straps.
+
+The specification's static drop limit of 3% a rail (21 mV at 0.7 V) is
+shared between the levels:
+
+========= ======= ========================================= ======
+Level     Share   Measured, VDD and VSS                     Run
+========= ======= ========================================= ======
+partition 1.0%    0.81% and 0.83% at list macro 3           p5
+top       2.0%    3.05% and 3.12% at the partitions' pins   w7
+========= ======= ========================================= ======
+
+The top misses its share, so the unit does not yet meet the 3% with
+bumps at these sites. The sign-off run w7 took 1,390 mW for the unit on the
+workload run, each partition at p5's 327.9 mW.
+
+Clocks
+------
+
+``clk`` (1.175 GHz) and ``cfg_clk`` (300 MHz) are asynchronous to each
+other. Each enters at its pin and reaches its registers through the unit's
+own tree. The partitions take ``clk`` at the middle of their west edge.
+
+Every port budget counts from the mean clock arrival at the unit's
+registers, so the chip should publish the unit's latency as that mean and
+balance its own clock against it. Skew is the spread between the earliest
+and the latest register arrival over both levels.
+
+=========================================== ============ ============ ============
+``clk`` in flat run f8                      Slow         Typical      Fast
+=========================================== ============ ============ ============
+mean arrival, spine registers               461.4 ps     343.8 ps     276.7 ps
+mean arrival, partitions against the spine  -24.3 to     -16.2 to     -10.0 to
+                                            -18.2 ps     -10.3 ps     -4.3 ps
+insertion (latest register)                 517.2 ps     392.4 ps     323.4 ps
+skew over both levels                       60.9 ps      51.9 ps      47.9 ps
+=========================================== ============ ============ ============
+
+The specification allows 650 ps of insertion and 120 ps of skew. The
+unit's Liberty gives the same tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. At the sharpest input edge these are 397.9
+and 480.6 ps for ``clk`` and 47.0 and 51.9 ps for ``cfg_clk`` at the slow
+corner, and 243.6 and 302.4 ps and 28.4 and 31.7 ps at the fast corner.
+
+Release run
+~~~~~~~~~~~
+
+The figures above will be replaced by those of the release run, once it is
+made. It has not been made yet.
+
+=========================================== ========= ====================
+Figure, slow corner                         f8        Release run
+=========================================== ========= ====================
+``clk`` mean arrival, spine registers       461.4 ps  not yet run
+``clk`` insertion                           517.2 ps  not yet run
+``clk`` skew over both levels               60.9 ps   not yet run
+worst setup and hold slack, flat            +32.2 ps, not yet run
+                                            +7.1 ps
+static drop, top and partition              3.12%,    not yet run
+                                            0.83%
+=========================================== ========= ====================
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each passes a
+two-flop synchronizer in its own domain, and every register resets
+synchronously behind it. The constraints bound the wire from each reset
+pin to its first stage to 851 ps and check no hold on it.
+
+============= ======================== =======================================================
+Reset         Minimum length           What it does alone
+============= ======================== =======================================================
+``rst_n``     16 ``clk`` cycles        clears every core register of the spine and the
+              (13.6 ns)                partitions, holds ``fe_credit``, ``fe_redirect``,
+                                       ``dsp_valid`` and the configuration acknowledge low,
+                                       and ignores ``fe_valid``, ``wb_valid`` and ``br_valid``
+                                       while it lasts; a configuration request is held until
+                                       it ends
+``cfg_rst_n`` 4 ``cfg_clk`` cycles     returns the configuration port to idle and drops
+              (13.3 ns)                ``cfg_ack``; a write that the core has taken stays
+                                       applied
+============= ======================== =======================================================
+
+The core takes its first intake at the fifth ``clk`` edge after ``rst_n``
+is sampled high, and the configuration port its first request at the third
+``cfg_clk`` edge after ``cfg_rst_n``. The macros are not reset, and the
+front end and the lanes must share the core reset.
+
+Port budgets
+------------
+
+Each budget is the most time the chip may use outside the unit, measured
+from the unit's mean register arrival. Inputs must also hold until that
+arrival (minimum delay 0). Every input is timed behind a ``BUFx4`` driver
+and every output into 4 fF.
+
+================================================== ===== ========================================
+Ports                                              Dir   Budget
+================================================== ===== ========================================
+``fe_valid``, ``fe_op``, ``fe_warp``               in    300 ps
+``fe_credit*``, ``fe_redirect*``                   out   340 ps
+``dsp_*``                                          out   340 ps
+``wb_*``                                           in    380 ps
+``br_*``                                           in    400 ps
+``cfg_req``, ``cfg_write``, ``cfg_addr``,          in    1,666.5 ps of ``cfg_clk``
+``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``                         out   1,666.5 ps of ``cfg_clk``
+``scan_en``, ``scan_in``, ``scan_out``             both  30% of the period of the chain's clock
+================================================== ===== ========================================
+
+The hand-off SDC states each budget against a reference register whose
+clock arrives nearest the mean at all three corners (``-reference_pin``),
+so it must be read with the unit's netlist.
+
+Configuration port
+------------------
+
+The configuration port is a four-phase handshake on ``cfg_clk``. The
+master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` stable, waits for ``cfg_ack``, drops ``cfg_req`` and waits
+for ``cfg_ack`` to drop. Address and data must stay stable from the rise of
+``cfg_req`` to the fall of ``cfg_ack``, and ``cfg_rdata`` is valid while
+``cfg_ack`` is high. Inside, the request and the acknowledge cross between
+``cfg_clk`` and ``clk`` through two-flop synchronizers, and the data
+qualified by them is held across the crossing, so those paths are bounded
+to one ``clk`` period with no hold check. The chip sees only ``cfg_clk``
+timing at these pins. Registers and addresses are listed in the interface.
+
+Scan
+----
+
+``scan_en`` at 1 shifts every chain. The shift constraints run both clocks
+at 10 ns, and no chain mixes clocks, so no lockup latch is needed.
+
+====================== ====================== =========== ====== ==============
+Unit ports             Chains                 Clock       Chains Flops each
+====================== ====================== =========== ====== ==============
+``scan_*[6:0]``        the spine's own        ``clk``     7      444 to 445
+``scan_*[7]``          the ``cfg_clk`` flops  ``cfg_clk`` 1      81
+``scan_*[23:8]``       ``u_quad0``            ``clk``     16     1,065 to 1,066
+``scan_*[39:24]``      ``u_quad1``            ``clk``     16     1,065 to 1,066
+``scan_*[55:40]``      ``u_quad2``            ``clk``     16     1,065 to 1,066
+``scan_*[71:56]``      ``u_quad3``            ``clk``     16     1,065 to 1,066
+====================== ====================== =========== ====== ==============
+
+The longest chain shifts in about 10.7 us at 100 MHz. Each flop feeds the
+next from its inverting output, so a chain inverts its data at every
+stage. The chain order is in the ``*_scan_chains.txt`` views. In f8 every
+chain was traced from its scan output back to its scan input through its
+flops on the routed netlists.
+
+Estimates
+---------
+
+Every macro (``fakeregfile_128x64``, ``fakeregfile_32x46``,
+``fakeregfile_64x64`` and ``fakeram7_64x28``) has a typical Liberty view
+only, which stands in at every corner with a 10% derate. Every path that
+starts or ends at a macro is therefore an estimate, as are the arcs of the
+Liberty views that cross one. Among them are the ``ib_*`` budget inside the
+unit, f8's worst setup path (list macro read data in ``u_quad2``) and the
+slow and fast models of both levels. The macro power is the specification's
+estimate, so the power figure and the static drop are estimates too. The
+macros have an abstract only, and their cells in the GDS are empty.
+
+Known weaknesses and open items
+-------------------------------
+
+* The top's static drop is 3.05% on VDD and 3.12% on VSS against its 2%
+  share (w7). It is listed as open in the sign-off.
+* The top's hold repair inserts about 20,000 buffers, nearly all on the
+  spine's intake registers, which take the west-edge ports with no minimum
+  delay and are clocked after the mean arrival (t13).
+* The rebudget of the partition ports after the first flat run has not been
+  done.
+* A lane that repeats a writeback for one pending write has both accepted,
+  and the partition's write count is decremented twice.
+* The partitions' ``wc_error`` pulses do not reach the unit's pins. The
+  protocol errors show only in the sticky STATUS bits.
+* The unit's constraints have no switch to leave out the port drivers, so
+  the script that writes the unit's Liberty holds ``set_driving_cell`` back
+  while it reads them. A switch in the constraints, as the partition has,
+  would remove that workaround.
+* The Liberty writer leaves out exceptions with ``-through`` or ``-to``, so
+  the unit's model can be tighter than the unit on paths that such
+  exceptions relax.
+* The bench's configuration transfers land about one ``cfg_clk`` cycle
+  later on the netlist than on the RTL, from a tie between the bench's
+  ``cfg_clk`` and ``clk`` edges.
+* The kit has one set of extraction rules, so there is one SPEF a level for
+  every corner, and couplings are timed as capacitance to ground.
+
+Hand-off views
+--------------
+
+``make -j 4 handoff`` writes every view into ``build/handoff/`` from the
+routed databases of both levels and their GDS, and lists the files at the
+end. Make redoes any stage of the flow whose inputs have changed first, so
+on a fresh checkout the target runs the whole flow. Each view can also be
+made by the target in the table.
+
+======================================== ===================== ======================================
+View                                     Target                Files in ``build/handoff/``
+======================================== ===================== ======================================
+GDS, the unit's with the partition's     ``handoff-gds``       ``wiu_quad.gds``, ``wiu.gds``
+GDS in its four instances
+LEF abstract                             ``handoff-lef``       ``wiu_quad.lef``, ``wiu.lef``
+Liberty, slow, typical and fast          ``handoff-liberty``   ``LEVEL_slow.lib``,
+                                                               ``LEVEL_typical.lib``,
+                                                               ``LEVEL_fast.lib``
+routed netlist without fill, decaps      ``handoff-netlists``  ``LEVEL.v``
+and taps
+routed netlist with every cell and the   ``handoff-netlists``  ``LEVEL_physical.v``
+supplies
+scan-inserted netlist and chain order    ``handoff-netlists``  ``LEVEL_scan.v``,
+                                                               ``LEVEL_scan_chains.txt``
+SPEF, one extraction corner              ``handoff-spef``      ``LEVEL.spef``
+SDC of the functional and shift modes    ``handoff-sdc``       ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+======================================== ===================== ======================================
+
+``LEVEL`` is ``wiu_quad`` or ``wiu``. The GDS files are the ones that the
+flow streams for each level, which the sign-off's drc and lvs checks read
+at both levels. On the layouts q9 and t13, p5 found the partition's with
+no DRC error and LVS clean, and w7 found the unit's LVS clean with no DRC
+error beyond the markers that the kit's stock blocks also raise. The partition's LEF is the
+abstract that the top was built with. Each Liberty view is written in a
+session of its own corner from the functional constraints without port
+drivers, and the unit's links the partition's view of the same corner.
+The scan-inserted netlist is the clock tree stage's, because the chains
+are stitched after global placement and stitched again by clock leaf with
+the clock tree. The SDC is each level's constraints read as the sign-off
+reads them, with the routed tree in place, and written out. No view is
+committed.
