@@ -72,3 +72,26 @@ targets: $(FLAT_BUILD)/summary.json scripts/check_targets.py
 	  --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
 	  --partition-floorplan $(FLAT_PARTITION_FLOORPLAN) --partition-def $(FLAT_PARTITION_DEF) \
 	  --top-def $(FLAT_TOP_DEF) --partition-lef $(FLAT_PARTITION_LEF) $(addprefix --lef ,$(FLAT_TARGET_LEFS))
+
+# Partition-side slack of every port against its budget, on the routed
+# partition with its own SPEF. The database is read as it stands: the rule
+# does not depend on it, so that a changed SDC never rebuilds the layout.
+PORT_SLACK_BUILD ?= build/port_slack
+PORT_SLACK_SDC ?= constraints/wiu_quad.sdc
+PORT_SLACK_CORNERS := slow fast
+FLAT_SUMMARY ?= $(FLAT_BUILD)/summary.json
+
+.PHONY: port-slack
+
+$(PORT_SLACK_CORNERS:%=$(PORT_SLACK_BUILD)/%/ports.tsv): $(PORT_SLACK_BUILD)/%/ports.tsv: \
+    scripts/port_slack.tcl $(PORT_SLACK_SDC)
+	@mkdir -p $(@D)
+	@test -f build/wiu_quad/route.odb && test -f build/wiu_quad/route.spef || \
+	  { echo "port-slack: the partition's routed database or SPEF is missing"; exit 1; }
+	PORT_SLACK_CORNER=$* PORT_SLACK_OUT=$(@D) PORT_SLACK_THREADS=2 WIU_QUAD_SDC=$(abspath $(PORT_SLACK_SDC)) \
+	  $(PNR) -exit scripts/port_slack.tcl > $(@D)/session.log 2>&1 && test -s $@ || \
+	  { tail -20 $(@D)/session.log; exit 1; }
+
+port-slack: $(PORT_SLACK_CORNERS:%=$(PORT_SLACK_BUILD)/%/ports.tsv) scripts/port_slack.py
+	$(PYTHON) scripts/port_slack.py --build $(PORT_SLACK_BUILD) --budgets signoff/wiu_quad.toml \
+	  --flat $(FLAT_SUMMARY) --flat-run 'flat run 8' --flat-table doc/budget_slack_run2.inc --flat-table-run 'flat run 2'
