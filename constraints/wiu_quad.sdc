@@ -77,22 +77,29 @@ if {$wiu_mode eq "shift"} {
   # Spine, west edge
   set refill_inputs [get_ports {ib_valid* ib_warp* ib_op*}]
   set spine_inputs [get_ports {rst_n wc_launch* wc_release* scan_en scan_in*}]
-  set spine_outputs [get_ports {ib_free* wc_redirect* wc_barrier* wc_exit* wc_error* scan_out*}]
+  set spine_outputs [get_ports {wc_redirect* wc_barrier* wc_exit* wc_error* scan_out*}]
   set_input_delay {*}$outside -max 340 $refill_inputs
   set_input_delay {*}$outside -min 0 $refill_inputs
-  set_input_delay {*}$outside -max 200 $spine_inputs
+  set_input_delay {*}$outside -max 290 $spine_inputs
   set_input_delay {*}$outside -min 0 $spine_inputs
-  set_output_delay {*}$outside -max 200 $spine_outputs
+  set_output_delay {*}$outside -max 380 $spine_outputs
   set_output_delay {*}$outside -min 0 $spine_outputs
+
+  # The freed-slot credit leaves a register here, and the spine still has to
+  # select the warp and meet the buffer macro's address setup in the same
+  # cycle, so the spine takes most of this hop.
+  set credit_outputs [get_ports {ib_free*}]
+  set_output_delay {*}$outside -max 640 $credit_outputs
+  set_output_delay {*}$outside -min 0 $credit_outputs
 
   # Lanes, east edge
   set dispatch_outputs [get_ports {dsp_valid* dsp_op* dsp_operand*}]
   set writeback_inputs [get_ports {wb_valid* wb_reg* wb_mask* wb_data*}]
   set branch_inputs [get_ports {br_valid* br_warp* br_taken* br_target*}]
-  set_output_delay {*}$outside -max 380 $dispatch_outputs
+  set_output_delay {*}$outside -max 450 $dispatch_outputs
   set_output_delay {*}$outside -min 0 $dispatch_outputs
-  set_input_delay {*}$outside -max 420 $writeback_inputs
+  set_input_delay {*}$outside -max 510 $writeback_inputs
   set_input_delay {*}$outside -min 0 $writeback_inputs
-  set_input_delay {*}$outside -max 440 $branch_inputs
+  set_input_delay {*}$outside -max 540 $branch_inputs
   set_input_delay {*}$outside -min 0 $branch_inputs
 }

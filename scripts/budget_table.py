@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 INSTANCES = ["u_quad0", "u_quad1", "u_quad2", "u_quad3"]
-GROUP_ORDER = ["refill inputs", "spine inputs", "spine outputs", "dispatch outputs", "writeback inputs", "branch inputs"]
+GROUP_ORDER = ["refill inputs", "spine inputs", "credit outputs", "spine outputs", "dispatch outputs", "writeback inputs", "branch inputs"]
 
 
 def show(value):

@@ -22,7 +22,8 @@ MEAN_OFFSET_BUDGET_PS = 30.0
 GROUPS = [
     ("refill inputs", "input", ["ib_*"]),
     ("spine inputs", "input", ["rst_n", "wc_*", "scan_*"]),
-    ("spine outputs", "output", ["ib_*", "wc_*", "scan_*"]),
+    ("credit outputs", "output", ["ib_free*"]),
+    ("spine outputs", "output", ["wc_*", "scan_*"]),
     ("dispatch outputs", "output", ["dsp_*"]),
     ("writeback inputs", "input", ["wb_*"]),
     ("branch inputs", "input", ["br_*"]),

@@ -19,34 +19,35 @@ name = "shift"
 sdc = ["constraints/wiu_quad.sdc"]
 vars = { WIU_MODE = "shift" }
 
-# Port budgets of the partition, from the mean clock arrival
+# Port budgets of the partition, from the mean clock arrival, after the rebudget
 
+# The only ib_* outputs are the credits ib_free*
 [[timing.port]]
 name = ["ib_*"]
 modes = ["func"]
 input_ns = [0.0, 0.340]
-output_ns = [0.0, 0.200]
+output_ns = [0.0, 0.640]
 
 [[timing.port]]
 name = ["rst_n", "wc_*", "scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.200]
-output_ns = [0.0, 0.200]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = ["dsp_*"]
 modes = ["func"]
-output_ns = [0.0, 0.380]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["wb_*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.0, 0.510]
 
 [[timing.port]]
 name = ["br_*"]
 modes = ["func"]
-input_ns = [0.0, 0.440]
+input_ns = [0.0, 0.540]
 
 [[timing.port]]
 name = ["*"]
