@@ -281,5 +281,166 @@ branch inputs     440      122.5      129.4    15.1
 Rebudget
 --------
 
-The rebudget has not been done. The next flat run after it will add its
-budgets and slack table to this page beside flat run 2's.
+A flat run gives the whole slack of a path through a partition pin, but not
+how it splits between the levels. The split comes from timing the partition
+alone. ``make port-slack`` opens the partition's routed database (q9, the
+partition of flat run 8), reads its SPEF and the functional constraints as
+the route stage sets them up, and reports the partition's own slack
+against the budget of every port, setup at the slow corner and hold at the
+fast one. It takes a few seconds per corner. With the flat slack s_f of a
+port in one instance and the partition's slack s_p, the top's slack against
+its share is s_t = s_f - s_p. This holds exactly for flat run 8, which
+times q9. Flat run 2 timed an earlier partition, so its s_t also carries
+whatever the partition gained or lost since. We therefore take the lower
+s_t of the two runs.
+
+Before the rebudget
+~~~~~~~~~~~~~~~~~~~
+
+Least setup slack of each group and instance, and the worst hold slack over
+the four instances, in flat run 2 (t3 with q2)
+and flat run 8 (t13 with q9). The credits ``ib_free*`` are shown as their
+own group, which they become below. Times are in ps.
+
+================= ====== === ======= ======= ======= ======= =====
+Group             Budget Run u_quad0 u_quad1 u_quad2 u_quad3 Hold
+================= ====== === ======= ======= ======= ======= =====
+refill inputs     340    2   248.9   235.4   238.0   242.5   47.7
+\                        8   172.0   165.7   165.6   165.3   61.7
+spine inputs      200    2   124.8   157.7   132.4   130.5   31.7
+\                        8   166.1   109.5   138.5   135.0   11.7
+credit outputs    200    2   75.5    28.8    61.3    54.4    42.9
+\                        8   73.0    72.1    73.5    76.8    32.8
+spine outputs     200    2   327.2   332.0   274.1   320.8   19.9
+\                        8   241.2   208.8   214.8   267.9   31.8
+dispatch outputs  380    2   134.8   150.5   136.2   128.0   17.7
+\                        8   108.8   99.8    86.7    84.7    18.7
+writeback inputs  420    2   49.1    93.0    105.3   66.6    29.4
+\                        8   92.1    86.5    88.6    90.5    12.0
+branch inputs     440    2   77.3    116.8   119.3   79.8    31.5
+\                        8   128.2   122.5   129.4   126.4   15.1
+================= ====== === ======= ======= ======= ======= =====
+
+The least slack of the spine outputs is that of ``scan_out``. In the
+functional mode the scan ports run to the unit's scan pins, which the top
+budgets at 30% of the period, so they are no hop and the derivation below
+leaves them out. They keep the budget of their group. Without them the
+spine outputs have 438.6 ps or more in both runs.
+
+Derivation
+~~~~~~~~~~
+
+A port's budget is the share of the cycle that lies outside the partition,
+counted from its mean clock arrival, and the partition has the remaining
+851 - 25 = 826 ps. Raising a budget by d takes d from the partition's slack
+and gives it to the top's. For each group we choose d so that the least
+slack of the two sides, over the group's buses, both runs and all four
+instances, comes out even: d = (least s_p - least s_t) / 2, rounded to
+10 ps. The minimum delays stay at 0.
+
+================= === ======== ======== ======== ====== === ======== ========
+Group             Old s_p      s_t      s_t      d      New s_p      s_t
+                      (q9)     run 2    run 8                 after    after
+================= === ======== ======== ======== ====== === ======== ========
+refill inputs     340 72.1     150.3    80.2     -4.1   340 72.1     80.2
+spine inputs      200 115.9    -39.1    -63.7    89.8   290 25.9     26.3
+credit outputs    200 456.0    -427.2   -383.9   441.6  640 16.0     12.8
+spine outputs     200 364.5    12.8     -2.7     183.6  380 184.5    177.3
+dispatch outputs  380 94.0     2.6      -38.5    66.2   450 24.0     31.5
+writeback inputs  420 89.9     -83.5    -11.8    86.7   510 -0.1     6.5
+branch inputs     440 131.0    -78.1    -12.7    104.5  540 31.0     21.9
+================= === ======== ======== ======== ====== === ======== ========
+
+The least s_p comes from ``ib_warp``, ``rst_n``, ``ib_free_warp``,
+``wc_error``, ``dsp_op``, ``wb_valid`` and ``br_valid``. The least s_t
+comes from ``wc_launch_mask`` and ``wc_launch_pc`` on the spine inputs,
+``ib_free_warp``, ``wc_exit``, ``dsp_operand``, ``wb_mask`` and
+``br_target``. The "after" columns are the same measurements against the
+new budgets, before either level is rebuilt (``make port-slack`` on q9 gives
+the s_p column). The refill inputs are already even and keep 340 ps, which
+still rests on the typical-only macro view.
+
+Most of the move is toward the top. On the spine inputs the reset is the
+partition's long path (510 ps of its 626 ps), while the top spends up to
+264 ps on the launch inputs against their 200 ps, so one budget can only
+split the difference. The other spine outputs need 203 ps at the top and
+262 ps in the partition, which leaves both sides about 180 ps after the
+move. The writeback input ``wb_valid`` ends 0.1 ps short on q9, which the
+partition's rebuild must close.
+
+The credits
+~~~~~~~~~~~
+
+The plan named ``ib_free`` as the first port to look at, and it needs a
+group of its own. It leaves a register in the partition, which delivers it
+170 ps after the mean clock arrival, and the spine then selects the warp
+and meets the buffer macro's address setup in the same cycle. With the
+credits among the spine outputs, the least s_p of that group (``wc_error``,
+364.5 ps) and the least s_t (``ib_free_warp``, -427.2 ps) add up to
+-62.7 ps, so no single budget keeps both sides positive. As their own group
+they get 640 ps, and the partition keeps 186 ps for its register, port
+buffer and wire. The SDC gives them their own ``set_output_delay``. In the
+sign-off configuration they take the output budget of ``ib_*``, since they
+are the only ``ib_*`` outputs.
+
+Flat run 5 left the credits 1.2 ps from ``u_quad2``. That run timed other
+layouts and cannot be split, but it shows that the top's side of this hop
+moves most from layout to layout.
+
+The lane ports
+~~~~~~~~~~~~~~
+
+The budgets of ``dsp_*``, ``wb_*`` and ``br_*`` are the unit's own budgets
+(340, 380 and 400 ps, the specification's) plus the top's share for the
+port buffer and the wire to the unit's pin. Only the top's share can move.
+It was 40 ps and becomes 110, 130 and 140 ps. That share must also cover
+the partitions' mean clock arrival against the spine's, which was 18.2 to
+24.3 ps early in flat run 8 (budget 30 ps).
+
+Hop check
+~~~~~~~~~
+
+Each hop between the partition and the spine must fit in the period less
+the setup uncertainty (25 ps), the OCV on the clock paths that the two ends
+do not share (35 ps) and the skew between the hop's ends (40 ps), so the
+two sides may use 751 ps together. The budget holds those 75 ps, so the
+top's share for its logic and wire is the budget less 75 ps. A lane port
+ends at the unit's pin instead. There the unit's budget counts from the
+unit's mean arrival, the top's share is the budget less the unit's, and
+the three parts add up to 826 ps.
+
+================= ====== ========= ========= ===== ===== ========= =========
+Group             Budget Partition Top       Sum   Limit Partition Top
+                         share     share                 need      need
+================= ====== ========= ========= ===== ===== ========= =========
+refill inputs     340    486       265       751   751   413.9     259.8
+spine inputs      290    536       215       751   751   510.1     263.7
+credit outputs    640    186       565       751   751   170.0     627.2
+spine outputs     380    446       305       751   751   261.5     202.7
+dispatch outputs  450    376       110       826   826   352.0     78.5
+writeback inputs  510    316       130       826   826   316.1     123.5
+branch inputs     540    286       140       826   826   255.0     118.1
+================= ====== ========= ========= ===== ===== ========= =========
+
+For the lane ports the sum adds the unit's own budget. Every sum is exactly
+at its limit, since each budget only moves time from one side to the
+other. The needs are measured on q9 and in the worse of flat runs 2 and 8.
+Every partition need fits its new share except that of the writeback
+inputs, by 0.1 ps. The top's need is its delay from the mean arrival in the
+flat run, which includes the real clock offsets and OCV that the 75 ps
+stand for, so on the hops it is held against the whole budget (for the
+refill inputs, 259.8 ps of need against 340). On the spine inputs and the
+credits it is larger than the top's share alone, so those hops rely on the
+levels' real clock offsets being smaller than the reserve. Both flat runs
+show that they are, with positive slack on every instance.
+
+After the rebudget
+~~~~~~~~~~~~~~~~~~
+
+.. The flat run after the partition is rebuilt with these budgets goes here:
+   its session table, ``make port-slack`` on the new partition, and
+   ``make budget-record RUN='flat run N' BUDGET_RECORD=doc/budget_slack_after.inc``.
+
+Not run yet. The partition is rebuilt with these budgets, and the first
+flat run on it will be recorded here with its slack table beside flat
+run 2's.

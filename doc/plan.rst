@@ -400,58 +400,75 @@ Port budgets
 ------------
 
 The partition has one constraint set that must hold in all four placed
-contexts. The budgets below are the initial ones, and they are set again
-once after the first flat timing run with extracted parasitics across both
-levels. Each port's budget and its worst slack per instance, before and after,
-go into the run records.
+contexts. The initial budgets below were set again once after the first
+flat timing run with extracted parasitics across both levels, and the table
+gives both. The budget record derives the new ones from the slack of each
+side of the hop, and it gives each port's budget and its worst slack per
+instance, before and after.
 
-.. list-table::
+.. list-table:: Port budgets after the rebudget
    :header-rows: 1
-   :widths: 30 6 8 56
+   :widths: 28 6 8 8 50
 
    * - Partition ports
      - Dir
+     - Initial
      - Budget
      - Derivation
    * - ``ib_valid``, ``ib_warp``, ``ib_op``
      - in
+     - 340 ps
      - 340 ps
      - 240 ps macro clock to output (218 ps typical plus 10% derate)
        + 25 ps hop + 35 ps OCV on the unshared clock paths + 40 ps skew
    * - ``wc_launch*``, ``wc_release``, ``rst_n``
      - in
      - 200 ps
-     - 25 ps hop + 35 ps OCV + 40 ps skew, and 100 ps for a spine flop's
-       clock to output and drive
-   * - ``ib_free*``, ``wc_redirect*``, ``wc_barrier*``, ``wc_exit*``,
-       ``wc_error``
+     - 290 ps
+     - 25 ps hop + 35 ps OCV + 40 ps skew, and 190 ps for a spine flop's
+       clock to output, drive and wire, as far as the reset's 510 ps path
+       in the partition allows
+   * - ``ib_free*``
      - out
      - 200 ps
-     - the same 100 ps of boundary, and 100 ps for the spine's logic and
+     - 640 ps
+     - the same 100 ps of boundary, and 540 ps for the spine's warp select
+       and the buffer macro's address setup
+   * - ``wc_redirect*``, ``wc_barrier*``, ``wc_exit*``, ``wc_error``
+     - out
+     - 200 ps
+     - 380 ps
+     - the same 100 ps of boundary, and 280 ps for the spine's logic and
        setup
    * - ``dsp_*``
      - out
      - 380 ps
-     - the unit's 340 ps + 40 ps for the top buffer and wire
+     - 450 ps
+     - the unit's 340 ps + 110 ps for the top buffer and wire
    * - ``wb_*``
      - in
      - 420 ps
-     - the unit's 380 ps + 40 ps
+     - 510 ps
+     - the unit's 380 ps + 130 ps
    * - ``br_*``
      - in
      - 440 ps
-     - the unit's 400 ps + 40 ps
+     - 540 ps
+     - the unit's 400 ps + 140 ps
 
-The unit's own budgets are the specification's: ``fe_*`` inputs 300 ps,
-``fe_credit*`` and ``fe_redirect*`` outputs 340 ps, ``dsp_*`` 340 ps,
-``wb_*`` 380 ps, ``br_*`` 400 ps, and half the 3.333 ns ``cfg_clk`` period
-each way on the configuration port. The ``ib_*`` figure rests on the
-typical-only macro Liberty and is an estimate.
+The scan ports keep the budget of the spine ports they sit with in the
+functional mode, and 30% of the period in shift. The unit's own budgets are
+the specification's: ``fe_*`` inputs 300 ps, ``fe_credit*`` and
+``fe_redirect*`` outputs 340 ps, ``dsp_*`` 340 ps, ``wb_*`` 380 ps,
+``br_*`` 400 ps, and half the 3.333 ns ``cfg_clk`` period each way on the
+configuration port. Only the top's share of a lane budget moved in the
+rebudget. The ``ib_*`` figure rests on the typical-only macro Liberty and
+is an estimate.
 
 Note that ``ib_free`` leaves a partition register and uses little of its own
 part of the cycle, while the spine must select the warp and meet the buffer
 macro's 50 ps address setup in the same cycle. It is the first port to look
-at in the rebudget.
+at in the rebudget, and it became a group of its own.
 
 Power grid and IR drop
 ----------------------
