@@ -99,7 +99,7 @@ $(LEVELS:%=equiv-%): equiv-%: $(BUILD)/%/synth/synth.v
 # early check and the equivalence checks follow. Every step runs, and any
 # failure fails the run.
 CI_FLOW_TARGETS ?= wiu_quad-route wiu_quad-views wiu-route
-CI_CHECK_TARGETS ?= wiu_quad-check checks route-slack
+CI_CHECK_TARGETS ?= wiu_quad-check checks route-slack budget-check
 CI_JOBS ?= 3
 CI_STEPS := "synth size" "-k -j $(CI_JOBS) $(CI_FLOW_TARGETS) $(CI_CHECK_TARGETS) ci-early-wiu_quad" early-wiu equiv
 

@@ -7,13 +7,18 @@ must hold in all four placed contexts. Every port has a budget that counts
 from the mean clock arrival at the registers. Insertion delay then cancels
 between the levels, as long as each partition's mean register arrival stays
 close to the spine's. The budgets are derived in the design plan, section
-Port budgets, and they stand in the partition's constraints and in its
-sign-off configuration, which is where the table below takes them from.
+Port budgets, and below under Rebudget. They stand in the partition's
+constraints and in its sign-off configuration. ``make budget-table`` writes
+the table below from both and stops if they give any port a different
+budget.
+
+.. include:: port_budgets.inc
 
 This page is the budget record that the block implementation specification
 asks for in its section Budgets. It gives each port's budget and the worst
 slack through it in each instance, measured by flat timing across both
-levels, before the rebudget and, once it is done, after it.
+levels, before the rebudget and, once the partition is rebuilt with the new
+budgets, after it.
 
 Flat timing
 -----------

@@ -97,3 +97,19 @@ $(PORT_SLACK_CORNERS:%=$(PORT_SLACK_BUILD)/%/ports.tsv): $(PORT_SLACK_BUILD)/%/p
 port-slack: $(PORT_SLACK_CORNERS:%=$(PORT_SLACK_BUILD)/%/ports.tsv) scripts/port_slack.py
 	$(PYTHON) scripts/port_slack.py --build $(PORT_SLACK_BUILD) --budgets signoff/wiu_quad.toml \
 	  --flat $(FLAT_SUMMARY) --flat-run 'flat run 8' --flat-table doc/budget_slack_run2.inc --flat-table-run 'flat run 2'
+
+# The record's budget table, from the constraints that the flow reads and the
+# sign-off configuration, which must agree port by port. budget-check also
+# fails when the committed table is stale.
+BUDGET_SDC ?= constraints/wiu_quad.sdc
+BUDGET_CONFIG ?= signoff/wiu_quad.toml
+BUDGET_TABLE ?= doc/port_budgets.inc
+BUDGET_OPTIONS = --sdc $(BUDGET_SDC) --config $(BUDGET_CONFIG) --rtl rtl/wiu_quad.sv --out $(BUDGET_TABLE)
+
+.PHONY: budget-table budget-check
+
+budget-table: scripts/port_budgets.py $(BUDGET_SDC) $(BUDGET_CONFIG) rtl/wiu_quad.sv
+	$(PYTHON) scripts/port_budgets.py $(BUDGET_OPTIONS)
+
+budget-check: scripts/port_budgets.py $(BUDGET_SDC) $(BUDGET_CONFIG) rtl/wiu_quad.sv
+	$(PYTHON) scripts/port_budgets.py $(BUDGET_OPTIONS) --check
