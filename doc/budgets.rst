@@ -303,9 +303,9 @@ Before the rebudget
 ~~~~~~~~~~~~~~~~~~~
 
 Least setup slack of each group and instance, and the worst hold slack over
-the four instances, in flat run 2 (t3 with q2)
-and flat run 8 (t13 with q9). The credits ``ib_free*`` are shown as their
-own group, which they become below. Times are in ps.
+the four instances, in flat run 2 (t3 with q2) and flat run 8 (t13 with
+q9). The credits ``ib_free*`` are shown as their own group, which they
+become below. Times are in ps.
 
 ================= ====== === ======= ======= ======= ======= =====
 Group             Budget Run u_quad0 u_quad1 u_quad2 u_quad3 Hold
@@ -358,12 +358,18 @@ branch inputs     440 131.0    -78.1    -12.7    104.5  540 31.0     21.9
 
 The least s_p comes from ``ib_warp``, ``rst_n``, ``ib_free_warp``,
 ``wc_error``, ``dsp_op``, ``wb_valid`` and ``br_valid``. The least s_t
-comes from ``wc_launch_mask`` and ``wc_launch_pc`` on the spine inputs,
+comes from ``ib_op``, ``wc_launch_mask`` and ``wc_launch_pc`` on the spine inputs,
 ``ib_free_warp``, ``wc_exit``, ``dsp_operand``, ``wb_mask`` and
 ``br_target``. The "after" columns are the same measurements against the
 new budgets, before either level is rebuilt (``make port-slack`` on q9 gives
 the s_p column). The refill inputs are already even and keep 340 ps, which
 still rests on the typical-only macro view.
+
+Hold is left as it is. Every group keeps positive hold slack through every
+instance in both runs (11.7 ps least, on the spine inputs in flat run 8),
+and the partition's own hold slack against the minimum of 0 is 8.2 ps or
+more. On the lane ports the top's side of hold is negative (down to
+-43.2 ps on ``dsp_op`` in flat run 2), which the partition's side covers.
 
 Most of the move is toward the top. On the spine inputs the reset is the
 partition's long path (510 ps of its 626 ps), while the top spends up to
