@@ -76,17 +76,19 @@ targets: $(FLAT_BUILD)/summary.json scripts/check_targets.py
 	  --top-def $(FLAT_TOP_DEF) --partition-lef $(FLAT_PARTITION_LEF) $(addprefix --lef ,$(FLAT_TARGET_LEFS))
 
 # Partition-side slack of every port against its budget, on the routed
-# partition with its own SPEF. The database is read as it stands: the rule
-# does not depend on it, so that a changed SDC never rebuilds the layout.
+# partition with its own SPEF. The database is read as it stands and is no
+# prerequisite, so that a changed SDC never rebuilds the layout. The sessions
+# take seconds and run every time instead.
 PORT_SLACK_BUILD ?= build/port_slack
 PORT_SLACK_SDC ?= constraints/wiu_quad.sdc
 PORT_SLACK_CORNERS := slow fast
-FLAT_SUMMARY ?= $(FLAT_BUILD)/summary.json
+PORT_SLACK_FLAT ?= $(FLAT_BUILD)/summary.json
+PORT_SLACK_FLAT_RUN ?= flat run 8
 
-.PHONY: port-slack
+.PHONY: port-slack port-slack-sessions
 
 $(PORT_SLACK_CORNERS:%=$(PORT_SLACK_BUILD)/%/ports.tsv): $(PORT_SLACK_BUILD)/%/ports.tsv: \
-    scripts/port_slack.tcl $(PORT_SLACK_SDC)
+    scripts/port_slack.tcl $(PORT_SLACK_SDC) port-slack-sessions
 	@mkdir -p $(@D)
 	@test -f build/wiu_quad/route.odb && test -f build/wiu_quad/route.spef || \
 	  { echo "port-slack: the partition's routed database or SPEF is missing"; exit 1; }
@@ -96,7 +98,7 @@ $(PORT_SLACK_CORNERS:%=$(PORT_SLACK_BUILD)/%/ports.tsv): $(PORT_SLACK_BUILD)/%/p
 
 port-slack: $(PORT_SLACK_CORNERS:%=$(PORT_SLACK_BUILD)/%/ports.tsv) scripts/port_slack.py
 	$(PYTHON) scripts/port_slack.py --build $(PORT_SLACK_BUILD) --budgets signoff/wiu_quad.toml \
-	  --flat $(FLAT_SUMMARY) --flat-run 'flat run 8' --flat-table doc/budget_slack_run2.inc --flat-table-run 'flat run 2'
+	  --flat $(PORT_SLACK_FLAT) --flat-run '$(PORT_SLACK_FLAT_RUN)' --flat-table doc/budget_slack_run2.inc --flat-table-run 'flat run 2'
 
 # The record's budget table, from the constraints that the flow reads and the
 # sign-off configuration, which must agree port by port. budget-check also
