@@ -444,7 +444,8 @@ instance, before and after.
      - out
      - 380 ps
      - 450 ps
-     - the unit's 340 ps + 110 ps for the top buffer and wire
+     - the unit's 340 ps + 110 ps for the top buffer and wire and the
+       partition's mean clock arrival against the spine's
    * - ``wb_*``
      - in
      - 420 ps
