@@ -80,7 +80,7 @@ if {$wiu_mode eq "shift"} {
   set spine_outputs [get_ports {wc_redirect* wc_barrier* wc_exit* wc_error* scan_out*}]
   set_input_delay {*}$outside -max 340 $refill_inputs
   set_input_delay {*}$outside -min 0 $refill_inputs
-  set_input_delay {*}$outside -max 290 $spine_inputs
+  set_input_delay {*}$outside -max 270 $spine_inputs
   set_input_delay {*}$outside -min 0 $spine_inputs
   set_output_delay {*}$outside -max 380 $spine_outputs
   set_output_delay {*}$outside -min 0 $spine_outputs
@@ -89,7 +89,7 @@ if {$wiu_mode eq "shift"} {
   # select the warp and meet the buffer macro's address setup in the same
   # cycle, so the spine takes most of this hop.
   set credit_outputs [get_ports {ib_free*}]
-  set_output_delay {*}$outside -max 640 $credit_outputs
+  set_output_delay {*}$outside -max 630 $credit_outputs
   set_output_delay {*}$outside -min 0 $credit_outputs
 
   # Lanes, east edge
@@ -98,8 +98,8 @@ if {$wiu_mode eq "shift"} {
   set branch_inputs [get_ports {br_valid* br_warp* br_taken* br_target*}]
   set_output_delay {*}$outside -max 450 $dispatch_outputs
   set_output_delay {*}$outside -min 0 $dispatch_outputs
-  set_input_delay {*}$outside -max 510 $writeback_inputs
+  set_input_delay {*}$outside -max 420 $writeback_inputs
   set_input_delay {*}$outside -min 0 $writeback_inputs
-  set_input_delay {*}$outside -max 540 $branch_inputs
+  set_input_delay {*}$outside -max 530 $branch_inputs
   set_input_delay {*}$outside -min 0 $branch_inputs
 }

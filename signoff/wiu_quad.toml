@@ -26,12 +26,12 @@ vars = { WIU_MODE = "shift" }
 name = ["ib_*"]
 modes = ["func"]
 input_ns = [0.0, 0.340]
-output_ns = [0.0, 0.640]
+output_ns = [0.0, 0.630]
 
 [[timing.port]]
 name = ["rst_n", "wc_*", "scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.290]
+input_ns = [0.0, 0.270]
 output_ns = [0.0, 0.380]
 
 [[timing.port]]
@@ -42,12 +42,12 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["wb_*"]
 modes = ["func"]
-input_ns = [0.0, 0.510]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["br_*"]
 modes = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = ["*"]
