@@ -10,8 +10,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# M6 straps at twice the kit's pitch, since M6 is the only horizontal layer over the macros.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513 -extend_to_boundary
+# M6 straps at the kit's pitch and a little over half the usual width. They are the partition's supply
+# pins, and the top's drop analysis feeds each pin strap at its middle, so twice the straps
+# take half the current each (w7: 3.05% of drop at the top). Full-width straps at this pitch
+# left 1,118 router violations over the register files (q11), where M6 is the only
+# horizontal layer, and these block about as many tracks as the wide ones at twice the pitch.
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

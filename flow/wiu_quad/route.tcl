@@ -20,6 +20,14 @@ detailed_route -output_drc $design(build)/reports/route_drc.rpt \
   -bottom_routing_layer $design(min_layer) \
   -top_routing_layer $design(max_layer)
 
+# The router gives up once its count stops falling, which the straps over
+# the register files can cause. Further calls go on from its wires.
+for {set call 0} {$call < 2 && [detailed_route_num_drvs] > 0} {incr call} {
+  detailed_route -output_drc $design(build)/reports/route_drc.rpt \
+    -bottom_routing_layer $design(min_layer) \
+    -top_routing_layer $design(max_layer)
+}
+
 # A route that ends with violations stops the flow here, with the router's
 # report in reports/route_drc.rpt and the global-route database kept.
 set violations [detailed_route_num_drvs]
