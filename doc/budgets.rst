@@ -445,6 +445,35 @@ credits it is larger than the top's share alone, so those hops rely on the
 levels' real clock offsets being smaller than the reserve. Both flat runs
 show that they are, with positive slack on every instance.
 
+Figures as set
+~~~~~~~~~~~~~~
+
+The table above was derived on q9. The partition that follows it, q10,
+also drops a writeback whose register is already written or queued, and
+the comparison for that runs from the ``wb_reg`` pins into the queue's
+entries. We took ``make port-slack`` again on q10 and moved four groups
+less, or not at all:
+
+================= ====== ======= ====== ===============================================
+Group             Old    Derived Set    Reason
+================= ====== ======= ====== ===============================================
+refill inputs     340    340     340
+spine inputs      200    290     270    q10's ``rst_n`` keeps 77 ps at 200, not 116
+credit outputs    200    640     630    q10's ``ib_free_warp`` keeps 442 ps at 200
+spine outputs     200    380     380
+dispatch outputs  380    450     450
+writeback inputs  420    510     420    the ``wb_reg`` compare missed by 36 to 60 ps
+                                        at global route against 440 (q11)
+branch inputs     440    540     530    q10's ``br_valid`` keeps 7 ps at 540
+================= ====== ======= ====== ===============================================
+
+On q12, the partition built with these figures, every group keeps 26 ps
+or more of its own setup slack and 7 ps or more of hold slack
+(``make port-slack``). The writeback inputs stay where they were, so the
+top's side of them is still short by up to 45 ps against its share in
+flat run 8. That hop still has positive slack in every instance, because
+the partition's side covers it.
+
 After the rebudget
 ~~~~~~~~~~~~~~~~~~
 

@@ -425,15 +425,15 @@ instance, before and after.
    * - ``wc_launch*``, ``wc_release``, ``rst_n``
      - in
      - 200 ps
-     - 290 ps
-     - 25 ps hop + 35 ps OCV + 40 ps skew, and 190 ps for a spine flop's
-       clock to output, drive and wire, as far as the reset's 510 ps path
-       in the partition allows
+     - 270 ps
+     - 25 ps hop + 35 ps OCV + 40 ps skew, and 170 ps for a spine flop's
+       clock to output, drive and wire, as far as the reset's path in the
+       partition allows
    * - ``ib_free*``
      - out
      - 200 ps
-     - 640 ps
-     - the same 100 ps of boundary, and 540 ps for the spine's warp select
+     - 630 ps
+     - the same 100 ps of boundary, and 530 ps for the spine's warp select
        and the buffer macro's address setup
    * - ``wc_redirect*``, ``wc_barrier*``, ``wc_exit*``, ``wc_error``
      - out
@@ -450,13 +450,14 @@ instance, before and after.
    * - ``wb_*``
      - in
      - 420 ps
-     - 510 ps
-     - the unit's 380 ps + 130 ps
+     - 420 ps
+     - the unit's 380 ps + 40 ps, unchanged, since the partition's
+       repeated-writeback check runs from these pins
    * - ``br_*``
      - in
      - 440 ps
-     - 540 ps
-     - the unit's 400 ps + 140 ps
+     - 530 ps
+     - the unit's 400 ps + 130 ps
 
 The scan ports keep the budget of the spine ports they sit with in the
 functional mode, and 30% of the period in shift. The unit's own budgets are
