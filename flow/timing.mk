@@ -13,7 +13,7 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 PNR ?= $(error PNR is not set: the tool variables come from tools/tools.mk)
 PYTHON ?= python3
 
-.PHONY: flat-timing budget-record targets
+.PHONY: flat-timing flat-record budget-record targets
 
 # Parasitics of each level. The partition's route stage writes its SPEF. The
 # top's does not yet, so the top is extracted here from its database with the
@@ -53,9 +53,11 @@ flat-timing: $(FLAT_BUILD)/summary.json
 
 # The record's slack table is written from a flat run's summary and committed.
 # RUN names the flat run as the record cites it.
+BUDGET_RECORD ?= doc/budget_slack.inc
+
 budget-record: $(FLAT_BUILD)/summary.json scripts/budget_table.py
 	@test -n "$(RUN)" || { echo "budget-record: name the flat run, as in RUN='flat run 1'"; exit 1; }
-	$(PYTHON) scripts/budget_table.py --summary $< --run "$(RUN)" --out doc/budget_slack.inc
+	$(PYTHON) scripts/budget_table.py --summary $< --run "$(RUN)" --out $(BUDGET_RECORD)
 
 # Targets of the specification that the sign-off command does not measure
 FLAT_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -72,3 +74,50 @@ targets: $(FLAT_BUILD)/summary.json scripts/check_targets.py
 	  --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
 	  --partition-floorplan $(FLAT_PARTITION_FLOORPLAN) --partition-def $(FLAT_PARTITION_DEF) \
 	  --top-def $(FLAT_TOP_DEF) --partition-lef $(FLAT_PARTITION_LEF) $(addprefix --lef ,$(FLAT_TARGET_LEFS))
+
+# A flat run's committed record, runs/flat_RUN.rst: worst slack of every session,
+# clock insertion, skew and partition arrivals, and the worst setup and hold paths
+flat-record: $(FLAT_BUILD)/summary.json scripts/flat_record.py
+	@test -n "$(RUN)" || { echo "flat-record: name the flat run, as in RUN=f9"; exit 1; }
+	$(PYTHON) scripts/flat_record.py --build $(FLAT_BUILD) --run "$(RUN)" --out runs/flat_$(RUN).rst
+
+# Partition-side slack of every port against its budget, on the routed
+# partition with its own SPEF. The database is read as it stands and is no
+# prerequisite, so that a changed SDC never rebuilds the layout. The sessions
+# take seconds and run every time instead.
+PORT_SLACK_BUILD ?= build/port_slack
+PORT_SLACK_SDC ?= constraints/wiu_quad.sdc
+PORT_SLACK_CORNERS := slow fast
+PORT_SLACK_FLAT ?= $(FLAT_BUILD)/summary.json
+PORT_SLACK_FLAT_RUN ?= flat run 8
+
+.PHONY: port-slack port-slack-sessions
+
+$(PORT_SLACK_CORNERS:%=$(PORT_SLACK_BUILD)/%/ports.tsv): $(PORT_SLACK_BUILD)/%/ports.tsv: \
+    scripts/port_slack.tcl $(PORT_SLACK_SDC) port-slack-sessions
+	@mkdir -p $(@D)
+	@test -f build/wiu_quad/route.odb && test -f build/wiu_quad/route.spef || \
+	  { echo "port-slack: the partition's routed database or SPEF is missing"; exit 1; }
+	PORT_SLACK_CORNER=$* PORT_SLACK_OUT=$(@D) PORT_SLACK_THREADS=2 WIU_QUAD_SDC=$(abspath $(PORT_SLACK_SDC)) \
+	  $(PNR) -exit scripts/port_slack.tcl > $(@D)/session.log 2>&1 && test -s $@ || \
+	  { tail -20 $(@D)/session.log; exit 1; }
+
+port-slack: $(PORT_SLACK_CORNERS:%=$(PORT_SLACK_BUILD)/%/ports.tsv) scripts/port_slack.py
+	$(PYTHON) scripts/port_slack.py --build $(PORT_SLACK_BUILD) --budgets signoff/wiu_quad.toml \
+	  --flat $(PORT_SLACK_FLAT) --flat-run '$(PORT_SLACK_FLAT_RUN)' --flat-table doc/budget_slack_run2.inc --flat-table-run 'flat run 2'
+
+# The record's budget table, from the constraints that the flow reads and the
+# sign-off configuration, which must agree port by port. budget-check also
+# fails when the committed table is stale.
+BUDGET_SDC ?= constraints/wiu_quad.sdc
+BUDGET_CONFIG ?= signoff/wiu_quad.toml
+BUDGET_TABLE ?= doc/port_budgets.inc
+BUDGET_OPTIONS = --sdc $(BUDGET_SDC) --config $(BUDGET_CONFIG) --rtl rtl/wiu_quad.sv --out $(BUDGET_TABLE)
+
+.PHONY: budget-table budget-check
+
+budget-table: scripts/port_budgets.py $(BUDGET_SDC) $(BUDGET_CONFIG) rtl/wiu_quad.sv
+	$(PYTHON) scripts/port_budgets.py $(BUDGET_OPTIONS)
+
+budget-check: scripts/port_budgets.py $(BUDGET_SDC) $(BUDGET_CONFIG) rtl/wiu_quad.sv
+	$(PYTHON) scripts/port_budgets.py $(BUDGET_OPTIONS) --check

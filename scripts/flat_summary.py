@@ -22,7 +22,8 @@ MEAN_OFFSET_BUDGET_PS = 30.0
 GROUPS = [
     ("refill inputs", "input", ["ib_*"]),
     ("spine inputs", "input", ["rst_n", "wc_*", "scan_*"]),
-    ("spine outputs", "output", ["ib_*", "wc_*", "scan_*"]),
+    ("credit outputs", "output", ["ib_free*"]),
+    ("spine outputs", "output", ["wc_*", "scan_*"]),
     ("dispatch outputs", "output", ["dsp_*"]),
     ("writeback inputs", "input", ["wb_*"]),
     ("branch inputs", "input", ["br_*"]),
@@ -77,6 +78,22 @@ def read_session(build, name):
     for key in ("setup", "hold", "clock", "ports"):
         if key not in session:
             raise SummaryError(f"session {name} has no {key}")
+
+    # Every session leaves its worst paths, port slack and clock report beside its record.
+    paths = build / name / "paths.rpt"
+    clock = build / name / "clock.rpt"
+    for report in (paths, clock):
+        if not report.exists():
+            raise SummaryError(f"session {name} wrote no {report}")
+    text = paths.read_text()
+    for side in ("max", "min"):
+        if f"Path Type: {side}" not in text:
+            raise SummaryError(f"{paths} holds no {side} path")
+    text = clock.read_text()
+    for section in ("latency", "setup skew", "hold skew"):
+        if section not in text:
+            raise SummaryError(f"{clock} has no {section}")
+    read_ports(Path(session["ports"]))
     return session
 
 

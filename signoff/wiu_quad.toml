@@ -19,24 +19,25 @@ name = "shift"
 sdc = ["constraints/wiu_quad.sdc"]
 vars = { WIU_MODE = "shift" }
 
-# Port budgets of the partition, from the mean clock arrival
+# Port budgets of the partition, from the mean clock arrival, after the rebudget
 
+# The only ib_* outputs are the credits ib_free*
 [[timing.port]]
 name = ["ib_*"]
 modes = ["func"]
 input_ns = [0.0, 0.340]
-output_ns = [0.0, 0.200]
+output_ns = [0.0, 0.630]
 
 [[timing.port]]
 name = ["rst_n", "wc_*", "scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.200]
-output_ns = [0.0, 0.200]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = ["dsp_*"]
 modes = ["func"]
-output_ns = [0.0, 0.380]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["wb_*"]
@@ -46,7 +47,7 @@ input_ns = [0.0, 0.420]
 [[timing.port]]
 name = ["br_*"]
 modes = ["func"]
-input_ns = [0.0, 0.440]
+input_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = ["*"]
