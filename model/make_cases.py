@@ -14,6 +14,7 @@ SEED = 20260415
 DEFAULT_OUTPUT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases"))
 
 WORKLOAD_BLOCKS = 46
+ENGINE_SHARE_BRANCHES = 100
 WORKLOAD_BLOCK_LENGTH = 16
 WORKLOAD_REGION = 0x1000
 WORKLOAD_BASE = 0x10000
@@ -335,11 +336,15 @@ def case_barrier():
 
 def case_launch_high():
     case, rng = new_case("launch_high", "start PCs above 2^22 and near the top of the 30-bit range,",
-                         "with a branch from a high PC to a 26-bit target and back by exit")
-    case.add_group(0, 3)
+                         "with a branch from a high PC to a 26-bit target and back by exit; in every quadrant",
+                         "a warp waits at 0x3FFFFF02 as the second entry")
+    case.add_group(0, 6)
     case.add_launch(5, 0xFF, 0, 0x00400004)
     case.add_launch(27, 0xA5, 0, 0x3FFFFF00)
     case.add_launch(44, 0xFF, 0, 0x2468ACE0)
+    case.add_launch(11, 0x3C, 0, 0x3FFFFF00)
+    case.add_launch(43, 0x99, 0, 0x3FFFFF00)
+    case.add_launch(59, 0x66, 0, 0x3FFFFF00)
     code = Code(case, rng)
 
     code.at(0x00400004)
@@ -483,17 +488,42 @@ def backward_code(code, base):
     code.exit(reads=(50, 51))
 
 
+def moved_second_code(code, base, far, back):
+    """The far threads jump ahead and wait as the second entry. Then the back threads, a part of
+    the others, branch backward, so the engine puts the head's split in the flops and moves the
+    waiting entry to the front of the macro list. Every other path exits first, so that entry
+    comes back as the head with its own mask."""
+    code.at(base + 0x10)
+    code.branch(far, base + 0x30)
+    code.branch(back, base + 0x04)
+    code.plain(54)
+    code.exit(reads=(54,))
+    code.at(base + 0x04)
+    code.plain(55)
+    code.exit(reads=(55,))
+    code.at(base + 0x30)
+    code.plain(56)
+    code.exit(reads=(56,))
+
+
 def case_walks():
     case, rng = new_case("walks", "list engine walks in every quadrant: a hole filled from the macro list after a walk",
-                         "has passed an entry, and divergent backward branches with a second entry at p+1 and beyond")
+                         "has passed an entry, divergent backward branches with a second entry at p+1 and beyond,",
+                         "and a second entry moved to the macro list by a backward split, once from each half",
+                         "of the threads, which comes back as the head on its own")
     code = Code(case, rng)
     hole_walk_code(code, 0x3000)
     backward_code(code, 0x3100)
-    case.add_group(0, 8)
+    moved_second_code(code, 0x3180, 0xF0, 0x03)
+    moved_second_code(code, 0x31C0, 0x0F, 0x30)
+    case.add_group(0, 16)
     for quadrant in range(4):
         case.add_launch(16 * quadrant + 5 * quadrant, 0xFF, 0, 0x3000)
     for quadrant in range(4):
         case.add_launch(16 * quadrant + (12 + 5 * quadrant) % 16, 0xFF, 0, 0x3100)
+    for quadrant in range(4):
+        case.add_launch(16 * quadrant + 3, 0xBB if quadrant % 2 else 0xFF, 0, 0x3190)
+        case.add_launch(16 * quadrant + 7, 0xFF if quadrant % 2 else 0xDD, 0, 0x31D0)
     return case
 
 
@@ -565,6 +595,24 @@ def case_divergence_moved():
         "the other value, run by every warp again after its run of the divergence case"])
 
 
+def case_engine_share():
+    case, rng = new_case("engine_share", "all 64 warps pass a barrier and then run %d uniform taken branches each," % ENGINE_SHARE_BRANCHES,
+                         "so that every resolution of a quadrant waits for the one list engine")
+    base = 0x4000
+    order = [16 * quadrant + local for local in range(16) for quadrant in range(4)]
+    case.add_group(0, 64)
+    for warp in order:
+        case.add_launch(warp, 0xFF if warp % 3 else 0xE7, 0, base)
+    code = Code(case, rng, base)
+    code.barrier()
+    for index in range(ENGINE_SHARE_BRANCHES):
+        code.plain(57 + index % 4)
+        code.branch(0xFF, code.pc + 2)
+        code.pc += 1
+    code.exit(reads=(57, 58, 59, 60))
+    return case
+
+
 # Sustained workload
 
 def random_sources(rng):
@@ -631,7 +679,8 @@ def case_workload():
 
 
 CASES = [case_latency, case_stream, case_banks, case_lists, case_barrier, case_launch_high,
-         case_divergence, case_divergence_moved, case_walks, case_redirects, case_collectors, case_wbqueue, case_workload]
+         case_divergence, case_divergence_moved, case_walks, case_engine_share, case_redirects, case_collectors,
+         case_wbqueue, case_workload]
 
 
 def generate(output):

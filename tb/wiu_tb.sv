@@ -16,6 +16,7 @@ module wiu_tb;
   localparam longint MAX_CYCLES = 200000;
   localparam int  SWEEP = 32;
   localparam int  SWEEP_STEP = 2;
+  localparam int  CFG_PHASES = 12;
   localparam int  WARM_UP = 500;
   localparam int  WINDOW = 4000;
 
@@ -454,6 +455,37 @@ module wiu_tb;
     run_case("divergence");
     run_case("divergence_moved");
     run_case("walks");
+    run_case_sharing("engine_share");
+  endtask
+
+  // Every warp with work left must dispatch within STALL_CYCLES, counted from the last launch,
+  // so that no warp waits for the list engine while others take it again and again
+  task automatic run_case_sharing(string name);
+    longint since;
+    longint longest;
+    load_case(name);
+    launch_all();
+    since = cycle;
+    longest = 0;
+    while (outstanding_dispatches() > 0 || !u_lanes.idle()) begin
+      @(posedge clk);
+      for (int w = 0; w < WARPS; w++) begin
+        if (launch_requested[w] && dispatched[w] < expect_count[w]) begin
+          longint last;
+          last = since;
+          if (dispatch_cycle[w].size() != 0 && dispatch_cycle[w][$] > since) last = dispatch_cycle[w][$];
+          if (cycle - last > longest) longest = cycle - last;
+          if (cycle - last > longint'(STALL_CYCLES))
+            bench_fail($sformatf("%s: warp %0d has not dispatched for %0d cycles, %0d of %0d done",
+                                 name, w, STALL_CYCLES, dispatched[w], expect_count[w]));
+        end
+      end
+    end
+    repeat (64) @(posedge clk);
+    traffic_on = 0;
+    check_final_states();
+    $display("case %s: %0d dispatches by %0d warps checked, longest wait for a dispatch %0d cycles",
+             name, total_dispatched(), launches.size(), longest);
   endtask
 
   task automatic test_barrier();
@@ -512,6 +544,52 @@ module wiu_tb;
 
     // Sixteen redirects pending at once in each quadrant, for the front end's order check
     run_case("redirects");
+    test_after_exit();
+  endtask
+
+  // Local warp 13 of each quadrant runs to its last exit, and the front end sends one more
+  // operation in the next cycle. The warp is idle once the exit leaves, so the interface holds
+  // that operation for the warp's next launch: it must not issue between the exit and its
+  // dispatch, and after the relaunch it must leave first, with the new mask.
+  task automatic test_after_exit();
+    logic [63:0] follow;
+    clear_case();
+    case_name = "after exit";
+    follow = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'h2A5A5A5A5);
+    program_image[30'h5000] = make_op(KIND_PLAIN, 1'b1, 6'd3, 34'd0);
+    program_image[30'h5001] = make_op(KIND_PLAIN, 1'b1, 6'd4, 34'd0, 3'b001, 6'd3);
+    program_image[30'h5002] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0, 3'b001, 6'd4);
+    set_group(10, 4);
+    for (int q = 0; q < 4; q++) add_launch(16 * q + 13, 8'hFF, 10, 30'h5000);
+    derive_all_expect();
+    for (int q = 0; q < 4; q++) begin
+      u_front_end.follow_exit[16 * q + 13] = 1;
+      u_front_end.follow_op[16 * q + 13] = follow;
+    end
+    launch_all();
+    wait_case_done();
+    check_final_states();
+    for (int q = 0; q < 4; q++) begin
+      if (u_front_end.followed[16 * q + 13] != 1)
+        bench_fail($sformatf("after exit: no operation was sent behind the exit of warp %0d", 16 * q + 13));
+    end
+
+    clear_case();
+    case_name = "after exit, relaunch";
+    // The held operation goes just below the launch PC, where the front end never fetches, so
+    // that the expected sequence starts with it
+    program_image[30'h50FF] = follow;
+    program_image[30'h5100] = make_op(KIND_PLAIN, 1'b1, 6'd5, 34'd0);
+    program_image[30'h5101] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0, 3'b001, 6'd5);
+    set_group(11, 4);
+    for (int q = 0; q < 4; q++) begin
+      add_launch(16 * q + 13, 8'h5A << q, 11, 30'h5100);
+      derive_expect(16 * q + 13, 8'h5A << q, 30'h50FF);
+    end
+    launch_all();
+    wait_case_done();
+    check_final_states();
+    $display("after exit: the operation sent behind each last exit left first after the relaunch");
   endtask
 
   task automatic test_collectors();
@@ -1097,6 +1175,18 @@ module wiu_tb;
     run_case("latency");
   endtask
 
+  // Next cfg_clk edge whose next clk edge follows within one phase step of the given delay
+  task automatic wait_cfg_phase(real delay_ns);
+    real step_ns;
+    step_ns = period_ns - (CFG_PERIOD_NS - period_ns * $floor(CFG_PERIOD_NS / period_ns));
+    forever begin
+      real ahead_ns;
+      @(posedge cfg_clk);
+      ahead_ns = clk_edge_time + period_ns - $realtime;
+      if (ahead_ns >= delay_ns && ahead_ns < delay_ns + step_ns) break;
+    end
+  endtask
+
   // A reset pulse in each cycle of a configuration transfer
   task automatic test_cfgreset();
     logic [31:0] value;
@@ -1217,6 +1307,38 @@ module wiu_tb;
     $display("cfgreset: configuration reset at %0d offsets, %0d cycles apart, over a write and a read passed", SWEEP, SWEEP_STEP);
     $display("cfgreset: %0d writes cut by the reset, %0d of them applied, and %0d reads cut", writes_cut, writes_applied, reads_cut);
     if (writes_cut == 0 || reads_cut == 0) bench_fail("cfgreset: the sweep cut no transfer");
+
+    // A configuration reset just after the raise makes the master drop its request one cycle after
+    // the unit takes it. Against clk the request is then up for three or four core cycles, and
+    // three is shorter than the core's check. From one cfg_clk edge to the next, the next clk edge
+    // comes 71 ps earlier, so the edges fall on 12 phases that drift only 1 ps in 12 cycles. Each
+    // start waits for the earliest phase and then k more cycles, so each phase is taken twice.
+    // The next access must be its own.
+    writes_cut = 0;
+    for (int k = 0; k < 2 * CFG_PHASES; k++) begin
+      logic [31:0] written;
+      written = 32'(((k * 7 + 5) % 120) + 1);
+      wait_cfg_phase(0.0);
+      repeat (k % CFG_PHASES) @(posedge cfg_clk);
+      fork
+        config_access(1'b1, ADDR_WG_COUNT + 8'd9, written, value, aborted);
+        begin
+          @(u_cfg.raised);
+          @(posedge clk);
+          #(0.3 * period_ns);
+          cfg_reset_pulse(CFG_RESET_CYCLES);
+        end
+      join
+      if (aborted) writes_cut++;
+      @(posedge cfg_clk);
+      config_expect(ADDR_ID, ID_VALUE, $sformatf("first access after a configuration reset at the raise, start %0d", k));
+      config_read(ADDR_WG_COUNT + 8'd9, value);
+      if (value !== written && value !== previous)
+        bench_fail($sformatf("write cut by a configuration reset at its raise left %h, expected %h or %h", value, previous, written));
+      previous = value;
+    end
+    $display("cfgreset: %0d of %0d writes cut at the raise, each followed by its own access", writes_cut, 2 * CFG_PHASES);
+    if (writes_cut != 2 * CFG_PHASES) bench_fail("cfgreset: a reset at the raise did not cut the write");
     config_expect(ADDR_STATUS, 32'h0, "STATUS at the end");
     config_expect(ADDR_STATUS2, 32'h0, "STATUS2 at the end");
   endtask

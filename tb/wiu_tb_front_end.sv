@@ -35,6 +35,12 @@ module wiu_tb_front_end
   logic [63:0] inject_op [8];
   logic [5:0]  inject_warp [8];
 
+  // An operation that a test sends in the cycle after a warp's exit, with its own credit
+  bit          follow_exit [WARPS];
+  logic [63:0] follow_op [WARPS];
+  int          follow_lane_warp [8];
+  int          followed [WARPS];
+
   initial begin
     fe_valid = '0;
     fe_op = '0;
@@ -56,6 +62,11 @@ module wiu_tb_front_end
     for (int w = 0; w < WARPS; w++) redirect_owed[w] = -1;
     for (int q = 0; q < 4; q++) last_redirect[q] = 15;
     redirect_delay = 1000;
+    for (int w = 0; w < WARPS; w++) begin
+      follow_exit[w] = 0;
+      followed[w] = 0;
+    end
+    for (int i = 0; i < 8; i++) follow_lane_warp[i] = -1;
   endfunction
 
   // Redirects go round robin over the warps of a quadrant. An exit that leaves entries makes its
@@ -152,6 +163,7 @@ module wiu_tb_front_end
               send_cycle[warp].push_back(cycle);
               fetch_pc[warp] = fetch_pc[warp] + 30'd1;
               if (word[35:34] == KIND_BRANCH || word[35:34] == KIND_EXIT) fetching[warp] = 0;
+              if (word[35:34] == KIND_EXIT && follow_exit[warp]) follow_lane_warp[i] = warp;
               next_warp[i] = (warp % 8 + 1) % 8;
               break;
             end
@@ -169,6 +181,16 @@ module wiu_tb_front_end
       end
     end
     inject_valid = '0;
+
+    for (int i = 0; i < 8; i++) begin
+      if (follow_lane_warp[i] >= 0) begin
+        if (credits[follow_lane_warp[i]] == 0) bench_fail($sformatf("cycle %0d: no credit left for the operation after the exit of warp %0d", cycle, follow_lane_warp[i]));
+        inject(i, follow_lane_warp[i], follow_op[follow_lane_warp[i]], 1'b1);
+        follow_exit[follow_lane_warp[i]] = 0;
+        followed[follow_lane_warp[i]]++;
+        follow_lane_warp[i] = -1;
+      end
+    end
 
     fe_valid <= valid;
     fe_op <= op;
