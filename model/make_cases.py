@@ -336,15 +336,16 @@ def case_barrier():
 
 def case_launch_high():
     case, rng = new_case("launch_high", "start PCs above 2^22 and near the top of the 30-bit range,",
-                         "with a branch from a high PC to a 26-bit target and back by exit; in every quadrant",
-                         "a warp waits at 0x3FFFFF02 as the second entry")
-    case.add_group(0, 6)
+                         "with a branch from a high PC to a 26-bit target and back by exit; every warp",
+                         "but 5 and 44 takes that branch and waits at 0x3FFFFF02 as the second entry")
+    case.add_group(0, 64)
     case.add_launch(5, 0xFF, 0, 0x00400004)
     case.add_launch(27, 0xA5, 0, 0x3FFFFF00)
     case.add_launch(44, 0xFF, 0, 0x2468ACE0)
-    case.add_launch(11, 0x3C, 0, 0x3FFFFF00)
-    case.add_launch(43, 0x99, 0, 0x3FFFFF00)
-    case.add_launch(59, 0x66, 0, 0x3FFFFF00)
+    split_masks = [0x3C, 0x99, 0x66, 0xFF, 0x81, 0x5A, 0x18, 0xE7]
+    for warp in range(64):
+        if warp not in (5, 27, 44):
+            case.add_launch(warp, split_masks[warp % 8], 0, 0x3FFFFF00)
     code = Code(case, rng)
 
     code.at(0x00400004)

@@ -547,10 +547,10 @@ module wiu_tb;
     test_after_exit();
   endtask
 
-  // Local warp 13 of each quadrant runs to its last exit, and the front end sends one more
-  // operation in the next cycle. The warp is idle once the exit leaves, so the interface holds
-  // that operation for the warp's next launch: it must not issue between the exit and its
-  // dispatch, and after the relaunch it must leave first, with the new mask.
+  // Every warp runs to its last exit, and the front end sends one more operation in the next
+  // cycle. The warp is idle once the exit leaves, so the interface holds that operation for the
+  // warp's next launch: it must not issue between the exit and its dispatch, and after the
+  // relaunch it must leave first, with the new mask.
   task automatic test_after_exit();
     logic [63:0] follow;
     clear_case();
@@ -559,19 +559,19 @@ module wiu_tb;
     program_image[30'h5000] = make_op(KIND_PLAIN, 1'b1, 6'd3, 34'd0);
     program_image[30'h5001] = make_op(KIND_PLAIN, 1'b1, 6'd4, 34'd0, 3'b001, 6'd3);
     program_image[30'h5002] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0, 3'b001, 6'd4);
-    set_group(10, 4);
-    for (int q = 0; q < 4; q++) add_launch(16 * q + 13, 8'hFF, 10, 30'h5000);
+    set_group(10, WARPS);
+    for (int w = 0; w < WARPS; w++) add_launch(w, 8'hFF, 10, 30'h5000);
     derive_all_expect();
-    for (int q = 0; q < 4; q++) begin
-      u_front_end.follow_exit[16 * q + 13] = 1;
-      u_front_end.follow_op[16 * q + 13] = follow;
+    for (int w = 0; w < WARPS; w++) begin
+      u_front_end.follow_exit[w] = 1;
+      u_front_end.follow_op[w] = follow;
     end
     launch_all();
     wait_case_done();
     check_final_states();
-    for (int q = 0; q < 4; q++) begin
-      if (u_front_end.followed[16 * q + 13] != 1)
-        bench_fail($sformatf("after exit: no operation was sent behind the exit of warp %0d", 16 * q + 13));
+    for (int w = 0; w < WARPS; w++) begin
+      if (u_front_end.followed[w] != 1)
+        bench_fail($sformatf("after exit: no operation was sent behind the exit of warp %0d", w));
     end
 
     clear_case();
@@ -581,15 +581,15 @@ module wiu_tb;
     program_image[30'h50FF] = follow;
     program_image[30'h5100] = make_op(KIND_PLAIN, 1'b1, 6'd5, 34'd0);
     program_image[30'h5101] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0, 3'b001, 6'd5);
-    set_group(11, 4);
-    for (int q = 0; q < 4; q++) begin
-      add_launch(16 * q + 13, 8'h5A << q, 11, 30'h5100);
-      derive_expect(16 * q + 13, 8'h5A << q, 30'h50FF);
+    set_group(11, WARPS);
+    for (int w = 0; w < WARPS; w++) begin
+      add_launch(w, 8'h5A << (w % 4), 11, 30'h5100);
+      derive_expect(w, 8'h5A << (w % 4), 30'h50FF);
     end
     launch_all();
     wait_case_done();
     check_final_states();
-    $display("after exit: the operation sent behind each last exit left first after the relaunch");
+    $display("after exit: the operation sent behind each warp's last exit left first after its relaunch");
   endtask
 
   task automatic test_collectors();
