@@ -377,7 +377,17 @@ partition's long path (510 ps of its 626 ps), while the top spends up to
 split the difference. The other spine outputs need 203 ps at the top and
 262 ps in the partition, which leaves both sides about 180 ps after the
 move. The writeback input ``wb_valid`` ends 0.1 ps short on q9, which the
-partition's rebuild must close.
+partition's rebuild must close. It enables the writeback clock gates, whose
+clock pins are about 125 ps ahead of the mean register arrival. The
+sign-off's own timing of q9 with the new constraints, with its own
+extraction, gives this path +0.4 ps at the slow corner::
+
+   0.8081 ^ input external delay
+   0.9416 ^ u_slice0.g_wb[1].u_wb_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
+   0.0004   slack (MET)
+
+That run checked only the constraints (``--only sdc``), and all 20 items
+of the check passed with the new budgets.
 
 The credits
 ~~~~~~~~~~~
