@@ -26,9 +26,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $design(sdc)
 
-# Hold is repaired once, on the global routes. Repaired here too, on the
+# Hold is repaired once, on the extracted routes. Repaired here too, on the
 # placement's estimates, the port and partition inputs took a second round
-# of buffers there, most of them more than the routes need.
+# of buffers later, most of them more than the routes need.
 estimate_parasitics -placement
 repair_timing -setup -skip_vt_swap -setup_margin $design(route_setup_margin)
 detailed_placement

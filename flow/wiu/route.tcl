@@ -9,12 +9,6 @@ set_global_routing_layer_adjustment $design(min_layer)-$design(max_layer) 0.25
 global_route -congestion_report_file $design(build)/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_vt_swap -setup_margin $design(route_setup_margin)
-# Every input port and every partition input whose register clocks after
-# the mean arrival needs hold delay, which takes more cells than the
-# resizer's default share of the cell count.
-unset_dont_use $design(hold_cells)
-repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 60
-set_dont_use $design(hold_cells)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -36,9 +30,16 @@ if {$violations > 0} {
   error "route: $violations router violations left, see reports/route_drc.rpt"
 }
 
-# Last repair on extracted wires, with routing again where cells changed
+# Hold is repaired here alone, on extracted wires, with routing again
+# where cells changed. The global routes' estimates put the deep registers'
+# clock some 35 ps later than extraction at the fast corner, against about
+# 12 ps at a partition's clock pin, so a repair there padded thousands of
+# dispatch outputs that the routed layout does not need (13,000 of t14's
+# 17,000 delay cells, each output left with 40 to 60 ps of hold slack).
+unset_dont_use $design(hold_cells)
 repair_routed_timing -hold_margin $design(hold_margin) -extract_args [list -ext_model_file $kit(rcx)] \
-  -repair_args {-skip_vt_swap}
+  -repair_args {-skip_vt_swap -max_buffer_percent 60}
+set_dont_use $design(hold_cells)
 check_placement
 save_stage $design(build) route
 
