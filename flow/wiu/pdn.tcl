@@ -42,22 +42,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # stand 34 nm apart, against 45 nm in the deck.
 define_pdn_grid -name partitions -macro -cells $design(partition) -halo 0 -voltage_domains CORE
 
-# A partition's current enters its M6 pins at their middles, so a narrow
-# VDD strap runs over the middle column with a VSS strap on each side of it,
-# 0.16 um away, the closest that the grid generator draws them. Without them
-# the pins' own M6 carried each strap's current over a micron or more to the
-# next M7 strap (15 mV of drop in w6). The partitions' grid repeats the M7
-# straps of the top's own grid, which it replaces over them.
-set quad_master [$quad getMaster]
-set quad_middle [expr {[dbu [$quad_master getWidth]] / 2}]
-set quad_offset [expr {fmod($m7_offset + $core_x - [dbu [[$quad getBBox] xMin]], $m7_pitch)}]
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -pitch $m7_pitch -offset $quad_offset -starts_with POWER
-add_pdn_stripe -grid partitions -layer M7 -width 0.16 -pitch 400 -offset [expr {$quad_middle - 0.08}] \
-  -nets VDD -number_of_straps 1
-add_pdn_stripe -grid partitions -layer M7 -width 0.16 -pitch 400 -offset [expr {$quad_middle - 0.4}] \
-  -nets VSS -number_of_straps 1
-add_pdn_stripe -grid partitions -layer M7 -width 0.16 -pitch 400 -offset [expr {$quad_middle + 0.24}] \
-  -nets VSS -number_of_straps 1
+# A partition's current enters each of its M6 pin segments at the middle.
+# The segments are 5.4 um long, VSS half a segment after VDD, so the M7
+# straps over the partitions follow the partition's own frame: a VDD strap
+# over the middle of every VDD segment and a VSS strap over every VSS one.
+# Whole pin straps, fed at their middles, put 18 mV of drop into the one
+# column of the top grid over them (t17).
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -pitch 5.4 -offset [expr {2.7 - 0.272}] -starts_with POWER
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 

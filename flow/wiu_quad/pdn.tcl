@@ -36,3 +36,38 @@ add_pdn_connect -grid lists -layers {M4 M5} -dont_use_vias {.*widePWR.*} -max_co
 add_pdn_connect -grid lists -layers {M5 M6}
 
 pdngen
+
+# The supply pins are cut into segments 5.4 um long, VSS staggered by half a
+# segment, because the top's drop analysis feeds a block's current into each
+# pin shape at its middle. Whole straps gathered each strap's current into
+# one column of the top grid (t17: 2.68% of drop on VSS). The top puts a VDD
+# M7 strap over the middle of every VDD segment and a VSS strap over every
+# VSS one, so that no segment ends under a strap of its own net.
+proc cut_supply_pins {length} {
+  set block [ord::get_db_block]
+  set step [$block micronsToDbu $length]
+  foreach {net_name start} [list VDD 0 VSS [expr {-$step / 2}]] {
+    set port [lindex [[$block findNet $net_name] getBTerms] 0]
+    set straps {}
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box xMax] - [$box xMin] > $step} {
+          lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $port]
+    set segments 0
+    foreach strap $straps {
+      lassign $strap layer x_min y_min x_max y_max
+      for {set x [expr {$x_min + $start}]} {$x < $x_max} {incr x $step} {
+        odb::dbBox_create $pin $layer [expr {max($x, $x_min)}] $y_min [expr {min($x + $step, $x_max)}] $y_max
+        incr segments
+      }
+    }
+    $pin setPlacementStatus FIRM
+    puts "wiu_quad: $net_name pins cut into $segments segments on [llength $straps] straps"
+  }
+}
+cut_supply_pins 5.4
