@@ -72,11 +72,15 @@ $(LEVELS:%=early-%): early-%: $(BUILD)/%/synth/synth.v
 
 signoff: signoff-wiu_quad signoff-wiu own-checks
 
+# Whole runs take eight jobs and record their figures in runs/signoff.csv.
+SIGNOFF_WHOLE_CORES ?= 8
+SIGNOFF_WHOLE_OPTIONS ?= --record
+
 signoff-wiu_quad: $(BUILD)/wiu_quad/final.gds $(WIU_QUAD_VIEWS) $(BUILD)/wiu_quad/synth/synth.v
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/wiu_quad.toml
+	$(SIGNOFF) run -j $(SIGNOFF_WHOLE_CORES) signoff/wiu_quad.toml $(SIGNOFF_WHOLE_OPTIONS)
 
 signoff-wiu: $(BUILD)/wiu/final.gds $(BUILD)/wiu/synth/synth.v | signoff-wiu_quad
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/wiu.toml
+	$(SIGNOFF) run -j $(SIGNOFF_WHOLE_CORES) signoff/wiu.toml $(SIGNOFF_WHOLE_OPTIONS)
 
 # Scan shift and four-state checks, flat timing and the targets that the sign-off does not measure
 own-checks: | signoff-wiu
