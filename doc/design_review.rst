@@ -185,3 +185,78 @@ the plan as reviewed, and the interface specification carries the fix.
      - The row holds only the 28-bit start PC. The mask travels in the
        ``LAUNCH`` write to the partition.
      - ``+test=lists`` (launch above 2^22)
+
+Closure findings
+----------------
+
+These cases were found while the design was taken to sign-off, by runs and
+by reading the design against its specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering run
+   * - C1
+     - high
+     - A lane repeated the writeback of one pending write, on both ports
+       in one cycle or while the first waited in the writeback queue. The
+       repeat found its register still pending, was written or queued
+       again, and the write count fell twice. The count could then let a
+       writer issue past the queue's 16 entries.
+     - The write stage matches each incoming writeback a cycle ahead
+       against port 0 of the same cycle and against the queue as it will
+       stand, and drops a repeat as a stray with ``wc_error[1]``. The
+       interface gives both outcomes.
+     - ``+test=errors`` (both forms, in every quadrant)
+   * - C2
+     - medium
+     - The bench's configuration transfers landed one ``cfg_clk`` cycle
+       later on the netlist that the mutant check simulates than on the
+       RTL, because the bench's ``cfg_clk`` and ``clk`` edges could fall
+       together and the order of evaluation then decided.
+     - The bench keeps the two clocks' edges apart and drives the
+       configuration master away from the active edge.
+     - every run, on the RTL, the gate-level netlist and the mutant build
+   * - C3
+     - low
+     - Mutants survived at both levels in the list controller, in the list
+       macro's read enable and in the take arbiter (sign-off runs p5 and
+       w7).
+     - Better tests, never a design change. A survivor that changes no
+       visible behaviour is listed in the testbench's README as a weakness.
+     - the sign-off's mutant check at both levels
+   * - C4
+     - high
+     - The top's static drop reached 3.05% on VDD and 3.12% on VSS against
+       its 2% (w7). The analysis feeds a partition's current at the middle
+       of each of its M6 pin straps, 18 a net, so each middle node took
+       about 9 mA and passed it through a narrow M7 strap to the mesh.
+     - Each partition pin strap is cut into 5.4 um segments, VSS half a
+       segment after VDD, and the top puts an M7 strap of the segment's net
+       over the middle of every segment. The partition's current then
+       enters at 1,404 vias a net, and the top drops 0.92% on VDD and 0.61%
+       on VSS (t18).
+     - the sign-off's ir check at both levels
+   * - C5
+     - medium
+     - The top's hold repair inserted 20,168 delay cells (t13), more than
+       its own 15,038 cells. Most of them were not needed: repaired on
+       global-route estimates, which put the deep registers' clock 35 ps
+       later than extraction at the fast corner, the dispatch outputs kept
+       40 to 60 ps of hold slack once routed.
+     - Hold is repaired on extracted routes only: 5,659 delay cells (t18).
+       The rest is set by the ports' minimum delay of 0 against the mean
+       arrival. The intake registers lose the 5% derates on some 450 ps of
+       clock path that they do not share with the reference register, and
+       a lead of the clock large enough to cover that breaks the
+       sign-off's bound of 5% of the period on port registers. The
+       dispatch outputs and writeback inputs sit within a few ps either
+       way at the fast corner, so moving a partition's clock trades one
+       for the other (tried in t16c).
+     - the top's route stage (``reports/route.rpt``) and the sign-off's
+       slack check

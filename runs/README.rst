@@ -104,6 +104,34 @@ w7    wiu          sign-off, whole run    +64.2        0          +9.4      --  
                    on t13                                                                            3.12%); 28 passed
 p5    wiu_quad     sign-off, whole run    +35.3        0          +6.8      --             0         SIGNOFF PASS, 27 checks;
                    on q9                                                                             IR 0.81% / 0.83%
+q10   wiu_quad     detailed route (repeat +24.8        0          +7.2      none left      0         72,708 cells; pins cut
+                   check)                                                                            into segments
+t14   wiu          detailed route (q10's  +12.0        0          +10.0     none left      0         17,020 hold cells, 12,990
+                   views, intake gates                                                               of them on dsp_operand
+                   moved up the tree)
+t15   wiu          detailed route (hold   +23.6        0          +6.6      none left      0         7,430 hold cells
+                   on extracted routes)
+q11   wiu_quad     global route           -36.5        -67.2      +6.3      --             1,118     route not closed (M6
+                   (rebudget, M6 pins at                                                             pins over the register
+                   5.4 um)                                                                           files)
+q12   wiu_quad     detailed route (0.16   +22.9        0          +6.1      none left      0         two further router calls
+                   um pins at 5.4 um)                                                                closed 48 violations
+t16   wiu          detailed route (q12's  +28.8        0          +5.1      none left      0         5,667 hold cells; IR
+                   views, wide straps                                                                1.91% / 2.84%
+                   over the middles)
+f9    flat         t16 with q12           +22.9        0          +4.8      --             --        insertion 489 ps, skew
+                                                                                                     48 ps; partitions -4.5
+                                                                                                     to +6.5 ps on the spine
+t16c  wiu          detailed route         +40.2        0          +8.5      none left      0         5,419 hold cells, not
+                   (partition clock                                                                  kept
+                   buffers)
+t17   wiu          detailed route (wide   +28.8        0          +5.1      none left      0         IR 1.91% / 2.68%
+                   VSS straps)
+q13   wiu_quad     detailed route (q12,   +22.9        0          +6.1      none left      0         1,296 VDD and 1,332 VSS
+                   pins in segments)                                                                 pin segments
+t18   wiu          detailed route (q13's  +30.5        0          +5.1      none left      0         5,659 hold cells; IR
+                   views, M7 over each                                                               0.92% / 0.61%
+                   segment)
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 4a9ea93 and

@@ -273,3 +273,83 @@ partition pin straps would give each middle less current, and M8 straps
 over the pin middles would shorten the narrow strap's path; the first
 changes the partition and needs its whole run again. Neither is done here.
 
+
+Closure layouts t14 to t18
+--------------------------
+
+These tops follow the partition layouts q10 to q13 (see the partition's
+record) and answer the two misses of w7: the static drop and the hold
+repair, which inserted 20,168 delay cells in t13, more than the top's own
+15,038 cells.
+
+Hold repair
+~~~~~~~~~~~
+
+t13's repair ran on the global routes. Counting the delay cells of t14 by
+the endpoint they serve showed where they went:
+
+====================================== ======== ========= ========== =========
+Endpoints                              t14      t15       t16        t18
+====================================== ======== ========= ========== =========
+dispatch outputs ``dsp_operand``       12,990   3,942     2,168      2,163
+intake registers ``intake_op/warp``    1,134    1,500     1,663      1,664
+buffer macros' write data and address  897      699       549        549
+writeback inputs of the partitions     375      381       566        563
+others                                 1,624    908       721        720
+total                                  17,020   7,430     5,667      5,659
+====================================== ======== ========= ========== =========
+
+The dispatch outputs leave a partition register, whose clock reaches the
+partition's pin after four buffers, and their minimum output delay of 0
+counts from a spine register 13 buffers down the tree. The global routes'
+estimates put that register's clock 35 ps later than extraction at the
+fast corner, against 12 ps at the partition's pin, so the repair padded
+every such output that was within 23 ps. In t14 the outputs kept 40 to
+60 ps of hold slack once routed. From t15 on, hold is repaired once, on
+the extracted routes, and the count fell to 7,430. t16 takes q12's views
+with the rebudget; t18 differs from it only in the supply grid.
+
+What is left is set by the ports' minimum delays of 0 against the mean
+arrival. Before the repair, t18 had 1,258 failing hold endpoints (worst
+-70.5 ps, an intake register, TNS -31.5 ns). The intake registers lose the
+5% derates on the 450 ps of clock path that they do not share with the
+reference register, about 47 ps at the slow corner, on top of their 34 ps
+from behind their clock gates. Two attempts to clock them earlier by
+hanging their gates higher up the tree failed: the nets up there run far
+from the gates, the arrivals came out anywhere from 45 ps early to 24 ps
+late, and the tree's other sinks slowed (t14's clock stage, not kept).
+The sign-off also bounds port registers to 5% of the period (42.5 ps)
+from the mean, which a lead large enough for the derates would break. The
+buffer macros' write ports need 50 ps of hold on their typical-only model.
+The dispatch outputs and the writeback inputs of one partition pull its
+clock in opposite directions: a clock buffer at the pins of u_quad1 and
+u_quad2 (t16c) halved their dispatch cells and doubled the writeback
+cells of the other partitions, for 5,419 in all, and was not kept.
+
+Static drop
+~~~~~~~~~~~
+
+The top's drop analysis feeds each partition's current into the middle of
+every pin shape it has. Note that a ``--only ir`` run gives a partition no
+power (its own whole run does), so the figures below come from scratch
+configurations that set each partition to p5's 327.9 mW. Runs without it
+showed the partitions' current missing from the grid, and their figures
+(0.9% on t16) are not used.
+
+====== ============================================ ======== ======== ==========================
+Run    Grid                                         VDD      VSS      Worst node
+====== ============================================ ======== ======== ==========================
+w7     18 whole pin straps a net, 0.16 um VDD       3.05%    3.12%    the partitions' middles
+       strap over their middles
+t16    36 straps of 0.16 um, 0.544 um VDD strap     1.91%    2.84%    u_quad0 and u_quad3
+       over the middles, 0.288 um VSS beside it                       middles
+t17    as t16 with 0.544 um VSS straps              1.91%    2.68%    u_quad3 middle, VSS
+t18    each strap cut into 5.4 um segments, an M7   0.92%    0.61%    the spine's warp table
+       strap of the segment's net over each middle                    (VDD), a clock buffer
+====== ============================================ ======== ======== ==========================
+
+With whole straps, each middle node took about 9 mA in w7 and 4 mA in t17,
+and most of the drop lay in the short path from there to M8. With the
+segments, each partition's 468.7 mA enters at 1,404 vias a net, none
+carrying more than 1.7 mA, and the partitions' own nodes sit 1.2 mV below
+the supply. The limit is 2%, and the partition's own share is 1%.

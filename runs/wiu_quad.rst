@@ -242,3 +242,35 @@ sign-off runs at f3f426b pass the partition's bench (12 of 12) and reach
 100% of lines and branches, and catch 25 of 30 mutants, one short of the
 bar, which is listed. Gate-level simulation has not been rerun on the
 new testbench.
+
+Closure layouts q10 to q13
+--------------------------
+
+These layouts carry the writeback change of commit 2875546 (a repeated
+writeback for one pending write is dropped as a stray), the rebudgeted
+ports and more supply pins for the top's drop analysis.
+
+===== ================================== ========= ======== ========== ===========================
+Run   Change                             Setup     Hold     Router     Result
+                                         (ps)      (ps)     violations
+===== ================================== ========= ======== ========== ===========================
+q10   repeat check, old budgets, pins     +24.8     +7.2     0          routed; the ``wb_reg``
+      cut into segments (top test only)                                 compare is the worst path
+q11   rebudget, wb 420 ps, M6 pins        -36.5 GR  --       1,118      not closed over the
+      0.288 um at 5.4 um pitch                                          register files
+q12   M6 pins 0.16 um at 5.4 um pitch,    +22.9     +6.1     0          routed; the first route
+      two further router calls                                          call left 48
+q13   q12 with each pin strap cut into    +22.9     +6.1     0          routed, same timing as q12
+      5.4 um segments
+===== ================================== ========= ======== ========== ===========================
+
+q11 doubled the partition's M6 supply straps so that each of the top's
+feed points takes half the current. M6 is the only horizontal layer over
+the register files, and the router left 1,118 violations there. q12 keeps
+the pitch with straps of 0.16 um, which block about as many tracks as the
+old ones did at twice the pitch. Its first route call stopped at 48
+violations when the count no longer fell, and the route stage now makes up
+to two further calls from the router's own wires, which closed them. The
+writeback ports keep their 420 ps budget, because the new compare from the
+``wb_reg`` pins into the queue missed by 36 to 60 ps at global route
+against 440 ps (q11, first attempt).
