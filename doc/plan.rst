@@ -477,9 +477,19 @@ Power grid and IR drop
 ----------------------
 
 The top's mesh on M8 and M9 is fed from bump sites on a 40 um pitch for each
-rail, and these are the sources given to the IR analysis. The partition's
-supply pins are M6 straps over its whole area, with M5 straps over the
-macros to reach their M4 pins.
+rail, and these are the sources given to the IR analysis. Each bump is a
+16 um pad that feeds every M9 strap of its net lying under it. M8 and M9
+straps are 2.0 um wide at a 6 um pitch, and M7 straps 0.544 um wide
+alternate every 2.7 um.
+
+The partition's supply pins are M6 straps over its whole area, 0.16 um wide
+at a 5.4 um pitch, with M5 straps over the macros to reach their M4 pins.
+The drop analysis at the top feeds a block's current into the middle of
+each of its pin shapes, so each strap's pin is cut into 5.4 um segments,
+VSS half a segment after VDD. Over the partitions the top's M7 straps
+follow the partition's frame, with a strap of each segment's net over its
+middle. A partition's current then enters the top grid at some 1,400 vias
+a rail, none carrying more than 2 mA.
 
 The specification's static IR limit of 3% per rail is shared out between the
 levels, because their drops add:

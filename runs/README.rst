@@ -132,6 +132,8 @@ q13   wiu_quad     detailed route (q12,   +22.9        0          +6.1      none
 t18   wiu          detailed route (q13's  +30.5        0          +5.1      none left      0         5,659 hold cells; IR
                    views, M7 over each                                                               0.92% / 0.61%
                    segment)
+p6    wiu_quad     sign-off, whole run    +23.7        0          +6.0      --             0         SIGNOFF PASS, 28 checks;
+                   on q12                                                                            IR 0.68% / 0.78%
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 A clean checkout ran ``.ci/run`` with an empty HOME at commit 4a9ea93 and

@@ -16,15 +16,15 @@ wiu,timed_endpoints,34436
 wiu,wire_length_um,261881
 wiu_quad,bench_issue_rate,1.18
 wiu_quad,bench_latency_cycles,7
-wiu_quad,cell_area_um2,14559.1
+wiu_quad,cell_area_um2,14657.2
 wiu_quad,core_area_um2,36130.4
 wiu_quad,die_area_um2,37791.4
 wiu_quad,excepted_endpoints,0
 wiu_quad,exceptions,2
-wiu_quad,hold_slack_ns,0.006832
+wiu_quad,hold_slack_ns,0.005951
 wiu_quad,period_ns,0.851
-wiu_quad,power_mw,327.88
-wiu_quad,setup_slack_ns,0.035294
-wiu_quad,synth_cells,72618
-wiu_quad,timed_endpoints,82032
-wiu_quad,wire_length_um,1.01904e+06
+wiu_quad,power_mw,328.029
+wiu_quad,setup_slack_ns,0.02373
+wiu_quad,synth_cells,72762
+wiu_quad,timed_endpoints,82044
+wiu_quad,wire_length_um,1.04015e+06
