@@ -64,3 +64,10 @@ $(WIU_BUILD)/final.gds: $(WIU_BUILD)/route.def build/wiu_quad/final.gds scripts/
 	$(PYTHON) scripts/gds_merge.py --def $< --tech $(WIU_KIT)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(WIU_LEFS)) $(addprefix --gds ,$(WIU_GDS_LIBRARIES)) \
 	  --allow-empty 'fakeregfile_.*|fakeram7_.*' --out $@ 2> $(WIU_BUILD)/logs/gds.log
+
+# Small picture of the assembled unit's GDS for the README, written by scripts/gds_picture.py
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+.PHONY: wiu-gds-picture
+wiu-gds-picture: $(WIU_BUILD)/final.gds scripts/gds_picture.py
+	$(PYTHON_KLAYOUT) scripts/gds_picture.py --gds $< --layers $(WIU_KIT)/KLayout/asap7.lyp --width 360 \
+	  --out runs/wiu_gds.png

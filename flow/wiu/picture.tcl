@@ -10,7 +10,8 @@ read_lef $::env(WIU_QUAD_LEF)
 read_def $::env(WIU_DEF)
 
 # Signal routing is hidden so that cells, regions and the grid stay visible.
-# WIU_AREA, in microns, gives a detail instead of the whole die.
+# WIU_AREA, in microns, gives a detail instead of the whole die, and
+# WIU_RESOLUTION the microns a pixel of the whole die (0.25).
 set options {}
 foreach {control value} {
   {Nets/Signal} false
@@ -24,5 +25,9 @@ foreach {control value} {
 if {[info exists ::env(WIU_AREA)]} {
   save_image -area $::env(WIU_AREA) -width 1000 {*}$options $::env(WIU_PNG)
 } else {
-  save_image -resolution 0.25 {*}$options $::env(WIU_PNG)
+  set resolution 0.25
+  if {[info exists ::env(WIU_RESOLUTION)]} {
+    set resolution $::env(WIU_RESOLUTION)
+  }
+  save_image -resolution $resolution {*}$options $::env(WIU_PNG)
 }
