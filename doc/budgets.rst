@@ -487,10 +487,36 @@ the partition's side covers it.
 After the rebudget
 ~~~~~~~~~~~~~~~~~~
 
-.. The flat run after the partition is rebuilt with these budgets goes here:
-   its session table, ``make port-slack`` on the new partition, and
-   ``make budget-record RUN='flat run N' BUDGET_RECORD=doc/budget_slack_after.inc``.
+Flat run 10 times the layouts of the clean sign-off run at commit 1230c4e
+(top t19 with partition q14, both built with these budgets). Every session
+meets, with +22.9 ps of setup and +4.8 ps of hold at worst, and the
+partitions clock within 12 ps of the spine. Its summary is
+``runs/flat_f10.rst``.
 
-Not run yet. The partition is rebuilt with these budgets, and the first
-flat run on it will be recorded here with its slack table beside flat
-run 2's.
+Least setup slack over the four instances, and the worst hold slack, before
+(flat run 8) and after (flat run 10). Both the budgets and the layouts of
+both levels changed between the two, and the partition of flat run 10 also
+carries the repeated-writeback check. Times are in ps.
+
+================= ====== ====== ======== ======== ====== ======
+Group             Budget Budget Setup    Setup    Hold   Hold
+                  before after  before   after    before after
+================= ====== ====== ======== ======== ====== ======
+refill inputs     340    340    165.3    199.5    61.7   43.6
+spine inputs      200    270    109.5    68.9     11.7   9.4
+credit outputs    200    630    72.1     39.1     32.8   31.9
+spine outputs     200    380    208.8    288.8    31.8   24.6
+dispatch outputs  380    450    84.7     103.9    18.7   21.2
+writeback inputs  420    420    86.5     25.9     12.0   8.6
+branch inputs     440    530    122.5    132.9    15.1   11.8
+================= ====== ====== ======== ======== ====== ======
+
+The credits and the spine inputs now carry less slack in total, because
+both levels' layouts changed with the closure work, but each side of them
+has its own margin (``make port-slack`` on q12: 31.9 and 63.7 ps for the
+partition). The writeback inputs lost most of theirs to the partition's new
+compare from the ``wb_reg`` pins, which sets the top's worst sign-off path
+in w8 (+23.3 ps, ``wb_reg[33]`` into ``u_quad1``). Every port and instance
+of flat run 10 is in the table below.
+
+.. include:: budget_slack_after.inc

@@ -10,9 +10,10 @@ power, clock, reset, time and test it, and how every view is rebuilt. Its
 ports and registers are described in the Rohtak-WIU interface, and its
 derivations in the Rohtak-WIU design plan.
 
-Unless a figure names another run, it comes from flat run f8 (layouts t13
-and q9, recorded in ``runs/flat_f8.rst``) or from the views that ``make
-handoff`` writes from those two layouts.
+Unless a figure names another run, it comes from flat run f10 (layouts t19
+and q14 of the signed-off commit 1230c4e, recorded in
+``runs/flat_f10.rst``) or from the views that ``make handoff`` wrote from
+those two layouts.
 
 Pins
 ----
@@ -46,8 +47,10 @@ Power
 The supply enters from bumps on the M9 straps. M8 and M9 straps are 2.0 um
 wide, VDD and VSS alternate 3 um apart, and each net repeats every 6 um.
 M7 straps of 0.544 um, alternating every 2.7 um, take the current down to the spine's rails
-and to the partitions, whose supply pins are M6 straps over their whole
-area. Each rail has 120 bump sites of 16 um, in six columns 40 um apart in
+and to the partitions. A partition's supply pins are M6 straps over its
+whole area, each cut into 5.4 um segments, and over the partitions the M7
+straps follow the partition's frame, with a strap of the segment's net over
+the middle of every segment. Each rail has 120 bump sites of 16 um, in six columns 40 um apart in
 x, with VDD at y = 13.0 + 40k um and VSS at y = 33.0 + 40k um (k = 0 to
 19). ``signoff/wiu.bumps.toml`` lists every point of every M9 strap under a
 pad, and these points are the sources of the sign-off's drop analysis. The
@@ -62,13 +65,13 @@ shared between the levels:
 ========= ======= ========================================= ======
 Level     Share   Measured, VDD and VSS                     Run
 ========= ======= ========================================= ======
-partition 1.0%    0.81% and 0.83% at list macro 3           p5
-top       2.0%    3.05% and 3.12% at the partitions' pins   w7
+partition 1.0%    0.68% and 0.79% at clock buffers          p7
+top       2.0%    0.92% and 0.61% at the spine's warp table w8
 ========= ======= ========================================= ======
 
-The top misses its share, so the unit does not yet meet the 3% with
-bumps at these sites. The sign-off run w7 took 1,390 mW for the unit on the
-workload run, each partition at p5's 327.9 mW.
+Both levels meet their shares, so the unit meets the 3% with bumps at these
+sites. The sign-off run w8 took 1,392 mW for the unit on the workload run,
+each partition at p7's 328.6 mW.
 
 Clocks
 ------
@@ -83,37 +86,37 @@ balance its own clock against it. Skew is the spread between the earliest
 and the latest register arrival over both levels.
 
 =========================================== ============ ============ ============
-``clk`` in flat run f8                      Slow         Typical      Fast
+``clk`` in flat run f10                     Slow         Typical      Fast
 =========================================== ============ ============ ============
-mean arrival, spine registers               461.4 ps     343.8 ps     276.7 ps
-mean arrival, partitions against the spine  -24.3 to     -16.2 to     -10.0 to
-                                            -18.2 ps     -10.3 ps     -4.3 ps
-insertion (latest register)                 517.2 ps     392.4 ps     323.4 ps
-skew over both levels                       60.9 ps      51.9 ps      47.9 ps
+mean arrival, spine registers               425.6 ps     319.5 ps     259.3 ps
+mean arrival, partitions against the spine  -4.5 to      -4.2 to      -3.2 to
+                                            +6.5 ps      +9.8 ps      +12.0 ps
+insertion (latest register)                 488.7 ps     374.5 ps     310.9 ps
+skew over both levels                       48.3 ps      45.0 ps      43.9 ps
 =========================================== ============ ============ ============
 
 The specification allows 650 ps of insertion and 120 ps of skew. The
 unit's Liberty gives the same tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs. At the sharpest input edge these are 397.9
-and 480.6 ps for ``clk`` and 47.0 and 51.9 ps for ``cfg_clk`` at the slow
-corner, and 243.6 and 302.4 ps and 28.4 and 31.7 ps at the fast corner.
+``max_clock_tree_path`` arcs. At the sharpest input edge these are 390.5
+and 456.9 ps for ``clk`` and 41.6 and 47.5 ps for ``cfg_clk`` at the slow
+corner, and 238.6 and 291.9 ps and 25.5 and 29.6 ps at the fast corner.
 
 Release run
 ~~~~~~~~~~~
 
-The figures above will be replaced by those of the release run, once it is
-made. It has not been made yet.
+The release runs (``signoff run --release`` at both levels) have not been
+made yet. Until then the figures above are those of the signed-off commit.
 
 =========================================== ========= ====================
-Figure, slow corner                         f8        Release run
+Figure, slow corner                         f10       Release run
 =========================================== ========= ====================
-``clk`` mean arrival, spine registers       461.4 ps  not yet run
-``clk`` insertion                           517.2 ps  not yet run
-``clk`` skew over both levels               60.9 ps   not yet run
-worst setup and hold slack, flat            +32.2 ps, not yet run
-                                            +7.1 ps
-static drop, top and partition              3.12%,    not yet run
-                                            0.83%
+``clk`` mean arrival, spine registers       425.6 ps  not yet run
+``clk`` insertion                           488.7 ps  not yet run
+``clk`` skew over both levels               48.3 ps   not yet run
+worst setup and hold slack, flat            +22.9 ps, not yet run
+                                            +4.8 ps
+static drop, top and partition              0.92%,    not yet run
+                                            0.79%
 =========================================== ========= ====================
 
 Resets
@@ -202,7 +205,7 @@ Unit ports             Chains                 Clock       Chains Flops each
 
 The longest chain shifts in about 10.7 us at 100 MHz. Each flop feeds the
 next from its inverting output, so a chain inverts its data at every
-stage. The chain order is in the ``*_scan_chains.txt`` views. In f8 every
+stage. The chain order is in the ``*_scan_chains.txt`` views. In the signed-off run every
 chain was traced from its scan output back to its scan input through its
 flops on the routed netlists.
 
@@ -214,7 +217,7 @@ Every macro (``fakeregfile_128x64``, ``fakeregfile_32x46``,
 only, which stands in at every corner with a 10% derate. Every path that
 starts or ends at a macro is therefore an estimate, as are the arcs of the
 Liberty views that cross one. Among them are the ``ib_*`` budget inside the
-unit, f8's worst setup path (list macro read data in ``u_quad2``) and the
+unit, f10's worst setup path (list macro read data in ``u_quad1``) and the
 slow and fast models of both levels. The macro power is the specification's
 estimate, so the power figure and the static drop are estimates too. The
 macros have an abstract only, and their cells in the GDS are empty.
@@ -222,15 +225,13 @@ macros have an abstract only, and their cells in the GDS are empty.
 Known weaknesses and open items
 -------------------------------
 
-* The top's static drop is 3.05% on VDD and 3.12% on VSS against its 2%
-  share (w7). It is listed as open in the sign-off.
-* The top's hold repair inserts about 20,000 buffers, nearly all on the
-  spine's intake registers, which take the west-edge ports with no minimum
-  delay and are clocked after the mean arrival (t13).
-* The rebudget of the partition ports after the first flat run has not been
-  done.
-* A lane that repeats a writeback for one pending write has both accepted,
-  and the partition's write count is decremented twice.
+* The top's hold repair still inserts 5,659 delay cells (t18), about a
+  third of the top's own cells. They sit on the intake registers, the
+  buffer macros' write ports, the dispatch outputs and the partitions'
+  writeback inputs, whose ports have a minimum delay of 0 against the mean
+  arrival. The top's run record gives the analysis.
+* The writeback inputs kept their budget of 420 ps in the rebudget, because
+  the partition's repeated-writeback check runs from those pins.
 * The partitions' ``wc_error`` pulses do not reach the unit's pins. The
   protocol errors show only in the sticky STATUS bits.
 * The unit's constraints have no switch to leave out the port drivers, so
@@ -240,9 +241,6 @@ Known weaknesses and open items
 * The Liberty writer leaves out exceptions with ``-through`` or ``-to``, so
   the unit's model can be tighter than the unit on paths that such
   exceptions relax.
-* The bench's configuration transfers land about one ``cfg_clk`` cycle
-  later on the netlist than on the RTL, from a tie between the bench's
-  ``cfg_clk`` and ``clk`` edges.
 * The kit has one set of extraction rules, so there is one SPEF a level for
   every corner, and couplings are timed as capacitance to ground.
 
@@ -276,8 +274,8 @@ SDC of the functional and shift modes    ``handoff-sdc``       ``LEVEL_func.sdc`
 
 ``LEVEL`` is ``wiu_quad`` or ``wiu``. The GDS files are the ones that the
 flow streams for each level, which the sign-off's drc and lvs checks read
-at both levels. On the layouts q9 and t13, p5 found the partition's with
-no DRC error and LVS clean, and w7 found the unit's LVS clean with no DRC
+at both levels. On the layouts q14 and t19, p7 found the partition's with
+no DRC error and LVS clean, and w8 found the unit's LVS clean with no DRC
 error beyond the markers that the kit's stock blocks also raise. The partition's LEF is the
 abstract that the top was built with. Each Liberty view is written in a
 session of its own corner from the functional constraints without port

@@ -134,23 +134,43 @@ t18   wiu          detailed route (q13's  +30.5        0          +5.1      none
                    segment)
 p6    wiu_quad     sign-off, whole run    +23.7        0          +6.0      --             0         SIGNOFF PASS, 28 checks;
                    on q12                                                                            IR 0.68% / 0.78%
+q14   wiu_quad     detailed route, clean  +22.9        0          +6.1      none left      0         as q13, rebuilt from an
+                   run at 1230c4e                                                                    empty build/
+t19   wiu          detailed route, clean  +30.5        0          +5.1      none left      0         as t18; 5,659 hold cells
+                   run at 1230c4e
+p7    wiu_quad     sign-off, whole run    +23.7        0          +6.0      --             0         SIGNOFF PASS, 28 checks;
+                   on q14                                                                            IR 0.68% / 0.79%
+w8    wiu          sign-off, whole run    +23.3        0          +3.8      --             0         SIGNOFF PASS, 30 checks;
+                   on t19                                                                            IR 0.92% / 0.61%
+f10   flat         t19 with q14           +22.9        0          +4.8      --             --        insertion 489 ps, skew
+                                                                                                     48 ps; targets pass
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
-A clean checkout ran ``.ci/run`` with an empty HOME at commit 4a9ea93 and
-passed in 873 s: synthesis and size 14 s, both levels through detailed
-routing with the floorplan, routed-slack, scan-shift and four-state checks
-and the partition's early check 340 s, the top's early check 76 s,
-equivalence of both levels 35 s, and the sign-off's lock, design, bench,
-mutant and coverage checks 873 s beside them. Its routes gave the same
-slack as q9 and t13. The commit after it changes this paragraph only.
+The signed-off state comes from one ``make signoff`` in a clean checkout
+of commit 1230c4e with ``build/`` linked to an empty folder. It took 6,218 s:
+both levels' flows (q14 and t19, the same layouts as q13 and t18), the
+partition's whole run p7 (SIGNOFF PASS), the top's whole run w8 (SIGNOFF
+PASS), and the own checks: scan shift of every chain of both routed
+netlists, the four-state reset check of both levels, flat run f10 and the
+targets script, all passing. Both whole runs recorded their figures in
+``signoff.csv``. Excerpts are in ``excerpts/p7.txt`` and ``excerpts/w8.txt``.
+
+A clean checkout ran ``.ci/run`` with an empty HOME at commit de919dc and
+passed in about 16 minutes: both levels through detailed routing with the
+floorplan, routed-slack, scan-shift, four-state and budget checks and the
+partition's early check 422 s, the top's early check 107 s, equivalence of
+both levels 62 s, and the sign-off's lock, design, bench, mutant and
+coverage checks 930 s beside them. The commits after it up to 1230c4e
+change the testbench and the records.
 
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
-``wiu_quad.rst`` (q1 to q9, p1 to p5) and ``wiu.rst`` (t1 to t13, w0 to
-w7). The flat runs f1 to f8 are recorded in the port budget record, and
-``flat_f8.rst`` is f8's summary as ``make flat-record`` writes it. It comes
-from a rerun of f8's six sessions on t13 and q9 at commit 09afe11, whose
-reports were the same as f8's byte for byte.
-``signoff.csv`` holds the figures that p5 and w7 recorded (``signoff run
---record``), against which later runs are compared. ``wiu_place.png`` is t3's placement, ``wiu_quad_route.png`` q9's routed
-partition and ``wiu_route.png`` the routed top t13 (partitions as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports and
-flat timing.
+``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
+w8). The flat runs f1 to f10 are recorded in the port budget record, and
+``flat_f8.rst`` and ``flat_f10.rst`` are summaries as ``make flat-record``
+writes them. ``signoff.csv`` holds the figures that p7 and w8 recorded
+(``signoff run --record``), against which later runs are compared.
+``wiu_gds.png`` is the assembled unit from w8's GDS (``make
+wiu-gds-picture``), ``wiu_place.png`` t3's placement, ``wiu_quad_route.png``
+q14's routed partition and ``wiu_route.png`` the routed top t19 (partitions
+as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports
+and flat timing.

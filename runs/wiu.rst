@@ -353,3 +353,35 @@ and most of the drop lay in the short path from there to M8. With the
 segments, each partition's 468.7 mA enters at 1,404 vias a net, none
 carrying more than 1.7 mA, and the partitions' own nodes sit 1.2 mV below
 the supply. The limit is 2%, and the partition's own share is 1%.
+
+Clean sign-off run w8 (t19)
+---------------------------
+
+w8 is the top's whole run in the ``make signoff`` of a clean checkout at
+commit 1230c4e, after the partition's p7 on the same GDS and RTL, with
+eight jobs and ``--record``. t19 is t18 rebuilt from an empty ``build/``,
+with the same slack and cell counts. It ended SIGNOFF PASS with 30 checks;
+frozen, antenna, faults and record had nothing to judge. Excerpts are in
+``excerpts/w8.txt``.
+
+============== ======= =================================================================
+Check          Verdict Figure
+============== ======= =================================================================
+slack          PASS    setup +23.3 ps (``wb_reg[33]`` into ``u_quad1``), hold +3.8 ps
+clocks         PASS    port registers within 13.3 ps of the mean (bound 42.6 ps)
+ir             PASS    0.92% VDD (6.4 mV, the spine's warp table), 0.61% VSS, with
+                       each partition at p7's 328.6 mW
+drc, lvs       PASS    no error beyond the stock blocks' rules, LVS clean
+levels         PASS    the partition's p7 says PASS on this GDS and RTL
+power          PASS    1,392 mW on the workload run
+bench, gatesim PASS    every run, 24 of 24 gate-level runs
+coverage       PASS    100% of 1,072 lines and 291 branches
+mutants        PASS    29 of 30 (all) and 19 of 20 (control), one more of each
+                       proved equivalent
+goals          PASS    issue rate 1.181 against 1.10
+============== ======= =================================================================
+
+The own checks that followed passed as well: scan shift through the 8 top
+chains and the 64 through the partitions on the routed netlists, the
+four-state reset check, flat run f10 (+22.9 ps setup, +4.8 ps hold,
+488.7 ps insertion, 48.3 ps skew) and the targets script.

@@ -274,3 +274,29 @@ to two further calls from the router's own wires, which closed them. The
 writeback ports keep their 420 ps budget, because the new compare from the
 ``wb_reg`` pins into the queue missed by 36 to 60 ps at global route
 against 440 ps (q11, first attempt).
+
+Clean sign-off run p7 (q14)
+---------------------------
+
+p7 is the partition's whole run in the ``make signoff`` of a clean checkout
+at commit 1230c4e, with eight jobs and ``--record``. q14 is q13 rebuilt
+from an empty ``build/``, with the same slack. p6 had run on q12, whose
+pins were not yet cut into segments, with the testbench before its closure
+changes. Excerpts are in ``excerpts/p7.txt``.
+
+============== ======= ====== =================================================================
+Check          p6      p7     Figure in p7
+============== ======= ====== =================================================================
+slack          PASS    PASS   setup +23.7 ps (list macro 3's read data to
+                              ``u_list.entry_before``), hold +6.0 ps
+ir             PASS    PASS   0.68% VDD, 0.79% VSS (limit 1%)
+drc, lvs       PASS    PASS   no error, LVS clean
+power          PASS    PASS   328.6 mW on the workload run
+mutants        PASS    PASS   29 of 30 (all) and 19 of 20 (control); p6 27 and 19
+coverage,      PASS    PASS   100% of 759 lines and 187 branches; 24 of 24 gate-level runs
+gatesim
+goals          PASS    PASS   die 37,791 um2 against 37,792
+============== ======= ====== =================================================================
+
+Every other check passed in both runs, and the verdict of each is SIGNOFF
+PASS.
