@@ -155,13 +155,13 @@ netlists, the four-state reset check of both levels, flat run f10 and the
 targets script, all passing. Both whole runs recorded their figures in
 ``signoff.csv``. Excerpts are in ``excerpts/p7.txt`` and ``excerpts/w8.txt``.
 
-A clean checkout ran ``.ci/run`` with an empty HOME at commit de919dc and
-passed in about 16 minutes: both levels through detailed routing with the
-floorplan, routed-slack, scan-shift, four-state and budget checks and the
-partition's early check 422 s, the top's early check 107 s, equivalence of
-both levels 62 s, and the sign-off's lock, design, bench, mutant and
-coverage checks 930 s beside them. The commits after it up to 1230c4e
-change the testbench and the records.
+A clean checkout ran ``.ci/run`` with an empty HOME at commit 3200fdc and
+passed in about 12 minutes: synthesis and size 13 s, both levels through
+detailed routing with the floorplan, routed-slack, scan-shift, four-state
+and budget checks and the partition's early check 340 s, the top's early
+check 77 s, equivalence of both levels 33 s, and the sign-off's lock,
+design, bench, mutant and coverage checks 705 s beside them. The commit
+after it changes this paragraph only.
 
 Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
