@@ -3,32 +3,33 @@ Rohtak-WIU design plan
 
 Rohtak-WIU is the warp issue and reconvergence unit of one shader core. It
 takes decoded operations from the front end, keeps a reconvergence list for
-every warp, tracks pending register writes, collects operands from its
+each warp, tracks pending register writes, collects operands from its
 register file and dispatches up to two operations a cycle in each of its four
-quadrants. We build it in ASAP7 at 1.175 GHz (0.851 ns) as two levels: a
-quadrant partition ``wiu_quad``, hardened once and placed four times, and the
-unit top ``wiu``, whose own logic is the spine (``wiu_spine``).
+quadrants. We build it in ASAP7 at 1.175 GHz (0.851 ns) in two levels. The
+quadrant partition ``wiu_quad`` is hardened once and placed four times, and
+the unit top ``wiu`` adds the spine (``wiu_spine``) as its only logic.
 
-Ports, formats, registers and the outcome of every collision are in the
-interface specification. The sizes and budgets on this page are
-derivations, and measured figures are in the run records.
+The ports, formats and registers, and the outcome wherever two requests
+meet, are defined in Rohtak-WIU interface. The sizes and budgets below are
+derived from the design, and the measured figures are kept in the run
+records.
 
 Function
 --------
 
 A core runs 64 warps of eight threads, 16 in each quadrant. The four
-partitions share one netlist and take no parameter, so a partition only
-knows local warps 0 to 15 and the spine adds the quadrant bits (global warp
-= 16q + local).
+partitions share one netlist and take no parameter. A partition therefore
+knows only local warps 0 to 15, and the spine adds the quadrant bits
+(global warp = 16q + local).
 
 The spine takes eight operations a cycle from the front end, two per
 quadrant, on a credit link. Intake lane ``i`` carries only warps of
-instruction buffer ``i``, so two operations of one cycle never meet on one
-buffer's write port. Each buffer holds 8 warps x 8 entries. A refill engine
-per buffer reads one operation a cycle for a warp whose partition staging
-has room and sends it across to the partition. The spine also launches
-warps, holds the workgroup barrier and contains the configuration port on
-its own 300 MHz clock.
+instruction buffer ``i``, which means that two operations of one cycle
+cannot meet on one buffer's write port. Each buffer holds 8 warps x 8
+entries and has a refill engine. The engine reads one operation a cycle for
+a warp that has room in its partition staging and sends it to the
+partition. The spine also launches warps, holds the workgroup barrier and
+contains the configuration port, which runs on a separate 300 MHz clock.
 
 In the partition, each warp has three staging entries. Two issue slots pick
 among the staged warps, slot ``b`` among the eight warps of buffer ``b``,
@@ -54,16 +55,17 @@ sets the destination's bit, and it clears when the register file write is
 made. Operations of one warp leave the collectors in program order, which
 removes write-after-read hazards. Barrier and exit operations also pass
 through the collectors, and their events are raised when they are
-dispatched. Every operation that a warp issued before a barrier has then
-been dispatched by the time the barrier is counted, so a partner warp that
-the barrier releases cannot read older data.
+dispatched. By the time a barrier is counted, all operations that the warp
+issued before it have been dispatched. A partner warp that the barrier
+releases therefore cannot read stale data.
 
 The register file holds 16 warps x 64 registers x 8 lanes x 32 bits in eight
 banks, with bank = (reg[2:0] + warp[2:0]) mod 8. A bank is four
 ``fakeregfile_128x64`` macros side by side, macro ``k`` holding lanes 2k and
-2k+1. There are COLLECTORS operand collectors, the sizing parameter (planned
-5, accepted 2 to 5). Each holds one operation and three 256-bit operands.
-Every bank grants one read a cycle to the oldest requesting collector.
+2k+1. The number of operand collectors is the sizing parameter COLLECTORS.
+It is planned at 5, and values from 2 to 5 are accepted. Each collector
+holds one operation and three 256-bit operands. A bank grants one read a
+cycle to the oldest requesting collector.
 
 Levels and memories
 -------------------
@@ -71,13 +73,13 @@ Levels and memories
 ======== ============== ===================== ============ ==========================
 Level    Module         Instances             Cells (est.) Memories
 ======== ============== ===================== ============ ==========================
-unit     ``wiu``        1                     20,000 own   8 ``fakeregfile_64x64``,
+unit     ``wiu``        1                     20,000 spine 8 ``fakeregfile_64x64``,
                                                            1 ``fakeram7_64x28``
 quadrant ``wiu_quad``   ``u_quad0`` (north)   75,000 each  32 ``fakeregfile_128x64``,
                         to ``u_quad3``                     4 ``fakeregfile_32x46``
 ======== ============== ===================== ============ ==========================
 
-Every macro stands behind a wrapper, as do clock gates and synchronizers.
+Each macro, clock gate and synchronizer is instantiated through a wrapper:
 
 ==================== ======================== ===== ===============================
 Wrapper              Macro                    Count Use
@@ -90,11 +92,11 @@ Wrapper              Macro                    Count Use
 ``wiu_sync``         two flops                      clock domain crossings
 ==================== ======================== ===== ===============================
 
-The kit has typical Liberty only for these macros. We derate their paths by
-10%, and every figure below that rests on their timing or power is an
+The PDK has only typical-corner Liberty for these macros. We derate their
+paths by 10%, and any figure below that rests on their timing or power is an
 estimate. The warp table holds only the 28-bit start PC of each warp (in
-units of four operations). Run state and workgroup are in resettable flops,
-and the launch mask travels in the ``LAUNCH`` write.
+units of four operations). Run state and workgroup are kept in resettable
+flops, and the launch mask travels in the ``LAUNCH`` write.
 
 Clocks, resets and modes
 ------------------------
@@ -110,11 +112,11 @@ Setup is checked at SS (0.63 V, 100 C) with 25 ps of uncertainty and hold at
 FF with 8 ps, both with 5% OCV.
 
 Both resets are asynchronous at the pins and pass a two-flop synchronizer in
-their own domain in the spine. ASAP7 scan flops have no asynchronous reset,
-so every register resets synchronously. The core reset then reaches the spine
-logic and all four partitions through two more register stages of equal
-depth, so every core register leaves reset in the same cycle, and the
-partition's ``rst_n`` is an ordinary timed input.
+the spine, each in its clock domain. All registers reset synchronously,
+because ASAP7 scan flops have no asynchronous reset. The core reset then
+reaches the spine logic and all four partitions through two more register
+stages of equal depth. All core registers therefore leave reset in the same
+cycle, and the partition's ``rst_n`` is an ordinary timed input.
 
 Pipeline and latency
 --------------------
@@ -138,20 +140,21 @@ Cycle Place                Held in                        Work in the cycle
 
 An operation sampled at edge n is driven on ``dsp_*`` after edge n+7. That is
 7 cycles (5.96 ns) against the specification's limit of 10. We keep the three
-spare cycles in reserve, and the hop gets no register.
+spare cycles in reserve and put no register on the hop.
 
-The collector claims a dispatch port when its last bank read is granted, and
-the last operand goes from the crossbar straight into the dispatch register
-while the earlier ones come from the collector's registers. The collector is
-released in that cycle and counts as free for that cycle's pick, so without
-a conflict it is held for exactly two cycles (5 and 6).
+A collector claims a dispatch port when its last bank read is granted. The
+last operand then goes from the crossbar straight into the dispatch
+register, while the earlier ones come from the collector's registers. The
+collector is released in that cycle and counts as free for that cycle's
+pick. Without a conflict a collector is therefore held for two cycles (5
+and 6).
 
 Staging credit loop
 ~~~~~~~~~~~~~~~~~~~
 
 The spine holds three staging credits per warp and sends a refill only
-against one. ``ib_free`` returns the credit from a register, and the spine
-reads the buffer for that warp in the same cycle:
+when it holds a credit for that warp. ``ib_free`` returns the credit from a
+register, and the spine reads the buffer for that warp in the same cycle:
 
 ===== ================================================ =====================================
 Cycle Partition                                        Spine
@@ -162,9 +165,9 @@ n+2   staging entry written at the end of the cycle    read data crosses the hop
 n+3   the new operation can be picked
 ===== ================================================ =====================================
 
-An entry freed in cycle n is picked again in cycle n+3, so a warp that
-issues every cycle needs an entry for each of cycles n, n+1 and n+2. With only
-two entries a single streaming warp would issue in two of every three
+An entry freed in cycle n is picked again in cycle n+3. A warp that issues
+every cycle therefore needs an entry for each of cycles n, n+1 and n+2. With
+only two entries a single streaming warp would issue in two of every three
 cycles, and its ninth operation would leave the east pins 11 cycles after it
 entered, beyond the limit. Three entries keep the latency at 7 cycles for a
 warp streaming one operation a cycle.
@@ -173,9 +176,10 @@ Throughput
 ----------
 
 Peak issue is two operations per cycle per partition, and bank conflicts and
-list placements hold it below that. The collectors set a further bound by
-Little's law: the issue rate is at most COLLECTORS divided by the mean
-collector occupancy in cycles. The minimum occupancy is two cycles.
+list placements keep the rate below that. The collectors set a further
+bound. By Little's law the issue rate is at most COLLECTORS divided by the
+mean collector occupancy in cycles, and the occupancy is at least two
+cycles.
 
 ========== ============================= =================================
 COLLECTORS Bound at two-cycle occupancy  Mean occupancy allowed for 1.5
@@ -186,10 +190,11 @@ COLLECTORS Bound at two-cycle occupancy  Mean occupancy allowed for 1.5
 5          2.0 (2.5, capped by 2 slots)  3.3
 ========== ============================= =================================
 
-At five collectors the sustained workload must average at least 1.5 issues a
-cycle, so bank conflicts may stretch the mean occupancy to 3.3 cycles. At
-RTL freeze the figure was set again for the three collectors chosen: 1.5
-scaled by the model's 1.175 / 1.607, rounded up to 1.10.
+With five collectors the sustained workload must average at least 1.5
+issues a cycle, and bank conflicts may then stretch the mean occupancy to
+3.3 cycles. Three collectors were chosen at RTL freeze, and the required
+rate was set again for them as 1.5 scaled by the model's 1.175 / 1.607 and
+rounded up.
 
 The workload run (``+test=workload``) runs all 64 warps. Each operation has
 two or three random sources and one random destination, a branch comes every
@@ -197,7 +202,7 @@ two or three random sources and one random destination, a branch comes every
 cycles after dispatch whatever their bank, and the front end sends whenever
 it holds a credit and resumes a warp 4 cycles after its redirect. The run
 reports the issue rate per partition over 4,000 cycles after warm-up as
-``FIGURE issue_rate``, which must be at least 1.10 with three collectors.
+``FIGURE issue_rate``. With three collectors it must be at least 1.10.
 
 Writeback queue
 ---------------
@@ -207,23 +212,24 @@ cycle to any banks. A writeback that loses its bank waits in a 16-entry
 writeback queue. For each bank the oldest queued write goes first, then
 port 0, then port 1.
 
-The partition keeps a write count C, the number of issued writes not yet
-made in the register file plus the number waiting in the queue, so a queued
-write counts twice. A register-writing operation issues only while C is at
-most 30, and at most two issue a cycle, so issue can raise C to 32 but no
-higher. Writebacks never raise C. In any cycle a bank that queues k arrivals
+The partition keeps a write count C. It is the number of issued writes not
+yet made in the register file plus the number waiting in the queue, which
+means that a queued write counts twice. A register-writing operation issues
+only while C is at most 30, and at most two issue in a cycle. Issue can
+therefore raise C to 32 but no higher, and writebacks do not raise it. In
+any cycle a bank that queues k arrivals
 also makes one write. If that write comes from the queue, C changes by
 k - 2 with k at most 2. If it is an arrival, the bank had nothing queued and
 k is at most 1, so C changes by k - 1. C therefore stays at or below 32, and
-because every queued write adds two to it, the queue never holds more than
-16.
+because each queued write adds two to it, the queue cannot hold more than
+16 entries.
 
 For example, 32 loads whose results all go to bank 0 return two a cycle. The
 queue grows by one each cycle while C stays at 32, so no writer issues, and
 after 16 cycles the queue holds 16 and drains from there. Note that a
-writeback to a register with no pending write is outside the count, so the
-bound holds for lanes that keep the writeback rule of the interface
-specification.
+writeback to a register with no pending write is not in the count. The
+bound therefore holds for lanes that keep the writeback rule of Rohtak-WIU
+interface.
 
 Floorplan
 ---------
@@ -233,16 +239,17 @@ Unit
 
 The four partitions stack north to south, ``u_quad0`` at the north, all in
 R0. The spine is a strip along the west edge, and a strip about 5 um wide
-along the east edge holds the top's port buffers, since every unit port gets
-a buffer at the top. Each quadrant's spine section (its two intake lanes, two
-instruction buffers with their pins facing the partition, refill engines and
-credit and redirect registers) lies beside its own partition. The hop is
-then the same short wire in every instance, and the northern and southern
-partitions are no farther from their buffers than the middle ones.
+along the east edge holds the port buffers, because each unit port is
+buffered at the top. Each quadrant has a spine section beside its
+partition. The section contains the quadrant's two intake lanes, its two
+instruction buffers with their pins facing the partition, the refill
+engines and the credit and redirect registers. The hop is then the same
+short wire in every instance, and the northern and southern partitions are
+no farther from their buffers than the middle ones.
 
 The shared logic (configuration port, synchronizers, warp table, barrier and
-launch) sits at mid-height. Its signals to the outer quadrants are registered
-on the way, which is outside the latency path.
+launch) is placed at mid-height. Its signals to the outer quadrants are
+registered on the way, and none of them is on the latency path.
 
 ::
 
@@ -268,19 +275,19 @@ power mesh.
 Partition
 ~~~~~~~~~
 
-The partition is about square and data crosses it west to east. The west
-band holds the control: staging, scheduler, scoreboard, list controller with
-the four list macros, bank arbiter and collector control. East of it lie four
-lane-pair slices stacked north to south, each 46.5 um tall. Slice ``k``
-holds macro ``k`` of every bank, eight macros in pairs whose pin edges face a
-shared channel. East of the macros are its part of the crossbar and the
-collectors, and at the east edge its dispatch operand registers, writeback
-input registers and part of the writeback queue. The crossbar thus stays
-inside a 64-bit slice.
+The partition is roughly square, and data flows through it from west to
+east. The west band holds the control: staging, scheduler, scoreboard, list
+controller with the four list macros, bank arbiter and collector control.
+East of it lie four lane-pair slices stacked north to south, each 46.5 um
+tall. Slice ``k`` holds macro ``k`` of every bank, eight macros in pairs
+whose pin edges face a shared channel. East of the macros are its part of
+the crossbar and the collectors, and at the east edge its dispatch operand
+registers, writeback input registers and part of the writeback queue. The
+crossbar therefore stays within a 64-bit slice.
 
-Each slice's 384 operand bits and 128 writeback data bits use pins in its own
-y range. The operation, mask, register and branch pins sit in the middle of
-the east edge.
+The 384 operand bits and 128 writeback data bits of a slice use pins within
+the slice's y range. The operation, mask, register and branch pins sit in
+the middle of the east edge.
 
 Sizes
 -----
@@ -301,8 +308,8 @@ total                                         9,397.2 um2  1,960.4 um2
 Standard cells and flops
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The standard-cell estimate for the partition is 12,000 um2. Most of its
-flops can be counted from the storage the design names:
+Most of the partition's flops can be counted from the storage that the
+design names:
 
 ================================================== ======
 Storage                                            Flops
@@ -320,10 +327,12 @@ total, before control state                        16,744
 
 With control state that makes about 17,000 scan flops. At 0.36 um2 for an
 ASAP7 scan flop (``SDFHx1``) they take about 6,200 um2, and the other 58,000
-of the 75,000 cells at an average of 0.10 um2 take about 5,800 um2. The top's
-20,000 cells are estimated at 2,600 um2 (0.13 um2 on average). The unit has 10,032 ports, and
-all but the two clocks get a port buffer at about 0.09 um2 each, which adds
-about 900 um2 outside the synthesis count.
+of the 75,000 cells at an average of 0.10 um2 take about 5,800 um2. The
+standard-cell estimate for the partition is therefore 12,000 um2.
+
+The top's 20,000 cells are estimated at 2,600 um2 (0.13 um2 on average).
+The unit has 10,032 ports, and all but the two clocks get a port buffer of
+about 0.09 um2, which adds about 900 um2 outside the synthesis count.
 
 Outline
 ~~~~~~~
@@ -333,14 +342,14 @@ area, over the core area. At the specification's starting utilization of
 62%, the partition needs (12,000 + 9,397) / 0.62 = 34,511 um2, a square of
 185.8 um, so we plan on 186 x 186 um (61.8%). Each extra 1,000 um2 of cells
 widens the side by about 4.3 um. The outline is fixed from the measured area
-at RTL freeze and joins the targets then.
+at RTL freeze and becomes a target from then on.
 
 The unit is 4 x 186 + 3 x 8 = 768 um tall with 8 um channels, against the
-specification's limit of 12 um per channel. It is about 225 um wide: 186 um
-of partition, the 5 um buffer strip and about 34 um of spine. The spine's
-cells and macros (about 4,600 um2) fill only about a fifth of that strip, so
-its width is set at floorplan by the macro columns and the hop wiring rather
-than by area.
+specification's limit of 12 um per channel. It is about 225 um wide, made
+up of 186 um of partition, the 5 um buffer strip and about 34 um of spine.
+The spine's cells and macros (2,600 um2 and 1,960 um2, about 4,600 um2 in
+all) fill only about a fifth of that strip. The spine width is therefore set
+at floorplan by the macro columns and the hop wiring rather than by area.
 
 Pins
 ~~~~
@@ -363,11 +372,11 @@ west          ``scan_en``, ``scan_in``, ``scan_out``                    33
 **west**                                                                **287**
 ============= ========================================================= =====
 
-Placed on every second track of M4 (48 nm pitch) and M6 (64 nm), the
-186 um east edge offers about 3,390 pin sites, so its 2,259 pins use two
+With pins on every second track of M4 (48 nm pitch) and M6 (64 nm), the
+186 um east edge offers about 3,390 pin sites, and its 2,259 pins use two
 thirds of them. The west edge is lightly loaded. The unit's east edge
 carries 4 x 2,259 = 9,036 pins at the same density, each in its partition's
-y range, and the west edge 996.
+y range, and the unit's west edge carries 996.
 
 Clocking
 --------
@@ -400,12 +409,12 @@ hop ends (buffer leaf against the staging registers)    40 ps
 Port budgets
 ------------
 
-The partition has one constraint set that must hold in all four placed
-contexts. The initial budgets below were set again once after the first
-flat timing run with extracted parasitics across both levels, and the table
-gives both. The budget record derives the new ones from the slack of each
-side of the hop, and it gives each port's budget and its worst slack per
-instance, before and after.
+The partition has one constraint set, which must hold in all four placed
+contexts. The initial budgets were revised once after the first flat timing
+run with extracted parasitics across both levels, and the table gives both.
+Partition port budgets, section Rebudget, derives the new figures from the
+slack on each side of the hop. That record also gives each port's budget
+and its worst slack per instance, before and after.
 
 .. list-table:: Port budgets after the rebudget
    :header-rows: 1
@@ -460,38 +469,50 @@ instance, before and after.
      - the unit's 400 ps + 130 ps
 
 The scan ports keep the budget of the spine ports they sit with in the
-functional mode, and 30% of the period in shift. The unit's own budgets are
-the specification's: ``fe_*`` inputs 300 ps, ``fe_credit*`` and
-``fe_redirect*`` outputs 340 ps, ``dsp_*`` 340 ps, ``wb_*`` 380 ps,
-``br_*`` 400 ps, and half the 3.333 ns ``cfg_clk`` period each way on the
-configuration port. Only the top's share of a lane budget moved in the
-rebudget. The ``ib_*`` figure rests on the typical-only macro Liberty and
-is an estimate.
+functional mode, and 30% of the period in shift. The ``ib_*`` figure rests
+on the typical-only macro Liberty and is an estimate.
 
-Note that ``ib_free`` leaves a partition register and uses little of its own
-part of the cycle, while the spine must select the warp and meet the buffer
-macro's 50 ps address setup in the same cycle. It is the first port to look
-at in the rebudget, and it became a group of its own.
+The unit's budgets are set by the specification:
+
+================================== ====== ==================================
+Unit ports                         Dir    Budget
+================================== ====== ==================================
+``fe_*``                           in     300 ps
+``fe_credit*``, ``fe_redirect*``   out    340 ps
+``dsp_*``                          out    340 ps
+``wb_*``                           in     380 ps
+``br_*``                           in     400 ps
+configuration port                 in/out half the 3.333 ns ``cfg_clk``
+                                          period
+================================== ====== ==================================
+
+Only the top's share of a lane budget moved in the rebudget.
+
+Note that ``ib_free`` leaves a partition register and uses little of the
+partition's part of the cycle, while the spine must select the warp and
+meet the 50 ps address setup of the buffer macro in the same cycle. It was
+the first port to look at in the rebudget, and it became a separate
+group.
 
 Power grid and IR drop
 ----------------------
 
 The top's mesh on M8 and M9 is fed from bump sites on a 40 um pitch for each
 rail, and these are the sources given to the IR analysis. Each bump is a
-16 um pad that feeds every M9 strap of its net lying under it. M8 and M9
+16 um pad that feeds the M9 straps of its net that lie under it. M8 and M9
 straps are 2.0 um wide at a 6 um pitch, and M7 straps 0.544 um wide
 alternate every 2.7 um.
 
 The partition's supply pins are M6 straps over its whole area, 0.16 um wide
 at a 5.4 um pitch, with M5 straps over the macros to reach their M4 pins.
-The drop analysis at the top feeds a block's current into the middle of
-each of its pin shapes, so each strap's pin is cut into 5.4 um segments,
-VSS half a segment after VDD. Over the partitions the top's M7 straps
+The drop analysis at the top feeds a block's current into the middle of each
+of its pin shapes. Each strap's pin is therefore cut into 5.4 um segments,
+with VSS half a segment after VDD. Over the partitions the top's M7 straps
 follow the partition's frame, with a strap of each segment's net over its
-middle. A partition's current then enters the top grid at some 1,400 vias
-a rail, none carrying more than 2 mA.
+middle. A partition's current then enters the top grid at some 1,400 vias a
+rail, none carrying more than 2 mA.
 
-The specification's static IR limit of 3% per rail is shared out between the
+The specification's static IR limit of 3% per rail is split between the
 levels, because their drops add:
 
 ========= ======= ===================
@@ -502,20 +523,21 @@ partition 1.0%    7 mV
 total     3.0%    21 mV
 ========= ======= ===================
 
-Macro power for the analysis is the specification's estimate: 2 mW per
-``fakeregfile_128x64``, 1.5 mW per other 1R1W macro and 1 mW for the
-``fakeram7_64x28``. That gives 32 x 2 + 4 x 1.5 = 70 mW per partition and
+The analysis takes macro power from the specification's estimate, which is
+2 mW per ``fakeregfile_128x64``, 1.5 mW per other 1R1W macro and 1 mW for
+the ``fakeram7_64x28``. That gives 32 x 2 + 4 x 1.5 = 70 mW per partition and
 8 x 1.5 + 1 = 13 mW in the spine.
 
 Scan and threshold voltage
 --------------------------
 
-We use full scan and clock gating throughout, with every clock gate's test
-enable on ``scan_en``. Each partition has 16 chains and the top 8. At
-about 17,000 flops a partition chain holds about 1,060 flops, which shifts in
-about 11 us at 100 MHz. The top's ``cfg_clk`` flops form their own chain, so
-no chain mixes clocks. Flops are swapped to scan flops after the floorplan,
-and the chains are stitched by location after global placement.
+We use full scan and clock gating throughout, with the test enable of each
+clock gate on ``scan_en``. Each partition has 16 chains and the top 8. At
+about 17,000 flops a partition chain holds about 1,060 flops, which shifts
+in about 11 us at 100 MHz. The top's ``cfg_clk`` flops form a separate
+chain, so that no chain mixes clocks. Flops are swapped to scan flops after
+the floorplan, and the chains are stitched by location after global
+placement.
 
 Cells are LVT. SLVT is used on critical paths, up to the specification's
 limit of 25% of all cells (about 18,750 of a partition's 75,000).
