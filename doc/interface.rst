@@ -2,23 +2,18 @@ Rohtak-WIU interface
 ====================
 
 Rohtak-WIU takes decoded operations from the front end of a shader core,
-keeps a reconvergence list for every warp, checks register dependences,
+keeps a reconvergence list for each warp, checks register dependences,
 reads operands from its register file and dispatches up to two operations a
-cycle in each of its four quadrants. This page gives everything that can be
-seen at the ports of the unit ``wiu`` and of its partition ``wiu_quad``:
-formats, handshakes, the configuration registers, the outcome wherever two
-requests meet on one resource, and what each reset does. The testbench is
-written from this page.
+cycle in each of its four quadrants. This specification defines what can be
+seen at the ports of the unit ``wiu`` and of its partition ``wiu_quad``, and
+the testbench is written from it.
 
-Numbers used below:
-
-* A warp has eight threads. The unit runs 64 warps, 16 in each quadrant.
-  Global warp ``w`` lives in quadrant ``w[5:4]`` as local warp ``w[3:0]``.
-* Local warps 0 to 7 of a quadrant use its instruction buffer 0, local
-  warps 8 to 15 its buffer 1. Instruction buffer ``i`` of the unit (0 to 7)
-  is buffer ``i % 2`` of quadrant ``i / 2`` and holds global warps
-  ``8i`` to ``8i+7``.
-* A PC is 30 bits and counts operations.
+A warp has eight threads. The unit runs 64 warps, 16 in each quadrant, and
+global warp ``w`` is local warp ``w[3:0]`` of quadrant ``w[5:4]``. Local
+warps 0 to 7 of a quadrant use its instruction buffer 0, and local warps 8
+to 15 use its buffer 1. Instruction buffer ``i`` of the unit (0 to 7) is
+therefore buffer ``i % 2`` of quadrant ``i / 2`` and holds global warps
+``8i`` to ``8i+7``. A PC is 30 bits wide and counts operations.
 
 Clocks and resets
 -----------------
@@ -32,17 +27,17 @@ Port          Dir   Description
 ``cfg_rst_n`` in    configuration reset, active low, asynchronous at the pin
 ============= ===== ============================================================
 
-Each reset passes a two-flop synchronizer in its own domain. The core reset
-then reaches the spine logic and the four partitions through two more
-register stages, so every core register leaves reset in the same cycle. All
+Each reset passes a two-flop synchronizer in its clock domain. The core
+reset then reaches the spine logic and the four partitions through two more
+register stages, so all core registers leave reset in the same cycle. All
 registers reset synchronously.
 
-Numbering the rising edges of ``clk`` from the first one that samples
-``rst_n`` high as edge 1, the core is out of reset for the edge 5 update.
+The rising edges of ``clk`` are numbered from edge 1, the first edge that
+samples ``rst_n`` high. The core is out of reset for the update at edge 5.
 The first intake that the unit accepts is the one sampled at edge 5, and
-partition outputs can first be valid after it. Likewise, numbering the edges
-of ``cfg_clk`` from the first that samples ``cfg_rst_n`` high as edge 1, the
-first request sampled at edge 3 is taken.
+partition outputs can first be valid after that edge. The edges of
+``cfg_clk`` are numbered in the same way from the first that samples
+``cfg_rst_n`` high, and the first request sampled at edge 3 is taken.
 
 ========== ======================================= ===============================================
 Reset      Minimum length                          What it clears
@@ -62,22 +57,22 @@ contents, and no state is taken from them after a reset until it has been
 written again. A register that has not been written since power-up reads an
 undefined value.
 
-A core reset alone:
+A core reset alone has these effects:
 
-* returns every warp to idle, empties the instruction buffers, staging and
-  collectors, clears the scoreboard and drops all outstanding writes and
-  branch resolutions;
-* holds ``fe_credit``, ``fe_redirect``, ``dsp_valid`` and the configuration
-  acknowledge low while it lasts, and ignores ``fe_valid``, ``wb_valid`` and
-  ``br_valid``;
-* leaves a configuration request that arrives during it unacknowledged until
-  the core is out of reset. The access is then made. A request that the
-  core acknowledged before the reset and that the master has not yet
-  dropped is made a second time.
+* All warps return to idle, the instruction buffers, staging and collectors
+  are emptied, the scoreboard is cleared and all outstanding writes and
+  branch resolutions are dropped.
+* ``fe_credit``, ``fe_redirect``, ``dsp_valid`` and the configuration
+  acknowledge are held low while the reset lasts, and ``fe_valid``,
+  ``wb_valid`` and ``br_valid`` are ignored.
+* A configuration request that arrives during the reset is not acknowledged
+  until the core is out of reset, and the access is then made. A request
+  that the core acknowledged before the reset and that the master has not
+  yet dropped is made a second time.
 
-The front end and the lanes share the core reset. After it the front end
-holds eight credits for every warp and no warp is fetched until its first
-redirect.
+The front end and the lanes share the core reset. After the reset the front
+end holds eight credits for each warp, and no warp is fetched until its
+first redirect.
 
 A configuration reset alone returns the configuration port to idle and
 drops ``cfg_ack``. A write that the core has already taken stays applied,
@@ -100,9 +95,9 @@ Port                 Width   Dir   Description
 ``fe_redirect_pc``   4 x 30  out   new PC at ``[30q+29:30q]``
 ==================== ======= ===== ===================================================
 
-Lane ``i`` carries only warps of instruction buffer ``i``, so
-``fe_warp[6i+5:6i+3]`` must equal ``i``. Two operations of one cycle can then
-never meet on one buffer's write port.
+Lane ``i`` carries only warps of instruction buffer ``i``, which means
+that ``fe_warp[6i+5:6i+3]`` must equal ``i``. Two operations of one cycle
+then cannot meet on one buffer's write port.
 
 The front end holds eight credits per warp, one for each entry of the warp's
 instruction buffer. It spends one for each operation it sends and gets one
@@ -111,8 +106,8 @@ of the buffer. At most one credit returns on each lane in a cycle.
 
 The front end fetches a warp sequentially from the PC of its last redirect.
 It stops after it has sent a branch or an exit and resumes only at the next
-redirect. The instruction buffers therefore never hold a wrong-path
-operation, and nothing is flushed. Barrier operations do not stop fetch.
+redirect. The instruction buffers therefore hold no wrong-path
+operations, and nothing is flushed. Barrier operations do not stop fetch.
 The front end sends nothing for a warp before its first redirect. An
 operation that arrives for a warp that is not running is buffered like
 any other and waits for the warp's launch.
@@ -139,7 +134,7 @@ Bits        Field
 ``[33:0]``  payload, read only by the lanes
 =========== ====================================================
 
-Every kind is dispatched to the lanes, and every kind may read sources and
+All kinds are dispatched to the lanes, and any kind may read sources and
 write a destination.
 
 The dispatched operation is the decoded word with the fields of sources 0
@@ -177,18 +172,18 @@ Unit port       Per quad   Dir   Description
 ``br_target``   30         in    target PC t
 =============== ========== ===== ============================================================
 
-An operand whose source is not valid is all zeros. Every lane of a valid
-source carries the register's contents, whatever the thread mask. Outside a
+An operand whose source is not valid is all zeros. All lanes of a valid
+source carry the register's contents, whatever the thread mask. Outside a
 valid cycle the values on ``dsp_op`` and ``dsp_operand`` carry no meaning.
 
-The lanes return a writeback for every dispatched operation that writes its
+The lanes return a writeback for each dispatched operation that writes its
 destination, with ``wb_mask`` equal to the dispatched thread mask, at any
 time after dispatch and in any order. Two writebacks may come in one cycle.
-The unit accepts a writeback in every cycle, so there is no stall signal.
+The unit accepts a writeback in any cycle and has no stall signal.
 
-The lanes return a resolution for every dispatched branch, after dispatch,
-at most one per partition and cycle. The partition uses ``T & H``, where
-``H`` is the mask the branch was dispatched with.
+The lanes return one resolution for each dispatched branch after its
+dispatch, at most one per partition and cycle. The partition uses ``T & H``,
+where ``H`` is the mask the branch was dispatched with.
 
 Each dispatch port takes operations of any warp. Operations of one warp
 leave in program order. Two operations of one warp may leave in one cycle,
@@ -199,11 +194,11 @@ Latency
 
 An operation of a ready warp that meets no bank conflict and no full
 collector leaves ``dsp_*`` seven cycles after it is presented on ``fe_*``.
-Presented in cycle 0, it is sampled by the edge that ends cycle 0 and is
-driven on ``dsp_*`` in cycle 7, after the sixth edge that follows. The
-specification's limit is 10 cycles. This holds for a warp that streams
-operations back to back, one a cycle, because each warp has three staging
-entries and the staging credit loop is three cycles long.
+For example, an operation presented in cycle 0 is sampled by the edge that
+ends cycle 0 and is driven on ``dsp_*`` in cycle 7, after the sixth edge
+that follows. The specification's limit is 10 cycles. This holds for a warp
+that streams operations back to back, one a cycle, because each warp has
+three staging entries and the staging credit loop is three cycles long.
 
 Register file and banks
 -----------------------
@@ -249,18 +244,18 @@ Address      Register       Access Contents
 0x01         STATUS         R/W1C  sticky error bits, written 1 to clear, see below
 0x02         STATUS2        R/W1C  [0] launch of a warp that is not idle, [1] launch with an empty mask
 0x03         LAUNCH         W      [5:0] warp, [15:8] thread mask, [19:16] workgroup; reads 0
-0x10 + g     WG_COUNT[g]    R/W    [6:0] warp count of workgroup g (0 to 15); a write also clears
+0x10 + g     WG_COUNT[g]    R/W    [6:0] warp count of workgroup g (0 to 15). A write also clears
                                    its arrival and exit counts
 0x20 + g     WG_STATE[g]    R      [6:0] arrivals at the barrier, [14:8] exits
 0x40 + w     WARP_PC[w]     R/W    [27:0] start PC of warp w in units of four operations, kept in
                                    row w of the warp table
-0x80 + w     WARP_STATE[w]  R      [1:0] 0 idle, 1 running, 2 waiting at a barrier; [7:4] workgroup
+0x80 + w     WARP_STATE[w]  R      [1:0] 0 idle, 1 running, 2 waiting at a barrier. [7:4] workgroup
                                    of the last launch (kept after an exit, zero after a core reset)
 ============ ============== ====== ===============================================================
 
 Unlisted addresses read zero and ignore writes. Unused bits read zero.
 
-STATUS bits:
+STATUS holds these bits:
 
 ========== ================================================================
 Bits       Set when
@@ -286,15 +281,15 @@ which the spine passes to the front end.
 
 A warp stops issuing after it issues a barrier. When the barrier operation
 is dispatched, the partition reports the arrival. The spine counts arrivals
-per workgroup and releases every waiting warp of workgroup ``g`` once the
+per workgroup and releases all waiting warps of workgroup ``g`` once the
 arrivals equal ``WG_COUNT[g]`` less the warps of ``g`` that have exited. A
 warp that reaches the barrier before its partners are launched therefore
 waits for them. The release clears the arrival count.
 
 When an exit is dispatched, the partition removes the head entry of the
-warp's list. If entries remain, it reports a redirect to the new head;
-otherwise it reports the exit, the spine counts it for the workgroup and the
-warp becomes idle. An exit can complete a barrier.
+warp's list. If entries remain, it reports a redirect to the new head.
+Otherwise it reports the exit, the spine counts the exit for the workgroup
+and the warp becomes idle. An exit can complete a barrier.
 
 Partition ports
 ---------------
@@ -329,16 +324,16 @@ Port                          Width   Dir   Edge   Description
 ============================= ======= ===== ====== ============================================================
 
 The spine sends a refill operation only for a warp with staging room. It
-starts with three staging credits for every warp and gets one back for each
+starts with three staging credits for each warp and gets one back for each
 ``ib_free``. ``ib_free`` is driven from a register in the cycle after the
 pick that frees the entry, and the spine can read the buffer for that warp
-in the same cycle, so the loop is three cycles and three entries keep a
-streaming warp busy.
+in the same cycle. The loop is therefore three cycles long, and three
+entries keep a streaming warp busy.
 
 The event outputs are one-cycle pulses from registers. Each kind carries at
-most one event a cycle. Each warp has a pending bit for each kind, the
-partition reports the pending warps of a kind in round-robin order, and a
-warp with any event pending does not issue. A redirect's PC is read from the
+most one event a cycle. Each warp has a pending bit for each kind, and the
+partition reports the pending warps of a kind in round-robin order. A warp
+with any event pending does not issue. A redirect's PC is read from the
 head when it is sent.
 
 Scan ports have no function in the functional mode. Until the chains are
@@ -347,39 +342,56 @@ stitched, ``scan_out`` is driven low.
 Requests that meet
 ------------------
 
-====================================================== ==============================================================
-Case                                                   Outcome
-====================================================== ==============================================================
-launch of a warp that is not idle                      dropped by the spine, STATUS2[0] set
-launch with an empty mask                              dropped by the spine, STATUS2[1] set
-launch that reaches a partition whose list for that     dropped, wc_error[3] pulsed
-warp is not empty
-writeback and issue to one register in one cycle       the issue waits: the register stays pending until the write
-                                                       is made, and a reader or writer of it issues no earlier than
-                                                       the cycle after the write
-two writebacks to one bank in one cycle                the oldest queued write to that bank goes first, then port 0,
-                                                       then port 1; writes that lose wait in the 16-entry writeback
-                                                       queue, which writes its oldest entry whenever its bank's
-                                                       write port is free
-writeback to a register with no pending write          dropped, wc_error[1] pulsed
-two writebacks to one pending register, on both ports   port 0's is written; port 1's is dropped as a stray,
-in one cycle                                           wc_error[1] pulsed
-writeback to a register whose write waits in the        dropped as a stray, wc_error[1] pulsed; the queued write is
-writeback queue                                        made, and the write count falls once
-resolution for a warp with no branch outstanding       dropped, wc_error[0] pulsed
-release for a warp that is not waiting at a barrier     ignored
-lane ``i`` carries a warp of another buffer            operation dropped, no credit consumed, STATUS[i] set
-intake for a warp whose buffer is full                 operation dropped, STATUS[8+i] set
-refill for a warp with no staging room                 dropped, wc_error[2] pulsed
-two barrier, exit or redirect events in one cycle      each warp's pending bit holds its event; one of each kind is
-                                                       reported a cycle, round robin over warps
-configuration access during a core reset               held, acknowledged after the core leaves reset
-configuration access during a configuration reset      not taken; ``cfg_ack`` stays low
-====================================================== ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-The partition keeps a write count: every issued write that is not yet made
-in the register file counts once, and every write waiting in the writeback
+   * - Case
+     - Outcome
+   * - launch of a warp that is not idle
+     - dropped by the spine, STATUS2[0] set
+   * - launch with an empty mask
+     - dropped by the spine, STATUS2[1] set
+   * - launch that reaches a partition whose list for that warp is not
+       empty
+     - dropped, wc_error[3] pulsed
+   * - writeback and issue to one register in one cycle
+     - the issue waits. The register stays pending until the write is made,
+       and a reader or writer of it issues no earlier than the cycle after
+       the write.
+   * - two writebacks to one bank in one cycle
+     - the oldest queued write to that bank goes first, then port 0, then
+       port 1. Writes that lose wait in the 16-entry writeback queue, which
+       writes its oldest entry whenever its bank's write port is free.
+   * - writeback to a register with no pending write
+     - dropped, wc_error[1] pulsed
+   * - two writebacks to one pending register, on both ports in one cycle
+     - port 0's is written, and port 1's is dropped as a stray, wc_error[1]
+       pulsed
+   * - writeback to a register whose write waits in the writeback queue
+     - dropped as a stray, wc_error[1] pulsed. The queued write is made,
+       and the write count falls once.
+   * - resolution for a warp with no branch outstanding
+     - dropped, wc_error[0] pulsed
+   * - release for a warp that is not waiting at a barrier
+     - ignored
+   * - lane ``i`` carries a warp of another buffer
+     - operation dropped, no credit consumed, STATUS[i] set
+   * - intake for a warp whose buffer is full
+     - operation dropped, STATUS[8+i] set
+   * - refill for a warp with no staging room
+     - dropped, wc_error[2] pulsed
+   * - two barrier, exit or redirect events in one cycle
+     - each warp's pending bit holds its event. One of each kind is
+       reported a cycle, round robin over warps.
+   * - configuration access during a core reset
+     - held, acknowledged after the core leaves reset
+   * - configuration access during a configuration reset
+     - not taken, and ``cfg_ack`` stays low
+
+The partition keeps a write count. Each issued write that is not yet made
+in the register file counts once, and each write waiting in the writeback
 queue counts once more. A register-writing operation issues only while the
-count is at most 30, so two writers can issue in one cycle and the writeback
-queue never needs more than 16 entries. Operations that write nothing are
-never held by the count.
+count is at most 30. Two writers can then issue in one cycle, and the
+writeback queue needs no more than 16 entries. Operations that write
+nothing are not held by the count.
