@@ -1,17 +1,18 @@
 Design review
 =============
 
-The plan was reviewed before any design work started. The review worked
-concrete cases through it step by step (area and pin counts against the
-floorplan, budgets across the partition boundary and the corners, the clock
-and power plans, and the design's own hazards) and kept only the faults it
-could show with a failing case. Every fix below is part of the design plan
-and the interface specification. A later change to the architecture gets
-the same review, and its cases are added here.
+The design plan was reviewed before any design work started, by working
+concrete cases through it step by step. The cases covered area and pin
+counts against the floorplan, budgets across the partition boundary and the
+corners, the clock and power plans, and the hazards of the design itself.
+Only faults that could be shown with a failing case were kept. Each fix
+below is part of Rohtak-WIU design plan and Rohtak-WIU interface. A later
+change to the architecture gets the same review, and its cases are added
+here.
 
 The last column names the testbench run (``+test=NAME``) or flow run that
-covers each case. It is the plan for that case, and the results of the
-covering runs are recorded in the run records.
+is meant to cover each case. The results of the covering runs are recorded
+in the run records.
 
 Review of the plan
 ------------------
@@ -119,8 +120,8 @@ Review of the plan
        600 ps of insertion delay.
      - None as stated, because port budgets count from the mean clock
        arrival at the registers and insertion delay cancels. The part that
-       holds is fixed: the top's tree keeps each partition's mean register
-       arrival within 30 ps of the spine's.
+       holds is fixed by a top clock tree that keeps each partition's mean
+       register arrival within 30 ps of the spine's.
      - Flat timing script (mean arrival per level, unit output slack per
        instance)
    * - R11
@@ -137,8 +138,8 @@ Review of the plan
 Later cases
 -----------
 
-The following cases were found in the plan after its review. Each held for
-the plan as reviewed, and the interface specification carries the fix.
+These cases were found in the plan after its review. Each applied to the
+plan as reviewed, and Rohtak-WIU interface carries the fix.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +158,8 @@ the plan as reviewed, and the interface specification carries the fix.
        writers issue. The 17th conflicting pair loses a result and the warp
        hangs.
      - The write count counts each queued write twice, and a writer issues
-       only at a count of 30 or less. The count then never exceeds 32, so
-       the queue never needs more than 16 entries.
+       only at a count of 30 or less. The count then stays at or below 32,
+       and the queue needs no more than 16 entries.
      - ``+test=wbqueue``
    * - R13
      - high
@@ -217,39 +218,42 @@ by reading the design against its specification.
      - medium
      - The bench's configuration transfers landed one ``cfg_clk`` cycle
        later on the netlist that the mutant check simulates than on the
-       RTL, because the bench's ``cfg_clk`` and ``clk`` edges could fall
-       together and the order of evaluation then decided.
+       RTL, because edges of the bench's ``cfg_clk`` and ``clk`` could
+       coincide, and the order of evaluation then decided the outcome.
      - The bench keeps the two clocks' edges apart and drives the
        configuration master away from the active edge.
-     - every run, on the RTL, the gate-level netlist and the mutant build
+     - all runs, on the RTL, the gate-level netlist and the mutant build
    * - C3
      - low
      - Mutants survived at both levels in the list controller, in the list
        macro's read enable and in the take arbiter (sign-off runs p5 and
        w7).
-     - Better tests, never a design change. A survivor that changes no
-       visible behaviour is listed in the testbench's README as a weakness.
+     - Better tests, not a design change. A survivor that changes no
+       visible behaviour is listed as a weakness in Unit testbench, section
+       Mutants.
      - the sign-off's mutant check at both levels
    * - C4
      - high
      - The top's static drop reached 3.05% on VDD and 3.12% on VSS against
-       its 2% (w7). The analysis feeds a partition's current at the middle
-       of each of its M6 pin straps, 18 a net, so each middle node took
-       about 9 mA and passed it through a narrow M7 strap to the mesh.
+       its 2% (w7). The analysis feeds a partition's current into the
+       middle of each of its M6 pin straps, 18 a net. Each middle node
+       therefore took about 9 mA and passed it through a narrow M7 strap to
+       the mesh.
      - Each partition pin strap is cut into 5.4 um segments, VSS half a
        segment after VDD, and the top puts an M7 strap of the segment's net
-       over the middle of every segment. The partition's current then
+       over the middle of each segment. The partition's current then
        enters at 1,404 vias a net, and the top drops 0.92% on VDD and 0.61%
        on VSS (t18).
      - the sign-off's ir check at both levels
    * - C5
      - medium
      - The top's hold repair inserted 20,168 delay cells (t13), more than
-       its own 15,038 cells. Most of them were not needed: repaired on
-       global-route estimates, which put the deep registers' clock 35 ps
-       later than extraction at the fast corner, the dispatch outputs kept
-       40 to 60 ps of hold slack once routed.
-     - Hold is repaired on extracted routes only: 5,659 delay cells (t18).
+       the 15,038 cells of the top's logic. Most of them were not needed.
+       The repair worked on global-route estimates, which put the clock of
+       the deep registers 35 ps later than extraction at the fast corner,
+       and once routed the dispatch outputs kept 40 to 60 ps of hold slack.
+     - Hold is repaired on extracted routes only, which takes 5,659 delay
+       cells (t18).
        The rest is set by the ports' minimum delay of 0 against the mean
        arrival. The intake registers lose the 5% derates on some 450 ps of
        clock path that they do not share with the reference register, and
