@@ -2,43 +2,43 @@ Partition port budgets
 ======================
 
 The partition ``wiu_quad`` is hardened once and placed four times, from
-``u_quad0`` at the north to ``u_quad3`` at the south, so one constraint set
-must hold in all four placed contexts. Every port has a budget that counts
-from the mean clock arrival at the registers. Insertion delay then cancels
-between the levels, as long as each partition's mean register arrival stays
-close to the spine's. The budgets are derived in the design plan, section
-Port budgets, and below under Rebudget. They stand in the partition's
-constraints and in its sign-off configuration. ``make budget-table`` writes
-the table below from both and stops if they give any port a different
-budget.
+``u_quad0`` at the north to ``u_quad3`` at the south. One constraint set
+must therefore hold in all four placed contexts. Each port has a budget that
+counts from the mean clock arrival at the registers. Insertion delay then
+cancels between the levels, as long as each partition's mean register
+arrival stays close to the spine's. The budgets are derived in Rohtak-WIU
+design plan, section Port budgets, and in section Rebudget below. They are
+set in the partition's constraints and in its sign-off configuration.
+``make budget-table`` writes the table below from both and stops if they
+give any port a different budget.
 
 .. include:: port_budgets.inc
 
-This page is the budget record that the block implementation specification
-asks for in its section Budgets. It gives each port's budget and the worst
-slack through it in each instance, measured by flat timing across both
-levels, before the rebudget and, once the partition is rebuilt with the new
-budgets, after it.
+This page is the budget record required by the block implementation
+specification, section Budgets. For each port it gives the budget and the
+worst slack through the port in each instance, measured by flat timing
+across both levels. The slack is given before the rebudget and again after
+both levels were rebuilt with the new budgets.
 
 Flat timing
 -----------
 
 The sign-off command times each level on its own, with the partition as a
-Liberty view at the top, so it never sees a path through a real partition
+Liberty view at the top, and so does not see a path through a real partition
 instance. We time the unit flat instead. The top's routed netlist is linked
 with the partition's routed netlist as the hierarchical module ``wiu_quad``,
 so all four instances share the same cells. The top's SPEF is read for the
-top's nets and the partition's SPEF is read once for each instance, with that
-instance's path. The partition's Liberty view is never loaded, so nothing is
-timed through an abstract. The run stops if an instance is left as a box or
-if any cell other than fill, taps and decaps has no timing model.
+top's nets and the partition's SPEF is read once for each instance, with
+that instance's path. The partition's Liberty view is not loaded, so nothing
+is timed through an abstract. The run stops if an instance is left as a box
+or if any cell other than fill, taps and decaps has no timing model.
 
 Each mode (``func`` and ``shift``) and corner (slow SS, fast FF and typical
-TT) is timed in its own session with the unit's constraints, propagated
+TT) is timed in a separate session with the unit's constraints, propagated
 clocks and the port budgets from the mean arrival over all registers of the
-hierarchy. The unit's constraints derate only the spine's macros by 10%, so
-the script gives the partition's register-file and list macros the same
-10%, since they also have only a typical view. Figures that rest on these
+hierarchy. The unit's constraints derate only the spine's macros by 10%. The
+script gives the partition's register-file and list macros the same 10%,
+because they also have only a typical view. Figures that rest on these
 macro paths are estimates.
 
 Three measurements are taken beside the usual worst paths:
@@ -48,18 +48,19 @@ Three measurements are taken beside the usual worst paths:
   setup from the ``func`` slow session and hold from the ``func`` fast one.
 * A register's clock arrival is the middle of its early and late arrival, as
   the port budgets count it. Macros and clock gates are no sinks and are left
-  out. Each level's mean is compared with the spine's, against the plan's
-  30 ps.
+  out. Each level's mean is compared with the spine's, against the 30 ps of
+  the design plan.
 * Insertion delay is the latest late arrival at any register. Skew is the
   spread between the earliest and the latest register arrival of ``clk``
   over both levels, which is stricter than the skew between launch and
   capture registers of real paths.
 
 ``make -j 4 flat-timing`` runs the six sessions four at a time, one thread
-each, and takes about three minutes. ``make targets`` then holds the result
-and the routed layouts to the specification's targets that the sign-off
-command does not measure, and ``make budget-record RUN='flat run N'``
-writes the slack table of this page from the run's summary. The databases
+each, and takes about three minutes. ``make targets`` then checks the
+result and the routed layouts against those targets of the specification
+that the sign-off command does not measure.
+``make budget-record RUN='flat run N'`` writes the slack table of this page
+from the run's summary. The databases
 come from the ``route`` stage of both levels unless ``FLAT_TOP_STAGE``,
 ``FLAT_PARTITION_STAGE`` or the single file variables in
 ``flow/timing.mk`` name others.
@@ -72,7 +73,7 @@ Output under ``build/flat/``       Contents
 ``summary.json``                   the same and every port's and bus's slack, for the scripts
 ``ports.tsv``                      ports by instances, setup and hold
 ``MODE_CORNER/paths.rpt``          the worst setup and hold paths of the session
-``MODE_CORNER/clock.rpt``          the timer's own latency and skew report
+``MODE_CORNER/clock.rpt``          the timer's latency and skew report
 ``MODE_CORNER/unannotated.txt``    drivers without parasitics
 ``spef/wiu.spef``                  the top's parasitics, extracted from its routed database
 ================================== ==========================================================
@@ -85,7 +86,7 @@ It times the top's routed database and the partition's routed database, and
 the router reported no violations on either. The partition's SPEF is the one
 that its route stage writes. The top's route stage writes none yet, so the
 top was extracted from its routed database by ``scripts/extract_spef.tcl``
-with the kit's extraction rules.
+with the PDK's extraction rules.
 
 Note that the two databases come from different partition layouts. The top
 was placed with a partition abstract of 203.04 x 203.04 um, and the routed
@@ -107,8 +108,8 @@ shift FF 824.2     0.0       0        -214.4    -8,569.8  60
 shift TT 816.6     0.0       0        -253.2    -10,150.0 43
 ======== ========= ========= ======== ========= ========= ========
 
-Times are in ps, and failing counts endpoints. The clock arrivals of flat
-run 1 at the registers are these:
+Times are in ps, and the failing columns count endpoints. The clock
+arrivals at the registers in flat run 1 were as follows:
 
 ======== ========= ============= ============ ============= ============
 Level    Registers Mean SS (ps)  Against top  Mean FF (ps)  Against top
@@ -123,7 +124,7 @@ u_quad3  17,103    435.3         +35.8        275.2         +26.9
 The insertion delay is 501.2 ps and the skew across the hierarchy is
 89.1 ps, both at the slow corner, against the specification's 650 ps and
 120 ps. Three of the four partitions clock 35 to 38 ps after the spine at
-the slow corner, which is more than the plan's 30 ps.
+the slow corner, which is more than the 30 ps of the design plan.
 
 .. include:: budget_slack.inc
 
@@ -155,12 +156,12 @@ needs therefore depends on the instance, and the top must place it from the
 current partition's timing.
 
 ``ib_free_warp`` misses by 42.8 ps from ``u_quad1`` and by 22.6 ps from
-``u_quad2``, as the plan expected of ``ib_free``. The partition delivers
+``u_quad2``, as the design plan expected of ``ib_free``. The partition delivers
 the bit 135 ps after its register's clock. Behind the pin the top takes
 622 ps to the spine register, 146 ps of it in the pin's buffer and three
 delay cells, and the partition register clocks 91 ps after the spine
-register that captures. The plan holds the two ends of the hop within
-40 ps.
+register that captures. The design plan holds the two ends of the hop
+within 40 ps.
 
 ``br_warp`` misses by 21.3 ps into ``u_quad0`` and by 10.6 ps into
 ``u_quad3``. At the top, a weak delay cell drives the long wire to the
@@ -172,17 +173,17 @@ acknowledge synchronizer. In ``shift`` both clocks run at 10 ns and the
 paths between ``cfg_clk`` and ``clk`` in the configuration port are timed
 for hold, which gives 43 failing endpoints (``access_addr``,
 ``access_wdata``, ``access_write`` and both synchronizers' first stages).
-These belong to the top's own constraints and layout.
+These belong to the constraints and layout of the top.
 
-Not measured in flat run 1: the hop ends of each quadrant's spine leaf
+Flat run 1 did not measure the hop ends of each quadrant's spine leaf
 against the staging registers they feed, the boundary wire lengths against
-the current partition pins, and crosstalk (couplings are timed as ground).
+the current partition pins, or crosstalk (couplings are timed as ground).
 
 Flat run 2
 ----------
 
 Flat run 2 times the same partition layout (194.40 um, three collectors)
-with a top that was placed and routed against that partition's own views,
+with a top that was placed and routed against that partition's views,
 written from its routed database. Both routes reported no violations. This
 is the first flat run in which the two levels match, so it is the "before"
 of the rebudget.
@@ -199,12 +200,13 @@ shift TT 818.9     0.0       0        -255.0    -10,371.2 42
 ======== ========= ========= ======== ========= ========= ========
 
 The functional mode meets setup and hold at every corner. The partitions'
-mean register arrival is 6.7 to 17.7 ps after the spine's (plan: 30 ps),
-insertion delay is 491.8 ps and skew across the hierarchy 61.7 ps. Every
-partition port group has positive slack in all four instances, the least
-being 28.8 ps on the outputs to the spine from ``u_quad1``.
+mean register arrival is 6.7 to 17.7 ps after the spine's (30 ps in the
+design plan), insertion delay is 491.8 ps and skew across the hierarchy
+61.7 ps. All partition port groups have positive slack in all four
+instances, and the least is 28.8 ps, on the outputs to the spine from
+``u_quad1``.
 
-The shift-mode hold misses are the top's alone: with both clocks at 10 ns
+The shift-mode hold misses are in the top alone. With both clocks at 10 ns
 the paths between ``cfg_clk`` and ``clk`` in the configuration port are
 timed for hold, and the top's shift constraints have no exception for them
 yet (42 endpoints). They are listed as open.
@@ -294,18 +296,18 @@ the route stage sets them up, and reports the partition's own slack
 against the budget of every port, setup at the slow corner and hold at the
 fast one. It takes a few seconds per corner. With the flat slack s_f of a
 port in one instance and the partition's slack s_p, the top's slack against
-its share is s_t = s_f - s_p. This holds exactly for flat run 8, which
-times q9. Flat run 2 timed an earlier partition, so its s_t also carries
+its share is s_t = s_f - s_p. This is exact for flat run 8, which times
+q9. Flat run 2 timed an earlier partition, so its s_t also carries
 whatever the partition gained or lost since. We therefore take the lower
 s_t of the two runs.
 
 Before the rebudget
 ~~~~~~~~~~~~~~~~~~~
 
-Least setup slack of each group and instance, and the worst hold slack over
-the four instances, in flat run 2 (t3 with q2) and flat run 8 (t13 with
-q9). The credits ``ib_free*`` are shown as their own group, which they
-become below. Times are in ps.
+The table gives the least setup slack of each group and instance, and the
+worst hold slack over the four instances, in flat run 2 (t3 with q2) and
+flat run 8 (t13 with q9). The credits ``ib_free*`` are shown as a separate
+group, as they become below. Times are in ps.
 
 ================= ====== === ======= ======= ======= ======= =====
 Group             Budget Run u_quad0 u_quad1 u_quad2 u_quad3 Hold
@@ -328,9 +330,9 @@ branch inputs     440    2   77.3    116.8   119.3   79.8    31.5
 
 The least slack of the spine outputs is that of ``scan_out``. In the
 functional mode the scan ports run to the unit's scan pins, which the top
-budgets at 30% of the period, so they are no hop and the derivation below
-leaves them out. They keep the budget of their group. Without them the
-spine outputs have 438.6 ps or more in both runs.
+budgets at 30% of the period. They are therefore not a hop, and the
+derivation below leaves them out. They keep the budget of their group.
+Without them the spine outputs have 438.6 ps or more in both runs.
 
 Derivation
 ~~~~~~~~~~
@@ -340,8 +342,8 @@ counted from its mean clock arrival, and the partition has the remaining
 851 - 25 = 826 ps. Raising a budget by d takes d from the partition's slack
 and gives it to the top's. For each group we choose d so that the least
 slack of the two sides, over the group's buses, both runs and all four
-instances, comes out even: d = (least s_p - least s_t) / 2, rounded to
-10 ps. The minimum delays stay at 0.
+instances, comes out even. This gives d = (least s_p - least s_t) / 2,
+rounded to 10 ps. The minimum delays stay at 0.
 
 ================= === ======== ======== ======== ====== === ======== ========
 Group             Old s_p      s_t      s_t      d      New s_p      s_t
@@ -357,16 +359,16 @@ branch inputs     440 131.0    -78.1    -12.7    104.5  540 31.0     21.9
 ================= === ======== ======== ======== ====== === ======== ========
 
 The least s_p comes from ``ib_warp``, ``rst_n``, ``ib_free_warp``,
-``wc_error``, ``dsp_op``, ``wb_valid`` and ``br_valid``. The least s_t
-comes from ``ib_op``, ``wc_launch_mask`` and ``wc_launch_pc`` on the spine inputs,
+``wc_error``, ``dsp_op``, ``wb_valid`` and ``br_valid``. The least s_t comes
+from ``ib_op``, ``wc_launch_mask`` and ``wc_launch_pc`` on the spine inputs,
 ``ib_free_warp``, ``wc_exit``, ``dsp_operand``, ``wb_mask`` and
-``br_target``. The "after" columns are the same measurements against the
-new budgets, before either level is rebuilt (``make port-slack`` on q9 gives
-the s_p column). The refill inputs are already even and keep 340 ps, which
-still rests on the typical-only macro view.
+``br_target``. The "after" columns are the same measurements against the new
+budgets, before either level is rebuilt (``make port-slack`` on q9 gives the
+s_p column). The refill inputs are already even and keep 340 ps, which still
+rests on the typical-only macro view.
 
-Hold is left as it is. Every group keeps positive hold slack through every
-instance in both runs (11.7 ps least, on the spine inputs in flat run 8),
+Hold is left as it is. All groups keep positive hold slack through all
+instances in both runs (11.7 ps least, on the spine inputs in flat run 8),
 and the partition's own hold slack against the minimum of 0 is 8.2 ps or
 more. On the lane ports the top's side of hold is negative (down to
 -43.2 ps on ``dsp_op`` in flat run 2), which the partition's side covers.
@@ -379,8 +381,8 @@ split the difference. The other spine outputs need 203 ps at the top and
 move. The writeback input ``wb_valid`` ends 0.1 ps short on q9, which the
 partition's rebuild must close. It enables the writeback clock gates, whose
 clock pins are about 125 ps ahead of the mean register arrival. The
-sign-off's own timing of q9 with the new constraints, with its own
-extraction, gives this path +0.4 ps at the slow corner::
+sign-off's timing of q9 with the new constraints and its own extraction
+gives this path +0.4 ps at the slow corner::
 
    0.8081 ^ input external delay
    0.9416 ^ u_slice0.g_wb[1].u_wb_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
@@ -392,17 +394,17 @@ of the check passed with the new budgets.
 The credits
 ~~~~~~~~~~~
 
-The plan named ``ib_free`` as the first port to look at, and it needs a
-group of its own. It leaves a register in the partition, which delivers it
-170 ps after the mean clock arrival, and the spine then selects the warp
-and meets the buffer macro's address setup in the same cycle. With the
-credits among the spine outputs, the least s_p of that group (``wc_error``,
-364.5 ps) and the least s_t (``ib_free_warp``, -427.2 ps) add up to
--62.7 ps, so no single budget keeps both sides positive. As their own group
-they get 640 ps, and the partition keeps 186 ps for its register, port
-buffer and wire. The SDC gives them their own ``set_output_delay``. In the
-sign-off configuration they take the output budget of ``ib_*``, since they
-are the only ``ib_*`` outputs.
+The design plan named ``ib_free`` as the first port to look at, and it needs
+a separate group. It leaves a register in the partition, which delivers it
+170 ps after the mean clock arrival, and the spine then selects the warp and
+meets the buffer macro's address setup in the same cycle. With the credits
+among the spine outputs, the least s_p of that group (``wc_error``, 364.5
+ps) and the least s_t (``ib_free_warp``, -427.2 ps) add up to -62.7 ps, so
+no single budget keeps both sides positive. As a separate group they get 640
+ps, and the partition keeps 186 ps for its register, port buffer and wire.
+The SDC gives them a separate ``set_output_delay``. In the sign-off
+configuration they take the output budget of ``ib_*``, since they are the
+only ``ib_*`` outputs.
 
 Flat run 5 left the credits 1.2 ps from ``u_quad2``. That run timed other
 layouts and cannot be split, but it shows that the top's side of this hop
@@ -411,8 +413,8 @@ moves most from layout to layout.
 The lane ports
 ~~~~~~~~~~~~~~
 
-The budgets of ``dsp_*``, ``wb_*`` and ``br_*`` are the unit's own budgets
-(340, 380 and 400 ps, the specification's) plus the top's share for the
+The budgets of ``dsp_*``, ``wb_*`` and ``br_*`` are the unit's budgets
+from the specification (340, 380 and 400 ps) plus the top's share for the
 port buffer and the wire to the unit's pin. Only the top's share can move.
 It was 40 ps and becomes 110, 130 and 140 ps. That share must also cover
 the partitions' mean clock arrival against the spine's, which was 18.2 to
@@ -423,9 +425,10 @@ Hop check
 
 Each hop between the partition and the spine must fit in the period less
 the setup uncertainty (25 ps), the OCV on the clock paths that the two ends
-do not share (35 ps) and the skew between the hop's ends (40 ps), so the
-two sides may use 751 ps together. The budget holds those 75 ps, so the
-top's share for its logic and wire is the budget less 75 ps. A lane port
+do not share (35 ps) and the skew between the hop's ends (40 ps). The two
+sides may therefore use 751 ps together. The budget includes the OCV and
+the skew (75 ps together), and the top's share for its logic and wire is
+the budget less 75 ps. A lane port
 ends at the unit's pin instead. There the unit's budget counts from the
 unit's mean arrival, the top's share is the budget less the unit's, and
 the three parts add up to 826 ps.
@@ -443,17 +446,17 @@ writeback inputs  510    316       130       826   826   316.1     123.5
 branch inputs     540    286       140       826   826   255.0     118.1
 ================= ====== ========= ========= ===== ===== ========= =========
 
-For the lane ports the sum adds the unit's own budget. Every sum is exactly
-at its limit, since each budget only moves time from one side to the
-other. The needs are measured on q9 and in the worse of flat runs 2 and 8.
-Every partition need fits its new share except that of the writeback
-inputs, by 0.1 ps. The top's need is its delay from the mean arrival in the
-flat run, which includes the real clock offsets and OCV that the 75 ps
-stand for, so on the hops it is held against the whole budget (for the
-refill inputs, 259.8 ps of need against 340). On the spine inputs and the
-credits it is larger than the top's share alone, so those hops rely on the
-levels' real clock offsets being smaller than the reserve. Both flat runs
-show that they are, with positive slack on every instance.
+For the lane ports the sum includes the unit's budget. Each sum equals its
+limit, because a budget only moves time from one side to the other. The
+needs are measured on q9 and in the worse of flat runs 2 and 8. All
+partition needs fit their new shares except that of the writeback inputs,
+which is 0.1 ps over. The top's need is its delay from the mean arrival in
+the flat run. It includes the real clock offsets and OCV that the 75 ps
+stand for, and on the hops it is therefore held against the whole budget
+(for the refill inputs, 259.8 ps of need against 340). On the spine inputs
+and the credits it is larger than the top's share alone, so those hops rely
+on the levels' real clock offsets being smaller than the reserve. Both flat
+runs show that they are, with positive slack on each instance.
 
 Figures as set
 ~~~~~~~~~~~~~~
@@ -461,7 +464,7 @@ Figures as set
 The table above was derived on q9. The partition that follows it, q10,
 also drops a writeback whose register is already written or queued, and
 the comparison for that runs from the ``wb_reg`` pins into the queue's
-entries. We took ``make port-slack`` again on q10 and moved four groups
+entries. We ran ``make port-slack`` again on q10 and moved four groups
 less, or not at all:
 
 ================= ====== ======= ====== ===============================================
@@ -477,26 +480,26 @@ writeback inputs  420    510     420    the ``wb_reg`` compare missed by 36 to 6
 branch inputs     440    540     530    q10's ``br_valid`` keeps 7 ps at 540
 ================= ====== ======= ====== ===============================================
 
-On q12, the partition built with these figures, every group keeps 26 ps
-or more of its own setup slack and 7 ps or more of hold slack
+On q12, the partition built with these figures, each group keeps 26 ps or
+more of setup slack on the partition's side and 7 ps or more of hold slack
 (``make port-slack``). The writeback inputs stay where they were, so the
 top's side of them is still short by up to 45 ps against its share in
-flat run 8. That hop still has positive slack in every instance, because
+flat run 8. That hop still has positive slack in each instance, because
 the partition's side covers it.
 
 After the rebudget
 ~~~~~~~~~~~~~~~~~~
 
 Flat run 10 times the layouts of the clean sign-off run at commit 1230c4e
-(top t19 with partition q14, both built with these budgets). Every session
-meets, with +22.9 ps of setup and +4.8 ps of hold at worst, and the
+(top t19 with partition q14, both built with these budgets). All sessions
+meet, with +22.9 ps of setup and +4.8 ps of hold at worst, and the
 partitions clock within 12 ps of the spine. Its summary is
 ``runs/flat_f10.rst``.
 
-Least setup slack over the four instances, and the worst hold slack, before
-(flat run 8) and after (flat run 10). Both the budgets and the layouts of
-both levels changed between the two, and the partition of flat run 10 also
-carries the repeated-writeback check. Times are in ps.
+The table gives the least setup slack over the four instances, and the worst
+hold slack, before (flat run 8) and after (flat run 10). Both the budgets
+and the layouts of both levels changed between the two, and the partition of
+flat run 10 also carries the repeated-writeback check. Times are in ps.
 
 ================= ====== ====== ======== ======== ====== ======
 Group             Budget Budget Setup    Setup    Hold   Hold
@@ -513,10 +516,10 @@ branch inputs     440    530    122.5    132.9    15.1   11.8
 
 The credits and the spine inputs now carry less slack in total, because
 both levels' layouts changed with the closure work, but each side of them
-has its own margin (``make port-slack`` on q12: 31.9 and 63.7 ps for the
-partition). The writeback inputs lost most of theirs to the partition's new
+keeps a margin (``make port-slack`` on q12 gives the partition 31.9 and
+63.7 ps). The writeback inputs lost most of theirs to the partition's new
 compare from the ``wb_reg`` pins, which sets the top's worst sign-off path
-in w8 (+23.3 ps, ``wb_reg[33]`` into ``u_quad1``). Every port and instance
-of flat run 10 is in the table below.
+in w8 (+23.3 ps, ``wb_reg[33]`` into ``u_quad1``). The table below gives
+each port and instance of flat run 10.
 
 .. include:: budget_slack_after.inc
