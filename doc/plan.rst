@@ -63,7 +63,8 @@ The register file holds 16 warps x 64 registers x 8 lanes x 32 bits in eight
 banks, with bank = (reg[2:0] + warp[2:0]) mod 8. A bank is four
 ``fakeregfile_128x64`` macros side by side, macro ``k`` holding lanes 2k and
 2k+1. The number of operand collectors is the sizing parameter COLLECTORS.
-It is planned at 5, and values from 2 to 5 are accepted. Each collector
+It accepts values from 2 to 5, and the built design uses 3, chosen at RTL
+freeze from the area at each value (section Throughput). Each collector
 holds one operation and three 256-bit operands. A bank grants one read a
 cycle to the oldest requesting collector.
 
@@ -138,8 +139,11 @@ Cycle Place                Held in                        Work in the cycle
 7     partition, east pins dispatch output register       drives ``dsp_*``
 ===== ==================== ============================== =========================================
 
-An operation sampled at edge n is driven on ``dsp_*`` after edge n+7. That is
-7 cycles (5.96 ns) against the specification's limit of 10. We keep the three
+An operation that is on ``fe_*`` in cycle 0 is on ``dsp_*`` in cycle 7. The
+intake register samples it at the edge that ends cycle 0, the dispatch
+register is loaded at the sixth edge after that, and the lanes sample it at
+the seventh. That is 7 cycles (5.96 ns) against the specification's limit
+of 10. We keep the three
 spare cycles in reserve and put no register on the hop.
 
 A collector claims a dispatch port when its last bank read is granted. The
@@ -226,10 +230,10 @@ because each queued write adds two to it, the queue cannot hold more than
 
 For example, 32 loads whose results all go to bank 0 return two a cycle. The
 queue grows by one each cycle while C stays at 32, so no writer issues, and
-after 16 cycles the queue holds 16 and drains from there. Note that a
-writeback to a register with no pending write is not in the count. The
-bound therefore holds for lanes that keep the writeback rule of Rohtak-WIU
-interface.
+after 16 cycles the queue holds 16 and drains from there. A writeback to a
+register with no pending write, or a second writeback for one pending write,
+is dropped as a stray and never enters the queue, so the bound holds
+whatever the lanes return.
 
 Floorplan
 ---------
@@ -309,47 +313,57 @@ Standard cells and flops
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Most of the partition's flops can be counted from the storage that the
-design names:
+design names. With three collectors:
 
 ================================================== ======
 Storage                                            Flops
 ================================================== ======
 staging, 16 warps x 3 entries x 64 bits            3,072
-collectors, 5 x (64 + 3 x 256)                     4,160
+collectors, 3 x (64 + 3 x 256)                     2,496
 writeback queue, 16 x (10 + 8 + 256)               4,384
 dispatch output registers, 2 x (1 + 64 + 768)      1,666
 list head and second, 16 x 2 x (30 + 8)            1,216
 scoreboard, 16 x 64                                1,024
 resolution queue, 16 x (4 + 8 + 30)                672
 writeback input registers, 2 x (1 + 10 + 8 + 256)  550
-total, before control state                        16,744
+total, before control state                        15,080
 ================================================== ======
 
-With control state that makes about 17,000 scan flops. At 0.36 um2 for an
-ASAP7 scan flop (``SDFHx1``) they take about 6,200 um2, and the other 58,000
-of the 75,000 cells at an average of 0.10 um2 take about 5,800 um2. The
-standard-cell estimate for the partition is therefore 12,000 um2.
+Control state, the list controller's walk registers, the pipeline's valid
+and warp fields and the reset stages add about 2,000 more. Synthesis gives
+17,053 registers and 72,762 cells for the partition (p7). Before the freeze
+we planned on five collectors, 75,000 cells and about 12,000 um2 of cells
+(17,000 scan flops at 0.36 um2 for ``SDFHx1`` and 58,000 other cells at
+0.10 um2). The freeze's three collectors gave 12,671 um2 of cells in the
+scan netlist at the floorplan.
 
-The top's 20,000 cells are estimated at 2,600 um2 (0.13 um2 on average).
-The unit has 10,032 ports, and all but the two clocks get a port buffer of
-about 0.09 um2, which adds about 900 um2 outside the synthesis count.
+The top synthesizes to 15,038 cells (w8) against the 20,000 planned, and
+its 10,032 ports other than the two clocks each get a port buffer of about
+0.09 um2 outside that count. The top's cells take 3,557 um2 once routed
+(w8), hold buffers included.
 
 Outline
 ~~~~~~~
 
 Utilization is the standard-cell area of the scan netlist plus the macro
 area, over the core area. At the specification's starting utilization of
-62%, the partition needs (12,000 + 9,397) / 0.62 = 34,511 um2, a square of
-185.8 um, so we plan on 186 x 186 um (61.8%). Each extra 1,000 um2 of cells
-widens the side by about 4.3 um. The outline is fixed from the measured area
-at RTL freeze and becomes a target from then on.
+62%, the partition needs (12,671 + 9,397) / 0.62 = 35,594 um2, a square of
+188.7 um. The core is 190.08 um square (704 rows of 0.27 um), which gives
+61.3% at the floorplan, and the die adds 2.16 um on each side for the
+partition's pin and grid margin. The outline of 194.40 um square (37,791
+um2) was fixed at RTL freeze and is now the partition's area goal. Each
+extra 1,000 um2 of cells would widen the side by about 4.3 um. After
+repair, clock tree and routing the partition holds 14,657 um2 of cells,
+66.6% of the core (p7).
 
-The unit is 4 x 186 + 3 x 8 = 768 um tall with 8 um channels, against the
-specification's limit of 12 um per channel. It is about 225 um wide, made
-up of 186 um of partition, the 5 um buffer strip and about 34 um of spine.
-The spine's cells and macros (2,600 um2 and 1,960 um2, about 4,600 um2 in
-all) fill only about a fifth of that strip. The spine width is therefore set
-at floorplan by the macro columns and the hop wiring rather than by area.
+The unit is 220.752 x 806.016 um. The four partitions take 4 x 194.40 =
+777.60 um of its height, the three channels between them 8.16 to 8.35 um
+against the specification's limit of 12 um, and the rest is margin at the
+north and south ends. The partitions start at x = 21.168 um, so the spine
+strip is 21.2 um wide, and the port buffer strip along the east edge is
+5.2 um wide. The top's cells (about 3,600 um2 with the port buffers) and
+the spine's macros (1,960 um2) would fill about a third of the spine strip. Its width is set by the columns of buffer
+macros and the hop wiring rather than by area.
 
 Pins
 ~~~~
@@ -373,20 +387,28 @@ west          ``scan_en``, ``scan_in``, ``scan_out``                    33
 ============= ========================================================= =====
 
 With pins on every second track of M4 (48 nm pitch) and M6 (64 nm), the
-186 um east edge offers about 3,390 pin sites, and its 2,259 pins use two
-thirds of them. The west edge is lightly loaded. The unit's east edge
+194.40 um east edge offers about 3,540 pin sites, and its 2,259 pins use two
+thirds of them (64%). The west edge is lightly loaded. The unit's east edge
 carries 4 x 2,259 = 9,036 pins at the same density, each in its partition's
 y range, and the unit's west edge carries 996.
 
 Clocking
 --------
 
-``clk`` enters at the middle of the unit's west edge. The top's tree is a
-balanced binary trunk up the spine on M7, with leaves at each partition's
-clock pin (middle of its west edge) and in each quadrant's spine section.
-``cfg_clk`` clocks only the configuration port's flops at mid-height. Inside
-the partition the tree starts from its clock pin and is built with the
-partition.
+``clk`` enters on M4 at y = 398.3 um, near the middle of the unit's west
+edge, and ``cfg_clk`` clocks only the configuration port's flops at
+mid-height. At both levels the tree builder makes the tree from a
+``BUFx12f`` root with ``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers, priced
+as if routed on M5 and above, because clock nets route there and the PDK's
+default mix of layers overstates their resistance. The partition's tree
+starts at its clock pin in the middle of its west edge and aims at 50 ps of
+skew. The top's tree aims at 40 ps and has the spine's registers and
+memories and the four partition clock pins as sinks. Each partition pin is
+balanced with the clock latency of the partition's timing view, so that
+the partition's registers come out close to the spine's mean arrival. The
+spine's memories stay on the register tree, because hung on register
+leaves after the tree was built they came out later than the registers and
+needed more hold buffers.
 
 Port budgets count from the mean clock arrival at the registers, so
 insertion delay cancels between the levels. That holds only while the top's
@@ -394,24 +416,33 @@ tree keeps each partition's mean register arrival close to the spine's. The
 hop also needs its two ends close, because the buffer macros drive the
 staging registers with no register in between.
 
-======================================================= ========= ===========
-Item                                                    Budget    Limit
-======================================================= ========= ===========
-insertion delay, top                                    300 ps
-insertion delay, partition                              300 ps
-insertion delay, total                                  600 ps    650 ps
-skew inside the partition                               60 ps
-skew across the hierarchy                               120 ps    120 ps
-partition mean register arrival against the spine's     30 ps
-hop ends (buffer leaf against the staging registers)    40 ps
-======================================================= ========= ===========
+The measured figures are at the slow corner, from flat run f10 and the
+partition's run p7:
+
+======================================================= ========= =========== =======================
+Item                                                    Budget    Limit       Measured
+======================================================= ========= =========== =======================
+insertion delay, top (to the partition pins)            300 ps                about 145 ps
+insertion delay, partition (mean register arrival)      300 ps                284.0 ps
+insertion delay, total (latest register)                600 ps    650 ps      488.7 ps
+skew inside the partition                               60 ps                 34.7 ps
+skew across the hierarchy                               120 ps    120 ps      48.3 ps
+partition mean register arrival against the spine's     30 ps                 -4.5 to +6.5 ps
+hop ends (buffer leaf against the staging registers)    40 ps                 not measured alone
+======================================================= ========= =========== =======================
+
+The top's share is the spine's mean arrival (425.6 ps) less the partition's
+own mean. The hop's two ends are judged by the slack of the refill inputs instead,
+which is at least 199.5 ps for setup and 43.6 ps for hold in every instance
+(Partition port budgets, section After the rebudget).
 
 Port budgets
 ------------
 
 The partition has one constraint set, which must hold in all four placed
-contexts. The initial budgets were revised once after the first flat timing
-run with extracted parasitics across both levels, and the table gives both.
+contexts. The initial budgets were revised once, from the port slack of
+flat runs 2 and 8, and set after trial layouts q10 and q11. The table gives
+both.
 Partition port budgets, section Rebudget, derives the new figures from the
 slack on each side of the hop. That record also gives each port's budget
 and its worst slack per instance, before and after.
@@ -532,12 +563,13 @@ Scan and threshold voltage
 --------------------------
 
 We use full scan and clock gating throughout, with the test enable of each
-clock gate on ``scan_en``. Each partition has 16 chains and the top 8. At
-about 17,000 flops a partition chain holds about 1,060 flops, which shifts
-in about 11 us at 100 MHz. The top's ``cfg_clk`` flops form a separate
+clock gate on ``scan_en``. Each partition has 16 chains and the top 8. The
+partition's 17,053 flops give chains of 1,065 and 1,066 flops, which shift
+in about 11 us at 100 MHz (f10). The top's ``cfg_clk`` flops form a separate
 chain, so that no chain mixes clocks. Flops are swapped to scan flops after
 the floorplan, and the chains are stitched by location after global
 placement.
 
 Cells are LVT. SLVT is used on critical paths, up to the specification's
-limit of 25% of all cells (about 18,750 of a partition's 75,000).
+limit of 25% of all cells. The routed partition has 12.3% SLVT cells and the
+top 0.9% (f10).
