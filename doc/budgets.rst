@@ -183,8 +183,8 @@ Flat run 2
 ----------
 
 Flat run 2 times the same partition layout (194.40 um, three collectors)
-with a top that was placed and routed against that partition's views,
-written from its routed database. Both routes reported no violations. This
+with a top that was placed and routed against the timing views written
+from that partition's routed database. Both routes reported no violations. This
 is the first flat run in which the two levels match, so it is the "before"
 of the rebudget.
 
@@ -253,7 +253,7 @@ Flat runs 6 to 8
 ----------------
 
 Flat run 6 times t10 with q6, flat run 7 times t12 with q9, and flat run 8
-times t13 with q9, the pair that the current flow builds (wide list-macro
+times t13 with q9, the pair that the flow built at that time (wide list-macro
 straps with two-cut V4 vias, spine macro grid, strengthened top mesh,
 ``scan_en`` timed by domain, stray writebacks dropped). No session of these
 runs has a failing endpoint.
@@ -388,8 +388,8 @@ gives this path +0.4 ps at the slow corner::
    0.9416 ^ u_slice0.g_wb[1].u_wb_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
    0.0004   slack (MET)
 
-That run checked only the constraints (``--only sdc``), and all 20 items
-of the check passed with the new budgets.
+That sign-off run was limited to the constraint check (``--only sdc``),
+and all 20 items of the check passed with the new budgets.
 
 The credits
 ~~~~~~~~~~~
@@ -416,7 +416,8 @@ The lane ports
 The budgets of ``dsp_*``, ``wb_*`` and ``br_*`` are the unit's budgets
 from the specification (340, 380 and 400 ps) plus the top's share for the
 port buffer and the wire to the unit's pin. Only the top's share can move.
-It was 40 ps and becomes 110, 130 and 140 ps. That share must also cover
+It was 40 ps, and the derivation moves it to 110, 130 and 140 ps. The
+shares as set are 110, 40 and 130 ps (section Figures as set). That share must also cover
 the partitions' mean clock arrival against the spine's, which was 18.2 to
 24.3 ps early in flat run 8 (budget 30 ps).
 
