@@ -10,10 +10,10 @@ power, clock, reset, time and test it, and how every view is rebuilt. Its
 ports and registers are described in the Rohtak-WIU interface, and its
 derivations in the Rohtak-WIU design plan.
 
-Unless a figure names another run, it comes from flat run f10 (layouts t19
-and q14 of the signed-off commit 1230c4e, recorded in
-``runs/flat_f10.rst``) or from the views that ``make handoff`` wrote from
-those two layouts.
+Unless a figure names another run, it comes from the release 1.0 run at
+commit aa0a791: flat run f11 (layouts t20 and q15, recorded in
+``runs/flat_f11.rst``), the release sign-off runs p9 and w10, or the views
+that ``make handoff`` wrote in that run.
 
 Pins
 ----
@@ -65,13 +65,13 @@ shared between the levels:
 ========= ======= ========================================= ======
 Level     Share   Measured, VDD and VSS                     Run
 ========= ======= ========================================= ======
-partition 1.0%    0.68% and 0.79% at clock buffers          p7
-top       2.0%    0.92% and 0.61% at the spine's warp table w8
+partition 1.0%    0.68% and 0.79% at clock buffers          p9
+top       2.0%    0.92% and 0.61% at the spine's warp table w10
 ========= ======= ========================================= ======
 
 Both levels meet their shares, so the unit meets the 3% with bumps at these
-sites. The sign-off run w8 took 1,392 mW for the unit on the workload run,
-each partition at p7's 328.6 mW.
+sites. The sign-off run w10 took 1,392 mW for the unit on the workload run,
+each partition at p9's 328.6 mW.
 
 Clocks
 ------
@@ -86,7 +86,7 @@ balance its own clock against it. Skew is the spread between the earliest
 and the latest register arrival over both levels.
 
 =========================================== ============ ============ ============
-``clk`` in flat run f10                     Slow         Typical      Fast
+``clk`` in flat run f11                     Slow         Typical      Fast
 =========================================== ============ ============ ============
 mean arrival, spine registers               425.6 ps     319.5 ps     259.3 ps
 mean arrival, partitions against the spine  -4.5 to      -4.2 to      -3.2 to
@@ -104,19 +104,20 @@ corner, and 238.6 and 291.9 ps and 25.5 and 29.6 ps at the fast corner.
 Release run
 ~~~~~~~~~~~
 
-The release runs (``signoff run --release`` at both levels) have not been
-made yet. Until then the figures above are those of the signed-off commit.
+The release run rebuilt the same layouts as the earlier signed-off commit
+1230c4e (its route databases and GDS have the same SHA-256), so its figures
+equal those of f10, p7 and w8:
 
 =========================================== ========= ====================
-Figure, slow corner                         f10       Release run
+Figure, slow corner                         f10       Release run f11
 =========================================== ========= ====================
-``clk`` mean arrival, spine registers       425.6 ps  not yet run
-``clk`` insertion                           488.7 ps  not yet run
-``clk`` skew over both levels               48.3 ps   not yet run
-worst setup and hold slack, flat            +22.9 ps, not yet run
+``clk`` mean arrival, spine registers       425.6 ps  425.6 ps
+``clk`` insertion                           488.7 ps  488.7 ps
+``clk`` skew over both levels               48.3 ps   48.3 ps
+worst setup and hold slack, flat            +22.9 ps, +22.9 ps, +4.8 ps
                                             +4.8 ps
-static drop, top and partition              0.92%,    not yet run
-                                            0.79%
+static drop, top and partition (VDD)        0.92%,    0.92%, 0.68%
+                                            0.68%     (w10, p9)
 =========================================== ========= ====================
 
 Resets
@@ -205,7 +206,7 @@ Unit ports             Chains                 Clock       Chains Flops each
 
 The longest chain shifts in about 10.7 us at 100 MHz. Each flop feeds the
 next from its inverting output, so a chain inverts its data at every
-stage. The chain order is in the ``*_scan_chains.txt`` views. In the signed-off run every
+stage. The chain order is in the ``*_scan_chains.txt`` views. In the release run every
 chain was traced from its scan output back to its scan input through its
 flops on the routed netlists.
 
@@ -217,7 +218,7 @@ Every macro (``fakeregfile_128x64``, ``fakeregfile_32x46``,
 only, which stands in at every corner with a 10% derate. Every path that
 starts or ends at a macro is therefore an estimate, as are the arcs of the
 Liberty views that cross one. Among them are the ``ib_*`` budget inside the
-unit, f10's worst setup path (list macro read data in ``u_quad1``) and the
+unit, f11's worst setup path (list macro read data in ``u_quad1``) and the
 slow and fast models of both levels. The macro power is the specification's
 estimate, so the power figure and the static drop are estimates too. The
 macros have an abstract only, and their cells in the GDS are empty.
@@ -241,7 +242,9 @@ Known weaknesses and open items
 * The Liberty writer leaves out exceptions with ``-through`` or ``-to``, so
   the unit's model can be tighter than the unit on paths that such
   exceptions relax.
-* The kit has one set of extraction rules, so there is one SPEF a level for
+* The sign-off's drc check covers a fifth of each die's windows, so the
+  rest of both GDS files has not been checked by the deck.
+* The PDK has one set of extraction rules, so there is one SPEF a level for
   every corner, and couplings are timed as capacitance to ground.
 
 Hand-off views
@@ -274,9 +277,11 @@ SDC of the functional and shift modes    ``handoff-sdc``       ``LEVEL_func.sdc`
 
 ``LEVEL`` is ``wiu_quad`` or ``wiu``. The GDS files are the ones that the
 flow streams for each level, which the sign-off's drc and lvs checks read
-at both levels. On the layouts q14 and t19, p7 found the partition's with
-no DRC error and LVS clean, and w8 found the unit's LVS clean with no DRC
-error beyond the markers that the kit's stock blocks also raise. The partition's LEF is the
+at both levels. On the layouts q15 and t20, p9 found the partition's with
+no DRC error and LVS clean, and w10 found the unit's LVS clean with no DRC
+error beyond the markers that the PDK's stock blocks also raise. The deck
+ran on a fifth of each die's 10 um windows (80 of 400 and 373 of 1,863),
+as the sign-off draws them. The partition's LEF is the
 abstract that the top was built with. Each Liberty view is written in a
 session of its own corner from the functional constraints without port
 drivers, and the unit's links the partition's view of the same corner.

@@ -144,9 +144,31 @@ w8    wiu          sign-off, whole run    +23.3        0          +3.8      --  
                    on t19                                                                            IR 0.92% / 0.61%
 f10   flat         t19 with q14           +22.9        0          +4.8      --             --        insertion 489 ps, skew
                                                                                                      48 ps; targets pass
+q15   wiu_quad     detailed route,        +22.9        0          +6.1      none left      0         route database and GDS
+                   release run at aa0a791                                                            equal to q14's
+t20   wiu          detailed route,        +30.5        0          +5.1      none left      0         route database and GDS
+                   release run at aa0a791                                                            equal to t19's
+p8    wiu_quad     sign-off, whole run    +23.7        0          +6.0      --             0         SIGNOFF PASS, 28 checks;
+                   on q15                                                                            figures equal p7's
+w9    wiu          sign-off, whole run    +23.3        0          +3.8      --             0         SIGNOFF PASS, 30 checks;
+                   on t20                                                                            figures equal w8's
+f11   flat         t20 with q15           +22.9        0          +4.8      --             --        summary equal to f10's;
+                                                                                                     targets pass
+p9    wiu_quad     sign-off, release run  +23.7        0          +6.0      --             0         SIGNOFF PASS, 29 checks
+                   on q15                                                                            (record included)
+w10   wiu          sign-off, release run  +23.3        0          +3.8      --             0         SIGNOFF PASS, 31 checks
+                   on t20 with p9                                                                    (levels, record)
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
-The signed-off state comes from one ``make signoff`` in a clean checkout
+Release 1.0 comes from one ``make release`` in a clean checkout of commit
+aa0a791 with ``build/`` linked to an empty folder (12,773 s). It rebuilt
+both levels (q15 and t20, whose route databases and GDS equal those of q14
+and t19), ran the whole runs p8 and w9, the own checks with flat run f11,
+the release runs p9 and w10 and the hand-off views. All four sign-off runs
+ended SIGNOFF PASS. ``release_1.0.rst`` records it, and
+``excerpts/release-1.0.txt`` holds the release runs' summary lines.
+
+Before it, the signed-off state came from one ``make signoff`` in a clean checkout
 of commit 1230c4e with ``build/`` linked to an empty folder. It took 6,218 s:
 both levels' flows (q14 and t19, the same layouts as q13 and t18), the
 partition's whole run p7 (SIGNOFF PASS), the top's whole run w8 (SIGNOFF
@@ -163,14 +185,14 @@ check 77 s, equivalence of both levels 33 s, and the sign-off's lock,
 design, bench, mutant and coverage checks 705 s beside them. The commit
 after it changes this paragraph only.
 
-Records: ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
+Records: ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
 w8). The flat runs f1 to f10 are recorded in the port budget record, and
-``flat_f8.rst`` and ``flat_f10.rst`` are summaries as ``make flat-record``
+``flat_f8.rst``, ``flat_f10.rst`` and ``flat_f11.rst`` are summaries as ``make flat-record``
 writes them. ``signoff.csv`` holds the figures that p7 and w8 recorded
 (``signoff run --record``), against which later runs are compared.
-``wiu_gds.png`` is the assembled unit from w8's GDS (``make
-wiu-gds-picture``), ``wiu_place.png`` t3's placement, ``wiu_quad_route.png``
+``wiu_gds.png`` is the assembled unit from w8's GDS, which is the same
+file as w10's (``make wiu-gds-picture``), ``wiu_place.png`` t3's placement, ``wiu_quad_route.png``
 q14's routed partition and ``wiu_route.png`` the routed top t19 (partitions
 as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports
 and flat timing.
