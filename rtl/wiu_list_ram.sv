@@ -1,5 +1,8 @@
+// Reconvergence list bank. Each port's clock is gated by that port's enable, so the macro is
+// clocked only in cycles in which it reads or writes; scan_en opens both gates for shift.
 module wiu_list_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [4:0]  read_addr,
   output logic [45:0] read_data,
@@ -9,9 +12,26 @@ module wiu_list_ram (
   input  logic [45:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  wiu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  wiu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_32x46 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_addr),

@@ -682,6 +682,7 @@ module wiu_quad_list (
   for (genvar m = 0; m < 4; m++) begin : g_ram
     wiu_list_ram u_ram (
       .clk          (clk),
+      .test_enable  (scan_en),
       .read_enable  (ram_read && engine_warp[3:2] == 2'(m)),
       .read_addr    ({engine_warp[1:0], current}),
       .read_data    (ram_read_data[m]),

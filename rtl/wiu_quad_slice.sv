@@ -95,6 +95,7 @@ module wiu_quad_slice #(
 
     wiu_rf_ram u_ram (
       .clk          (clk),
+      .test_enable  (scan_en),
       .read_enable  (read_enable[b]),
       .read_addr    (read_row[b]),
       .read_data    (bank_data[b]),

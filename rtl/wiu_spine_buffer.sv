@@ -237,6 +237,7 @@ module wiu_spine_buffer #(
 
   wiu_ib_ram u_ram (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (ib_op),

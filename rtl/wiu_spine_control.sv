@@ -74,6 +74,7 @@ module wiu_spine_control (
 
   wiu_warp_ram u_table (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (table_enable),
     .write_enable (table_write),
     .addr         (table_addr),
