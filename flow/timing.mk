@@ -121,3 +121,19 @@ budget-table: scripts/port_budgets.py $(BUDGET_SDC) $(BUDGET_CONFIG) rtl/wiu_qua
 
 budget-check: scripts/port_budgets.py $(BUDGET_SDC) $(BUDGET_CONFIG) rtl/wiu_quad.sv
 	$(PYTHON) scripts/port_budgets.py $(BUDGET_OPTIONS) --check
+
+# Memory clock arrivals against the mean register arrival and the registers on
+# either side of each memory, with the hold cells at the memories' inputs
+.PHONY: memory-clocks
+MEMORY_STAGE ?= route
+
+memory-clocks: $(LEVELS:%=build/%/reports/memory_clocks.txt)
+	@head -1 -q $^
+
+build/wiu_quad/reports/memory_clocks.txt: build/wiu_quad/$(MEMORY_STAGE).odb scripts/memory_clocks.tcl
+build/wiu/reports/memory_clocks.txt: build/wiu/$(MEMORY_STAGE).odb build/wiu_quad/views/wiu_quad_slow.lib scripts/memory_clocks.tcl
+
+$(LEVELS:%=build/%/reports/memory_clocks.txt): build/%/reports/memory_clocks.txt:
+	MEMORY_LEVEL=$* MEMORY_STAGE=$(MEMORY_STAGE) MEMORY_REPORT=$(abspath $@) \
+	  $(PNR) -exit scripts/memory_clocks.tcl > build/$*/logs/memory_clocks.log 2>&1 && test -s $@ || \
+	  { tail -20 build/$*/logs/memory_clocks.log; rm -f $@; exit 1; }
