@@ -264,3 +264,134 @@ by reading the design against its specification.
        for the other (tried in t16c).
      - the top's route stage (``reports/route.rpt``) and the sign-off's
        slack check
+
+Review of the memory clock gates
+--------------------------------
+
+This change puts a clock gate (``wiu_clock_gate``, the kit's
+``ICGx1_ASAP7_75t_L``) in front of every memory clock pin. In
+``wiu_rf_ram``, ``wiu_list_ram`` and ``wiu_ib_ram`` the read clock is
+enabled by ``read_enable`` and the write clock by ``write_enable``, and in
+``wiu_warp_ram`` the one clock is enabled by the chip enable. Every gate
+takes ``scan_en`` as its test enable, and ``ren_in``, ``wen_in`` and
+``ce_in`` still get the enables. That makes 72 gates in each partition and
+17 in the spine. We worked eight cases through it: the enable's setup at the
+gate, write hold at the macros, the list macro read path, clock tree
+balance, scan shift, reset, read data after gated cycles, and the gate's
+latch, drive and checks. The figures come from the kit's Liberty, the RTL,
+the flow's reports of the layouts built from the change (q16 and t21), the
+flat timing (f12), equivalence and own checks run on those layouts, and
+release 1.0's layouts (q15, t20, f11). Pins that the reports do not list were timed
+again on the routed netlists with their extracted parasitics, in the
+functional mode at the slow and fast corners. The four wrappers were also
+simulated with a directed test (``make memory-gates``). The sign-off runs p10 and w11 on q16 and t21 came
+after the review and are recorded in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering run
+   * - C6
+     - low
+     - With the enables of all 89 memory gates tied high in a copy of the
+       RTL, so that every macro is clocked in every cycle as in release 1.0,
+       the locked bench passed all 12 of its tests. The equivalence check
+       proves the netlist equal to that same RTL, so no check of the
+       project could tell a gate that never closes. The saving would be
+       lost unnoticed (the partition's workload power is 123.7 mW in p10
+       against 328.6 mW in p9).
+     - A directed test of the four wrappers checks that a read returns the
+       written word, that read data hold through gated cycles, that a write
+       with its enable low leaves the array, that ``scan_en`` opens both
+       gates, and that a gated clock never rises with its enable and
+       ``scan_en`` low or between edges of ``clk``. It is part of
+       ``make checks``, and it fails on a wrapper whose gate enable is tied
+       high.
+     - ``make memory-gates``
+
+These cases were worked and held:
+
+* Enable setup at the gate. The gate's clock pin comes 62.4 to 70.6 ps
+  before the macro's clock pin at the slow corner, because of the gate and
+  the buffer after it, and ENA needs up to 54.8 ps of setup where
+  ``wen_in`` needs 50 ps. An enable therefore loses about 72 ps. The
+  deepest enable is the register file's write enable, 17 cells from
+  ``u_write.arrived_reg`` through the pending lookup. It keeps 62.1 ps at
+  ``u_slice0.g_bank[6]``, against 55.9 ps at ``wen_in`` in q15, where the
+  same loss would have left -16.5 ps. The other enables start at registers
+  a few gates back and keep 372.9 ps (list read), 124.8 ps (list write),
+  176.3 ps (register file read), 237.1 ps (buffer write) and 428.6 ps
+  (warp table). The buffer read enable comes from ``ib_free`` across the
+  hop and keeps 66.7 ps.
+* Write hold at the macros. At the fast corner the gate and its buffer add
+  28.8 to 31.2 ps. Left unbalanced, they would take the worst write hold of
+  q15 (8.2 ps, a list ``waddr_in``) and t20 (2.8 ps, a buffer ``waddr_in``)
+  to about -23 ps and -29 ps. The tree builder starts each gated branch that
+  much earlier, and the worst write hold is now 10.8 ps in the partition
+  and 6.6 ps at the top (warp table ``wd_in``). Hold repair placed 7,081
+  cells in the partition (6,317 in q15) and 5,362 at the top (5,659 in
+  t20).
+* List macro read path. List macro 3's read gate hangs on a leaf at
+  209.7 ps, and with the gate (32.2 ps) and its buffer (34.5 ps) the read
+  clock reaches the macro at 278.3 ps. That is 12.7 ps earlier than in q15
+  and 41.7 ps after the capturing register (``entry_before``), and the path
+  keeps +24.2 ps (+22.9 ps in q15). Had the gate taken the macro pin's old
+  place in the tree, the pin would come about 67 ps later and q15's path
+  would miss by about 47 ps. The read clock should arrive no later than
+  the capturing register, which would give about +66 ps, but the path
+  holds without it.
+* Clock tree balance. Each gate drives one BUFx12f (72 of 72 in the
+  partition, 17 of 17 at the top), which drives the macro pin with 25 to
+  30 ps of slew. The memory clock pins lie -14.5 to +19.7 ps about the
+  partition's mean register arrival of 281.6 ps (q15, -17.2 to +10.3 ps
+  about 303.5 ps) and -11.1 to +6.3 ps about the spine's mean at the top
+  (t20, -12.0 to +3.3 ps). The partition's tree came out 21.9 ps shorter,
+  and in flat run f12 the partitions' mean arrival
+  lies 5.0 to 12.1 ps before the spine's, within its 30 ps.
+* Scan shift. ``scan_en`` opens every gate, so in shift the macros are
+  clocked in every cycle as before the change, and ``ren_in`` and
+  ``wen_in`` still decide whether they read or write. Macro outputs reach
+  no chain while ``scan_en`` is high, and the scan shift simulation of both
+  routed netlists passes.
+* Reset. Every memory enable is qualified by a register that resets (the list
+  engine's state, the collectors' requests, ``queue_valid`` and
+  ``arrived``, the buffer's ``ready`` and ``intake_valid``,
+  ``access_start``), so it is low from the first reset edge on. Before
+  that edge an unknown enable gives an unknown gated clock in simulation,
+  and in silicon a macro may be clocked, as it was in every cycle before
+  the change. Nothing is taken from a macro before it has been written
+  (Rohtak-WIU interface, Clocks and resets), and the four-state check of
+  both levels passes.
+* Read data after gated cycles. The list engine takes the macro output only
+  in the cycle after its read, and the register file's operands are taken
+  only where ``operand_arrive``, the registered grant, marks that cycle.
+  The staging takes ``ib_op`` only with ``ib_valid``, the registered read
+  enable. Its ``check`` register loads ``ib_op`` in every cycle while a
+  warp's entries are empty, and the refill loads it again. The warp table's
+  data are taken in the cycle after the access. No logic needs read data
+  later than the cycle after the read, so holding them changes nothing.
+* The gate itself. The latch holds the enable while ``clk`` is high, and
+  the directed test fails on a gate model without its latch. At the fast
+  corner ENA needs 24 to 30 ps of setup and -13 to -16 ps of hold, and the
+  enables keep at least 115.3 ps (partition) and 83.2 ps (top) of hold. An
+  ICGx1 alone on a macro's 25 fF clock pin would give 152 ps of delay and
+  314 ps of slew at the slow corner, over the macro's 227 ps limit, so the
+  buffer after each gate is needed. The gates are kept out of sizing, so
+  no later repair would mend that.
+* Separate read and write clocks. The two clocks of one macro now arrive
+  up to 21.0 ps apart (``u_slice1.g_bank[6]``). No row is read in the
+  cycle in which it is written (Rohtak-WIU interface, Register file and
+  banks, and likewise the buffer's pointers and the list engine's states),
+  so the order of the two edges does not matter.
+* Equivalence and gating checks. Both routed netlists are proved equal to
+  the RTL, and a copy of the partition's netlist with one list read gate's
+  ENA tied high is found not equivalent at that macro's ``rclk``. At the
+  top the control rule is off, so the spine gates' freedom from glitches
+  rests on the timer's gating checks. Those are part of the route stage's
+  timing, which ends at +20.0 ps of setup and +6.8 ps of hold in the
+  partition and +23.2 ps and +9.5 ps at the top.

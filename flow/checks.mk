@@ -1,4 +1,4 @@
-# Scan shift through every chain and control outputs after reset, in simulation.
+# Scan shift through every chain, control outputs after reset and the memory wrappers, in simulation.
 # Each run leaves its summary in build/checks/.../summary.txt.
 
 CHECK_SIM ?= tools/simulate.sh
@@ -7,9 +7,9 @@ CHECK_RUN = SIM=$(SIM) $(PYTHON)
 CHECK_OPTIONS = --simulator $(CHECK_SIM) --threads $(CHECK_THREADS)
 
 .PHONY: checks scan-shift $(LEVELS:%=scan-shift-%) xcheck $(LEVELS:%=xcheck-%) \
-  xcheck-synth $(LEVELS:%=xcheck-synth-%)
+  xcheck-synth $(LEVELS:%=xcheck-synth-%) memory-gates
 
-checks: scan-shift xcheck
+checks: scan-shift xcheck memory-gates
 
 # Scan shift on the stitched netlists. At the top, SCAN_PARTITION = box puts
 # wires in place of the partitions, so only the top's own stitching is simulated.
@@ -39,3 +39,7 @@ xcheck-synth-wiu_quad:
 xcheck-synth-wiu:
 	$(CHECK_RUN) scripts/xcheck.py wiu --netlist $(BUILD)/wiu/synth/synth.v \
 	  --partition $(BUILD)/wiu_quad/synth/synth.v $(CHECK_OPTIONS)
+
+# The four memory wrappers with their clock gates, on the RTL and the macro models
+memory-gates:
+	SIM=$(SIM) $(CHECK_SIM) tests/memory_gate.f memory_gate_tb
