@@ -89,7 +89,8 @@ Wrapper              Macro                    Count Use
 ``wiu_list_ram``     ``fakeregfile_32x46``    4     list entries 3 to 8
 ``wiu_ib_ram``       ``fakeregfile_64x64``    8     instruction buffers (spine)
 ``wiu_warp_ram``     ``fakeram7_64x28``       1     warp table (spine)
-``wiu_clock_gate``   ICG                            test enable on ``scan_en``
+``wiu_clock_gate``   ICG                            clock gates, one on each memory
+                                                    clock, test enable on ``scan_en``
 ``wiu_sync``         two flops                      clock domain crossings
 ==================== ======================== ===== ===============================
 
@@ -331,7 +332,8 @@ total, before control state                        15,080
 
 Control state, the list controller's walk registers, the pipeline's valid
 and warp fields and the reset stages add about 2,000 more. Synthesis gives
-17,053 registers and 72,762 cells for the partition (p7). Before the freeze
+17,053 registers and 72,762 cells for the partition (p7), and 73,822 cells
+once the memory clock gates were added (p10). Before the freeze
 we planned on five collectors, 75,000 cells and about 12,000 um2 of cells
 (17,000 scan flops at 0.36 um2 for ``SDFHx1`` and 58,000 other cells at
 0.10 um2). The freeze's three collectors gave 12,671 um2 of cells in the
@@ -353,8 +355,8 @@ area, over the core area. At the specification's starting utilization of
 partition's pin and grid margin. The outline of 194.40 um square (37,791
 um2) was fixed at RTL freeze and is now the partition's area goal. Each
 extra 1,000 um2 of cells would widen the side by about 4.3 um. After
-repair, clock tree and routing the partition holds 14,657 um2 of cells,
-66.6% of the core (p7).
+repair, clock tree and routing the partition holds 14,682 um2 of cells,
+67.3% of the core (p10).
 
 The unit is 220.752 x 806.016 um. The four partitions take 4 x 194.40 =
 777.60 um of its height, the three channels between them 8.16 to 8.35 um
@@ -406,9 +408,47 @@ skew. The top's tree aims at 40 ps and has the spine's registers and
 memories and the four partition clock pins as sinks. Each partition pin is
 balanced with the clock latency of the partition's timing view, so that
 the partition's registers come out close to the spine's mean arrival. The
-spine's memories stay on the register tree, because hung on register
-leaves after the tree was built they came out later than the registers and
-needed more hold buffers.
+spine's memories stay on the register tree behind their gates, because hung
+on register leaves after the tree was built they came out later than the
+registers and needed more hold buffers.
+
+Every memory clock is gated by the enable of its port. Each register-file,
+list and instruction-buffer macro takes ``rclk`` through a gate enabled by
+its read enable and ``wclk`` through a gate enabled by its write enable, and
+the warp table takes ``clk`` through a gate on its chip enable. That makes
+72 gates in each partition and 17 in the spine. The gates sit in the memory
+wrappers, and ``scan_en`` opens them in shift as it opens every other gate.
+The enables still drive the macros' own enable pins, so a macro reads and
+writes in the same cycles as before, and its read data holds through the
+cycles in which its read clock is gated. We gate the memory clocks because
+the macros' Liberty charges 1.345 pJ on every edge of a clock pin, enabled
+or not. Free-running, the memory clocks of a partition drew 227.6 mW on the
+workload, far more than all its standard cells together.
+
+The memory clock pins are sinks of the register tree behind their gates,
+and the tree builder balances them to the registers' target. We keep that
+on purpose. Two other placements were laid out and are not used. With the
+gate driving the macro pin alone, without the builder's buffer behind it,
+the macro clocks came out up to 19 ps later. With each gate hung one tree
+level higher they came out earlier and the partition needed 1,293 fewer
+hold cells, but its writeback inputs then missed setup by 22.9 ps at global
+route (``runs/power_1.1.rst``). The measured arrivals at the slow corner,
+in the flow's own timing of the routed layouts, are:
+
+=================================== ===== ================= ======
+Memory clock pins                   Pins  Against the mean  Layout
+                                          register arrival
+=================================== ===== ================= ======
+partition, register files and lists 72    -14.5 to +19.7 ps q16
+spine, instruction buffers, table   17    -13.7 to +26.9 ps t21
+=================================== ===== ================= ======
+
+``make memory-clocks`` lists every pin with the registers on either side.
+The gate and the builder's buffer behind it make a memory's branch later
+than the registers that launch its write data, which often sit behind
+gates of their own. The hold repair therefore puts more cells in front of
+the memories than before, 719 against 293 in the partition and 1,112
+against 611 in the spine.
 
 Port budgets count from the mean clock arrival at the registers, so
 insertion delay cancels between the levels. That holds only while the top's
@@ -416,25 +456,25 @@ tree keeps each partition's mean register arrival close to the spine's. The
 hop also needs its two ends close, because the buffer macros drive the
 staging registers with no register in between.
 
-The measured figures are at the slow corner, from flat run f10 and the
-partition's run p7:
+The measured figures are at the slow corner, from flat run f12 and the
+partition's run p10:
 
 ======================================================= ========= =========== =======================
 Item                                                    Budget    Limit       Measured
 ======================================================= ========= =========== =======================
-insertion delay, top (to the partition pins)            300 ps                about 145 ps
-insertion delay, partition (mean register arrival)      300 ps                284.0 ps
-insertion delay, total (latest register)                600 ps    650 ps      488.7 ps
-skew inside the partition                               60 ps                 34.7 ps
-skew across the hierarchy                               120 ps    120 ps      48.3 ps
-partition mean register arrival against the spine's     30 ps                 -4.5 to +6.5 ps
+insertion delay, top (to the partition pins)            300 ps                about 170 ps
+insertion delay, partition (mean register arrival)      300 ps                261.8 ps
+insertion delay, total (latest register)                600 ps    650 ps      490.1 ps
+skew inside the partition                               60 ps                 43.4 ps
+skew across the hierarchy                               120 ps    120 ps      51.1 ps
+partition mean register arrival against the spine's     30 ps                 -12.1 to -5.0 ps
 hop ends (buffer leaf against the staging registers)    40 ps                 not measured alone
 ======================================================= ========= =========== =======================
 
-The top's share is the spine's mean arrival (425.6 ps) less the partition's
-own mean. The hop's two ends are judged by the slack of the refill inputs instead,
-which is at least 199.5 ps for setup and 43.6 ps for hold in every instance
-(Partition port budgets, section After the rebudget).
+The top's share is the spine's mean arrival (431.1 ps) less the partition's
+own mean. The hop's two ends are judged by the slack of the refill inputs
+instead, which is at least 130.7 ps for setup and 61.3 ps for hold in every
+instance in f12.
 
 Port budgets
 ------------
@@ -559,6 +599,19 @@ The analysis takes macro power from the specification's estimate, which is
 the ``fakeram7_64x28``. That gives 32 x 2 + 4 x 1.5 = 70 mW per partition and
 8 x 1.5 + 1 = 13 mW in the spine.
 
+Power
+-----
+
+On the workload run a partition draws 123.7 mW (p10) and the unit 531.7 mW
+(w11), against targets of 165 mW and 700 mW. The locked memory estimates
+above are 70 of the partition's milliwatts. Of the rest, the memories'
+Liberty accounts for 29.6 mW, the flops for 10.0 mW, the clock tree for
+5.4 mW and the other cells for 8.7 mW. The register-file banks read in 17%
+of cycles and write in 7%, and with their clocks gated they are clocked in
+exactly those cycles. Before the memory clocks were gated, a partition drew
+328.6 mW and the unit 1,392 mW (p9, w10). Every figure here rests on the
+memories' stand-in models and is an estimate.
+
 Scan and threshold voltage
 --------------------------
 
@@ -571,5 +624,5 @@ the floorplan, and the chains are stitched by location after global
 placement.
 
 Cells are LVT. SLVT is used on critical paths, up to the specification's
-limit of 25% of all cells. The routed partition has 12.3% SLVT cells and the
-top 0.9% (f10).
+limit of 25% of all cells. The routed partition has 8.6% SLVT cells and the
+top 0.4% (q16, t21).

@@ -4,9 +4,9 @@ source [file dirname [info script]]/setup.tcl
 open_top {slow fast} place
 
 # The tree is priced as routed on M5 and above rather than by the kit's mix.
-# The spine memories stay on the register tree. Taken off it and hung on
-# register leaves after, they came out later than the registers and needed
-# more hold buffers at their inputs.
+# The spine memories stay on the register tree, each clock pin behind its
+# gate. Taken off it and hung on register leaves after, they came out later
+# than the registers and needed more hold buffers at their inputs.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $design(clock_root) -buf_list $design(clock_buffers) -max_skew $design(clock_skew)
 
