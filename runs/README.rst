@@ -158,7 +158,31 @@ p9    wiu_quad     sign-off, release run  +23.7        0          +6.0      --  
                    on q15                                                                            (record included)
 w10   wiu          sign-off, release run  +23.3        0          +3.8      --             0         SIGNOFF PASS, 31 checks
                    on t20 with p9                                                                    (levels, record)
+q16   wiu_quad     detailed route, memory +20.0        0          +6.8      none left      0         7,081 hold cells, 67%;
+                   clocks gated (12ec8b3)                                                            memory clocks -14.5 to
+                                                                                                     +19.7 ps of the mean
+q16x  wiu_quad     global route (q16,     -22.9        -34.6      +8.6      none left      --        5,788 hold cells; not
+                   gates one tree level                                                              used
+                   higher)
+t21   wiu          detailed route (q16's  +23.2        0          +9.5      none left      0         5,362 hold cells; memory
+                   views, memory clocks                                                              clocks -13.7 to +26.9 ps
+                   gated)                                                                            of the mean
+f12   flat         t21 with q16           +21.6        0          +3.3      --             --        insertion 490 ps, skew
+                                                                                                     51 ps; targets pass
+p10   wiu_quad     sign-off, whole run    +19.8        0          +6.6      --             0         SIGNOFF PASS, 28 checks;
+                   on q16                                                                            123.7 mW; IR 0.59% /
+                                                                                                     0.58%
+w11   wiu          sign-off, whole run    +13.5        0          +7.3      --             0         SIGNOFF PASS, 30 checks;
+                   on t21 with p10                                                                   531.7 mW; IR 0.79% /
+                                                                                                     0.49%
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
+
+Release 1.1 gates every memory clock (commit 12ec8b3). Layouts q16 and t21
+were signed off by the whole runs p10 and w11, both SIGNOFF PASS, whose
+figures ``signoff.csv`` holds, and flat run f12 passed with the other own
+checks. q16x was a scratch layout of another clock placement, not used.
+``power_1.1.rst`` records the power before and after, the memories'
+clock activity and their clock arrivals and hold cells at both levels.
 
 Release 1.0 comes from one ``make release`` in a clean checkout of commit
 aa0a791 with ``build/`` linked to an empty folder (12,773 s). It rebuilt
@@ -185,11 +209,11 @@ check 77 s, equivalence of both levels 33 s, and the sign-off's lock,
 design, bench, mutant and coverage checks 705 s beside them. The commit
 after it changes this paragraph only.
 
-Records: ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
+Records: ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
 w8). The flat runs f1 to f10 are recorded in the port budget record, and
-``flat_f8.rst``, ``flat_f10.rst`` and ``flat_f11.rst`` are summaries as ``make flat-record``
-writes them. ``signoff.csv`` holds the figures that p7 and w8 recorded
+``flat_f8.rst``, ``flat_f10.rst``, ``flat_f11.rst`` and ``flat_f12.rst`` are summaries as ``make flat-record``
+writes them. ``signoff.csv`` holds the figures that p10 and w11 recorded
 (``signoff run --record``), against which later runs are compared.
 ``wiu_gds.png`` is the assembled unit from w8's GDS, which is the same
 file as w10's (``make wiu-gds-picture``), ``wiu_place.png`` t3's placement, ``wiu_quad_route.png``

@@ -1,7 +1,7 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is commit aa0a791, tagged ``v1.0``. We cloned it into a fresh
+Release 1.0 is commit aa0a791. We cloned it into a fresh
 folder, linked ``build/`` to an empty folder and ran ``make -j 2 release``.
 The target runs ``make signoff``, keeps both whole runs' reports, runs both
 levels again with ``signoff run --release`` (partition first, so that the
