@@ -10,10 +10,10 @@ power, clock, reset, time and test it, and how every view is rebuilt. Its
 ports and registers are described in the Rohtak-WIU interface, and its
 derivations in the Rohtak-WIU design plan.
 
-Unless a figure names another run, it comes from the release 1.0 run at
-commit aa0a791: flat run f11 (layouts t20 and q15, recorded in
-``runs/flat_f11.rst``), the release sign-off runs p9 and w10, or the views
-that ``make handoff`` wrote in that run.
+Unless a figure names another run, it comes from the release 1.1 design:
+flat run f12 (layouts t21 and q16, recorded in ``runs/flat_f12.rst``), the
+whole sign-off runs p10 and w11, or the views that ``make handoff`` wrote
+from those layouts. The release run's own record is ``runs/release_1.1.rst``.
 
 Pins
 ----
@@ -65,13 +65,15 @@ shared between the levels:
 ========= ======= ========================================= ======
 Level     Share   Measured, VDD and VSS                     Run
 ========= ======= ========================================= ======
-partition 1.0%    0.68% and 0.79% at clock buffers          p9
-top       2.0%    0.92% and 0.61% at the spine's warp table w10
+partition 1.0%    0.59% and 0.58%                           p10
+top       2.0%    0.79% and 0.49%                           w11
 ========= ======= ========================================= ======
 
 Both levels meet their shares, so the unit meets the 3% with bumps at these
-sites. The sign-off run w10 took 1,392 mW for the unit on the workload run,
-each partition at p9's 328.6 mW.
+sites. The sign-off run w11 took 531.7 mW for the unit on the workload run,
+each partition at p10's 123.7 mW (release 1.0: 1,392 mW and 328.6 mW). Each
+memory is clocked only in the cycles in which it reads or writes. The
+figures rest on the memories' stand-in models and are estimates.
 
 Clocks
 ------
@@ -86,39 +88,37 @@ balance its own clock against it. Skew is the spread between the earliest
 and the latest register arrival over both levels.
 
 =========================================== ============ ============ ============
-``clk`` in flat run f11                     Slow         Typical      Fast
+``clk`` in flat run f12                     Slow         Typical      Fast
 =========================================== ============ ============ ============
-mean arrival, spine registers               425.6 ps     319.5 ps     259.3 ps
-mean arrival, partitions against the spine  -4.5 to      -4.2 to      -3.2 to
-                                            +6.5 ps      +9.8 ps      +12.0 ps
-insertion (latest register)                 488.7 ps     374.5 ps     310.9 ps
-skew over both levels                       48.3 ps      45.0 ps      43.9 ps
+mean arrival, spine registers               431.1 ps     323.9 ps     263.4 ps
+mean arrival, partitions against the spine  -12.1 to     -5.9 to      -1.4 to
+                                            -5.0 ps      +1.0 ps      +5.3 ps
+insertion (latest register)                 490.1 ps     375.3 ps     311.1 ps
+skew over both levels                       51.1 ps      43.5 ps      39.9 ps
 =========================================== ============ ============ ============
 
 The specification allows 650 ps of insertion and 120 ps of skew. The
 unit's Liberty gives the same tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs. At the sharpest input edge these are 390.5
-and 456.9 ps for ``clk`` and 41.6 and 47.5 ps for ``cfg_clk`` at the slow
-corner, and 238.6 and 291.9 ps and 25.5 and 29.6 ps at the fast corner.
+``max_clock_tree_path`` arcs. At the sharpest input edge these are 383.4
+and 455.8 ps for ``clk`` and 42.3 and 47.5 ps for ``cfg_clk`` at the slow
+corner, and 240.9 and 291.2 ps and 26.1 and 29.6 ps at the fast corner.
 
-Release run
-~~~~~~~~~~~
+Change from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run rebuilt the same layouts as the earlier signed-off commit
-1230c4e (its route databases and GDS have the same SHA-256), so its figures
-equal those of f10, p7 and w8:
+Release 1.1 gates every memory clock, which changed both trees:
 
-=========================================== ========= ====================
-Figure, slow corner                         f10       Release run f11
-=========================================== ========= ====================
-``clk`` mean arrival, spine registers       425.6 ps  425.6 ps
-``clk`` insertion                           488.7 ps  488.7 ps
-``clk`` skew over both levels               48.3 ps   48.3 ps
-worst setup and hold slack, flat            +22.9 ps, +22.9 ps, +4.8 ps
-                                            +4.8 ps
-static drop, top and partition (VDD)        0.92%,    0.92%, 0.68%
-                                            0.68%     (w10, p9)
-=========================================== ========= ====================
+=========================================== ========= ==========
+Figure, slow corner                         f11 (1.0) f12 (1.1)
+=========================================== ========= ==========
+``clk`` mean arrival, spine registers       425.6 ps  431.1 ps
+``clk`` insertion                           488.7 ps  490.1 ps
+``clk`` skew over both levels               48.3 ps   51.1 ps
+worst setup slack, flat                     +22.9 ps  +21.6 ps
+worst hold slack, flat                      +4.8 ps   +3.3 ps
+static drop, top and partition (VDD)        0.92%,    0.79%,
+                                            0.68%     0.59%
+=========================================== ========= ==========
 
 Resets
 ------
@@ -206,7 +206,7 @@ Unit ports             Chains                 Clock       Chains Flops each
 
 The longest chain shifts in about 10.7 us at 100 MHz. Each flop feeds the
 next from its inverting output, so a chain inverts its data at every
-stage. The chain order is in the ``*_scan_chains.txt`` views. In the release run every
+stage. The chain order is in the ``*_scan_chains.txt`` views. On q16 and t21 every
 chain was traced from its scan output back to its scan input through its
 flops on the routed netlists.
 
@@ -218,7 +218,7 @@ Every macro (``fakeregfile_128x64``, ``fakeregfile_32x46``,
 only, which stands in at every corner with a 10% derate. Every path that
 starts or ends at a macro is therefore an estimate, as are the arcs of the
 Liberty views that cross one. Among them are the ``ib_*`` budget inside the
-unit, f11's worst setup path (list macro read data in ``u_quad1``) and the
+unit, the list macro read path, which was the worst setup path of release 1.0, and the
 slow and fast models of both levels. The macro power is the specification's
 estimate, so the power figure and the static drop are estimates too. The
 macros have an abstract only, and their cells in the GDS are empty.
@@ -226,7 +226,7 @@ macros have an abstract only, and their cells in the GDS are empty.
 Known weaknesses and open items
 -------------------------------
 
-* The top's hold repair still inserts 5,659 delay cells (t18), about a
+* The top's hold repair still inserts 5,362 delay cells (t21), about a
   third of the top's own cells. They sit on the intake registers, the
   buffer macros' write ports, the dispatch outputs and the partitions'
   writeback inputs, whose ports have a minimum delay of 0 against the mean
@@ -277,8 +277,8 @@ SDC of the functional and shift modes    ``handoff-sdc``       ``LEVEL_func.sdc`
 
 ``LEVEL`` is ``wiu_quad`` or ``wiu``. The GDS files are the ones that the
 flow streams for each level, which the sign-off's drc and lvs checks read
-at both levels. On the layouts q15 and t20, p9 found the partition's with
-no DRC error and LVS clean, and w10 found the unit's LVS clean with no DRC
+at both levels. On the layouts q16 and t21, p10 found the partition's with
+no DRC error and LVS clean, and w11 found the unit's LVS clean with no DRC
 error beyond the markers that the PDK's stock blocks also raise. The deck
 ran on a fifth of each die's 10 um windows (80 of 400 and 373 of 1,863),
 as the sign-off draws them. The partition's LEF is the
