@@ -86,16 +86,12 @@ signoff-wiu: $(BUILD)/wiu/final.gds $(BUILD)/wiu/synth/synth.v | signoff-wiu_qua
 own-checks: | signoff-wiu
 	$(MAKE) --no-print-directory -k SCAN_STAGE=route checks flat-timing targets
 
-# Release: the whole sign-off with the own checks, then both levels again under the release bars
-# (nothing may be open), partition first, into build/signoff/LEVEL, then the hand-off views. The
-# whole runs' reports are kept under build/signoff-whole first, since a run empties its folder.
+# Release: both levels to GDS, the sign-off of each under the release bars (nothing may be open, and
+# the main figures must lie within 2% of runs/signoff.csv, which the last whole runs recorded), the
+# own checks, then the hand-off views.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff
-	rm -rf $(BUILD)/signoff-whole && mkdir -p $(BUILD)/signoff-whole
-	for level in $(LEVELS); do cp $(BUILD)/signoff/$$level/report.json $(BUILD)/signoff-whole/$$level.json || exit 1; done
-	$(SIGNOFF) run -j $(SIGNOFF_WHOLE_CORES) signoff/wiu_quad.toml --release
-	$(SIGNOFF) run -j $(SIGNOFF_WHOLE_CORES) signoff/wiu.toml --release
+	$(MAKE) --no-print-directory signoff SIGNOFF_WHOLE_OPTIONS=--release
 	$(MAKE) --no-print-directory handoff
 
 # Equivalence of the last netlist that the flow wrote with the RTL
