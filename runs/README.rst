@@ -217,6 +217,6 @@ writes them. ``signoff.csv`` holds the figures that p10 and w11 recorded
 (``signoff run --record``), against which later runs are compared.
 ``wiu_gds.png`` is the assembled unit from w8's GDS, which is the same
 file as w10's (``make wiu-gds-picture``), ``wiu_place.png`` t3's placement, ``wiu_quad_route.png``
-q14's routed partition and ``wiu_route.png`` the routed top t19 (partitions
+q16's routed partition and ``wiu_route.png`` the routed top t21 (partitions
 as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports
 and flat timing.
