@@ -215,8 +215,8 @@ w8). The flat runs f1 to f10 are recorded in the port budget record, and
 ``flat_f8.rst``, ``flat_f10.rst``, ``flat_f11.rst`` and ``flat_f12.rst`` are summaries as ``make flat-record``
 writes them. ``signoff.csv`` holds the figures that p10 and w11 recorded
 (``signoff run --record``), against which later runs are compared.
-``wiu_gds.png`` is the assembled unit from w8's GDS, which is the same
-file as w10's (``make wiu-gds-picture``), ``wiu_place.png`` t3's placement, ``wiu_quad_route.png``
+``wiu_gds.png`` is the assembled unit from w11's GDS
+(``make wiu-gds-picture``), ``wiu_place.png`` t3's placement, ``wiu_quad_route.png``
 q16's routed partition and ``wiu_route.png`` the routed top t21 (partitions
 as abstracts). ``excerpts/`` holds short excerpts of the sign-off reports
 and flat timing.
