@@ -175,6 +175,16 @@ p10   wiu_quad     sign-off, whole run    +19.8        0          +6.6      --  
 w11   wiu          sign-off, whole run    +13.5        0          +7.3      --             0         SIGNOFF PASS, 30 checks;
                    on t21 with p10                                                                   531.7 mW; IR 0.79% /
                                                                                                      0.49%
+q17   wiu_quad     detailed route,        +20.0        0          +6.8      none left      0         route database and GDS
+                   release run at 1d34469                                                            equal to q16's
+t22   wiu          detailed route,        +23.2        0          +9.5      none left      0         route database equal to
+                   release run at 1d34469                                                            t21's
+p11   wiu_quad     sign-off, release run  +19.8        0          +6.6      --             0         SIGNOFF PASS, 29 checks
+                   on q17                                                                            (record included)
+w12   wiu          sign-off, release run  +13.5        0          +7.3      --             0         SIGNOFF PASS, 31 checks
+                   on t22 with p11                                                                   (levels, record)
+f13   flat         t22 with q17           +21.6        0          +3.3      --             --        equal to f12; targets
+                                                                                                     pass
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 Release 1.1 gates every memory clock (commit 12ec8b3). Layouts q16 and t21
@@ -209,7 +219,7 @@ check 77 s, equivalence of both levels 33 s, and the sign-off's lock,
 design, bench, mutant and coverage checks 705 s beside them. The commit
 after it changes this paragraph only.
 
-Records: ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
+Records: ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
 w8). The flat runs f1 to f10 are recorded in the port budget record, and
 ``flat_f8.rst``, ``flat_f10.rst``, ``flat_f11.rst`` and ``flat_f12.rst`` are summaries as ``make flat-record``
