@@ -10,9 +10,10 @@ stages=${4:-}
 root=$(cd "$(dirname "$0")/.." && pwd -P)
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 
+top=$level
 case $level in
   wiu_quad) macros="fakeregfile_128x64 fakeregfile_32x46"; clocks="['clk']"; boxes=""; control="" ;;
-  wiu) macros="fakeregfile_64x64 fakeram7_64x28"; clocks="['clk', 'cfg_clk']"; boxes="--blackbox wiu_quad"
+  wiu|wiu_eco) top=wiu; macros="fakeregfile_64x64 fakeram7_64x28"; clocks="['clk', 'cfg_clk']"; boxes="--blackbox wiu_quad"
        # With two clocks eqcheck cannot judge pulses at the crossings, which the crossing check covers.
        control="control_rule: off" ;;
   *) echo "equiv.sh: unknown level $level" >&2; exit 2 ;;
@@ -44,7 +45,7 @@ mapfile -t sources < <(python3 -c "import json,sys; [print(f) for f in json.load
 sources=("${sources[@]/#/$root/}")
 
 # Scan outputs are rewired by layout and carry no function, so both sides lose them.
-gatesyn ref --top "$level" "${lib_flags[@]}" $boxes --remove-port scan_out \
+gatesyn ref --top "$top" "${lib_flags[@]}" $boxes --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 python3 - "$netlist" "$work/in/net.v" <<'EOF'
 import re, sys
@@ -66,8 +67,8 @@ cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$level'
-verilog_design2_top: '$level'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free

@@ -3,9 +3,11 @@
 
 lassign $argv level out_dir threads
 set overrides [lrange $argv 3 end]
-if {$level ni {wiu_quad wiu}} {
-  error "synth.tcl: level must be wiu_quad or wiu, not '$level'"
+if {$level ni {wiu_quad wiu wiu_eco}} {
+  error "synth.tcl: level must be wiu_quad, wiu or wiu_eco, not '$level'"
 }
+# The ECO level is the unit top built from its patched sources.
+set top [expr {$level eq "wiu_eco" ? "wiu" : $level}]
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out_dir
@@ -20,7 +22,7 @@ foreach vt {LVT SLVT} {
     }
   }
 }
-if {$level eq "wiu_quad"} {
+if {$top eq "wiu_quad"} {
   set macros {fakeregfile_128x64 fakeregfile_32x46}
 } else {
   set macros {fakeregfile_64x64 fakeram7_64x28}
@@ -46,7 +48,7 @@ foreach name [regexp -all -inline {"[^"]+"} $quoted] {
 foreach override $overrides {
   read_rtl -parameter $override
 }
-if {$level eq "wiu"} {
+if {$top eq "wiu"} {
   # The partition is a hardened block. Its timing view, once the partition's
   # flow has written one, replaces the black box's guessed port times.
   read_rtl -blackbox wiu_quad
@@ -54,26 +56,26 @@ if {$level eq "wiu"} {
     read_liberty $::env(WIU_QUAD_LIB)
   }
 }
-read_rtl -top $level {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 
 # Registers keep their names and polarity for the equivalence and RTL checks.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
-if {$level eq "wiu_quad"} {
+if {$top eq "wiu_quad"} {
   set_reset_inputs rst_n
 }
 
 # Slices and spine sections keep their hierarchy, so that every cell name
 # starts with its instance path and the floorplan can find them by query.
-if {$level eq "wiu_quad"} {
+if {$top eq "wiu_quad"} {
   set_keep_hierarchy wiu_quad_slice
 } else {
   set_keep_hierarchy wiu_spine_section
 }
 
 set ::WIU_MODE func
-read_sdc -read_dir /opt/signoff $root/constraints/$level.sdc
+read_sdc -read_dir /opt/signoff $root/constraints/$top.sdc
 
 synthesize -stages $out_dir/stages
 
