@@ -240,9 +240,9 @@ the acknowledge rises until the request falls.
 ============ ============== ====== ===============================================================
 Address      Register       Access Contents
 ============ ============== ====== ===============================================================
-0x00         ID             R      0x57495501
+0x00         ID             R      0x57495502 (0x57495501 in release 1.1)
 0x01         STATUS         R/W1C  sticky error bits, written 1 to clear, see below
-0x02         STATUS2        R/W1C  [0] launch of a warp that is not idle, [1] launch with an empty mask
+0x02         STATUS2        R/W1C  sticky launch errors, written 1 to clear, see below
 0x03         LAUNCH         W      [5:0] warp, [15:8] thread mask, [19:16] workgroup; reads 0
 0x10 + g     WG_COUNT[g]    R/W    [6:0] warp count of workgroup g (0 to 15). A write also clears
                                    its arrival and exit counts
@@ -269,6 +269,24 @@ Bits       Set when
 [19+4q]    quadrant ``q`` got a launch for a warp whose list is not empty
 ========== ================================================================
 
+STATUS2 holds the reasons for which the spine dropped a ``LAUNCH`` write:
+
+========== ================================================================
+Bit        Set when a launch is dropped because
+========== ================================================================
+[0]        the warp is not idle
+[1]        the thread mask is empty
+[2]        ``WG_COUNT`` of its workgroup is 0 when the write is made
+========== ================================================================
+
+A dropped launch changes nothing else. The warp keeps its run state and
+workgroup, no ``wc_launch`` is sent, and so no redirect follows. Where
+several reasons hold for one write, each of their bits is set. STATUS2 bits
+are set and cleared only by configuration accesses, which the spine takes
+one at a time, so a set and a clear never fall in one cycle.
+Bit 2 is new in release 1.2. Release 1.1 accepts such a launch, and the warp
+then waits at its first barrier for good.
+
 Launch and barrier
 ------------------
 
@@ -285,6 +303,16 @@ per workgroup and releases all waiting warps of workgroup ``g`` once the
 arrivals equal ``WG_COUNT[g]`` less the warps of ``g`` that have exited. A
 warp that reaches the barrier before its partners are launched therefore
 waits for them. The release clears the arrival count.
+
+Every write to ``WG_COUNT[g]`` restarts the arrival and exit counts of
+``g`` at 0. A launch into a workgroup whose count is 0 is dropped (see
+STATUS2), because such a workgroup can never complete a barrier. A write of
+0 to ``WG_COUNT[g]`` while warps of ``g`` are running does not stop them,
+and they still issue and exit. A warp of ``g`` that reaches a barrier after
+that write waits until ``WG_COUNT[g]`` is written with a nonzero count ``n``
+and the arrivals counted after that write reach ``n`` less the exits
+counted after it. Software should therefore write ``WG_COUNT[g]`` only while
+no warp of ``g`` is launched.
 
 When an exit is dispatched, the partition removes the head entry of the
 warp's list. If entries remain, it reports a redirect to the new head.
@@ -352,6 +380,19 @@ Requests that meet
      - dropped by the spine, STATUS2[0] set
    * - launch with an empty mask
      - dropped by the spine, STATUS2[1] set
+   * - launch into a workgroup whose ``WG_COUNT`` is 0
+     - dropped by the spine, STATUS2[2] set
+   * - launch for which more than one of the three drop reasons holds
+     - dropped by the spine, the STATUS2 bit of each reason set
+   * - launch in the first access after a write to ``WG_COUNT`` of its
+       workgroup
+     - judged against the count just written
+   * - write of 1 to a STATUS2 bit that is set, followed by a dropped
+       launch
+     - the bit is cleared, then set again by the launch
+   * - write of 0 to ``WG_COUNT[g]`` while warps of ``g`` run
+     - they run on. One that reaches a barrier waits, as described under
+       Launch and barrier, with no error bit set
    * - launch that reaches a partition whose list for that warp is not
        empty
      - dropped, wc_error[3] pulsed
