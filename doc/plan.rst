@@ -626,3 +626,95 @@ placement.
 Cells are LVT. SLVT is used on critical paths, up to the specification's
 limit of 25% of all cells. The routed partition has 8.6% SLVT cells and the
 top 0.4% (q16, t21).
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.2 is release 1.1 with one change to the spine, made as an ECO on
+the routed 1.1 top. A ``LAUNCH`` write whose workgroup has a ``WG_COUNT`` of
+0 is dropped and sets STATUS2[2], and ID reads 0x57495502 (Rohtak-WIU
+interface, Configuration port). In release 1.1 such a warp was launched and
+then waited at its first barrier for good, because a workgroup of count 0
+never completes. The 1.1 sources, constraints and flow stay as they are, so
+make still builds the 1.1 databases. The RTL and bench changes are the
+patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy
+in ``build/eco/src`` (``make eco-sources``). That copy is synthesized as the
+reference of the equivalence checks (``make eco-synth``), and
+``flow/wiu/eco.tcl`` makes the change on ``build/wiu/route.odb``
+(``make eco-route``). The partition is not touched. 1.1 has no spare cells,
+so this is an ECO in the base layers and not a metal-only one.
+
+The patch is written by hand against the 1.1 netlist, so that no standing
+cell changes. Synthesis of the patched RTL shows where the change lands, but
+its gates and nets carry other names than the layout's, and copying its
+cones would replace far more than the change needs. The script finds each
+point of the 1.1 netlist from a register (for example the AO33 that sets
+STATUS2[1], which gives the core reset, write finish and select launch) and
+stops when a cell there is not of the expected kind. The scan flops have
+only an inverted output, so the count and select registers give their
+complements directly.
+
+============================== ===== =====================================================
+Part                           Cells Gates
+============================== ===== =====================================================
+count of 0, per workgroup      32    AND4 and AND3 of the seven inverted count bits
+workgroup select by LAUNCH     20    4 inverters, 8 AO33 (bit 16 and the two halves),
+[19:16]                              6 AO22, 1 AOI22 that gives "count nonzero", 1 inverter
+launch accept                  1     AND2 of (write finish and select launch) with
+                                     "count nonzero", on the two launch accept gates
+STATUS2[2]                     4     OR3 (no clear), AO33 (set or hold, under reset),
+                                     the scan flop, an inverter for its output
+read data                      9     ID's and STATUS2's win terms of the read multiplexer,
+                                     and a gate in front of ``access_rdata[0..2]``
+============================== ===== =====================================================
+
+The ID change moves one bit of the read multiplexer, so instead of finding
+the ID term inside the multiplexer the patch gates its output. ID wins when
+``finish`` and ``select_id`` are set and none of the six later selects is,
+and then bit 0 is forced to 0 and bit 1 to 1. STATUS2 wins bit 2 when
+``finish`` and ``select_status2`` are set and neither ``select_count``,
+``select_group_state`` nor ``select_warp_pc`` is. The multiplexer gives
+selects that come later in the RTL priority over earlier ones, and the
+patch keeps that for every combination of the select registers, because the
+equivalence check starts the two designs from any matching state.
+
+Only the two loads of (write finish and select launch) that accept a
+launch move to the gated term: the AND3 that drives the launch gate's
+enable and the ``launch_valid`` gates, and the AND4 at the head of the
+barrier's launch tree. The set terms of STATUS2[0] and [1] keep the
+ungated term, so a launch with several reasons sets each of their bits.
+The count path runs from the count registers through seven gates into the
+barrier's launch tree, so its gates are SLVT and of double drive. With LVT
+gates of single drive it missed setup by 22 ps at the route (first round,
+not kept).
+
+STATUS2[2] is a scan flop (``SDFHx1``) on the clock leaf of STATUS2[1] and
+right after it in scan chain 3, which gets 1 flop longer. The ECO writes
+the chain list with the new flop in ``build/wiu_eco/reports/scan_chains.txt``.
+
+The plan's figures, derived from the patch before the first round, are the
+ECO's goals in the sign-off:
+
+=================== ====== ===================================================
+Figure              Goal   Derivation
+=================== ====== ===================================================
+cells added         76     66 cells of the patch and at most 2 hold cells on
+                           each of the 5 register inputs that it changes
+cells removed       0      the patch removes nothing
+cells resized       0      no standing cell is resized
+cells moved         0      every standing cell is locked while the new ones
+                           are legalized
+nets rerouted       300    199 nets with a new or moved pin (the 66 new nets
+                           and 133 standing ones, 112 of them the count
+                           registers' outputs), and half as many again for
+                           neighbours that the router moves aside
+=================== ====== ===================================================
+
+The round removes the fill, places each new cell at the mean of the
+standing cells that it connects to and legalizes it with every standing
+cell locked, puts the fill back, destroys the wires of the touched nets and
+routes them again incrementally. Supplies are connected again, and the GDS
+is merged from the ECO's DEF as at the top. The sign-off configuration
+``signoff/wiu_eco.toml`` signs off the result with the top's limits and a
+``[frozen]`` table that keeps ports, pins, pin order, outline, placement and
+clock tree against the 1.1 top, with the new flop as the one exception.

@@ -36,10 +36,11 @@ $(WIU_ECO_BUILD)/synth/synth.v: $(ECO_SOURCES)/applied designs/wiu_eco.json cons
 # cell locked, the touched nets rerouted, fill and supplies restored
 eco-route: $(WIU_ECO_BUILD)/eco.odb
 
-$(WIU_ECO_BUILD)/eco.odb $(WIU_ECO_BUILD)/eco.def $(WIU_ECO_BUILD)/eco.v &: $(WIU_FLOW)/eco.tcl $(WIU_SCRIPTS) \
-    $(WIU_BUILD)/route.odb
+# The top's make file comes later, so its paths are spelled out here.
+$(WIU_ECO_BUILD)/eco.odb $(WIU_ECO_BUILD)/eco.def $(WIU_ECO_BUILD)/eco.v &: flow/wiu/eco.tcl flow/wiu/setup.tcl \
+    flow/wiu/query.tcl flow/wiu/scan.tcl $(wildcard flow/lib/*.tcl) $(BUILD)/wiu/route.odb
 	@mkdir -p $(WIU_ECO_BUILD)/logs
-	WIU_ECO_BUILD=$(abspath $(WIU_ECO_BUILD)) $(PNR) -exit $(WIU_FLOW)/eco.tcl > $(WIU_ECO_BUILD)/logs/eco.log 2>&1 \
+	WIU_ECO_BUILD=$(abspath $(WIU_ECO_BUILD)) $(PNR) -exit flow/wiu/eco.tcl > $(WIU_ECO_BUILD)/logs/eco.log 2>&1 \
 	  || { tail -n 40 $(WIU_ECO_BUILD)/logs/eco.log; exit 1; }
 
 eco-gds: $(WIU_ECO_BUILD)/final.gds
@@ -51,9 +52,9 @@ $(WIU_ECO_BUILD)/final.gds: $(WIU_ECO_BUILD)/eco.def build/wiu_quad/final.gds sc
 
 eco-picture: $(WIU_ECO_BUILD)/eco.png
 
-$(WIU_ECO_BUILD)/eco.png: $(WIU_FLOW)/picture.tcl $(WIU_ECO_BUILD)/eco.def
+$(WIU_ECO_BUILD)/eco.png: flow/wiu/picture.tcl $(WIU_ECO_BUILD)/eco.def
 	WIU_QUAD_LEF=$(WIU_PARTITION_VIEWS)/wiu_quad.lef WIU_DEF=$(WIU_ECO_BUILD)/eco.def WIU_PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(WIU_FLOW)/picture.tcl > $(WIU_ECO_BUILD)/logs/picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/wiu/picture.tcl > $(WIU_ECO_BUILD)/logs/picture.log 2>&1
 
 # The ECO netlist against the patched RTL, which must pass, and against the
 # unpatched 1.1 RTL, which must fail on the changed registers
@@ -65,3 +66,25 @@ equiv-wiu_eco-unpatched: $(WIU_ECO_BUILD)/eco.odb scripts/expect_unequal.py
 	-$(call equiv_run,wiu,$(WIU_ECO_BUILD)/eco.v,$(BUILD)/ci/equiv-wiu_eco-unpatched,$(BUILD)/wiu/synth/stages)
 	$(PYTHON) scripts/expect_unequal.py $(BUILD)/ci/equiv-wiu_eco-unpatched/report.json \
 	  --points $(ECO_CHANGED_REGISTERS)
+
+# Own checks on the ECO unit: scan shift through the ECO netlist, four-state
+# simulation of the patched RTL, and flat timing across both levels with the
+# targets, in build/flat_eco
+ECO_FLAT_VARIABLES = FLAT_BUILD=$(BUILD)/flat_eco FLAT_TOP_DB=$(WIU_ECO_BUILD)/eco.odb \
+  FLAT_TOP_NETLIST=$(WIU_ECO_BUILD)/eco.v FLAT_TOP_DEF=$(WIU_ECO_BUILD)/eco.def
+
+eco-checks: scan-shift-wiu_eco xcheck-wiu_eco
+	$(MAKE) --no-print-directory -k $(ECO_FLAT_VARIABLES) flat-timing targets
+
+scan-shift-wiu_eco: $(WIU_ECO_BUILD)/eco.odb $(BUILD)/wiu_quad/route.odb
+	$(CHECK_RUN) scripts/scan_shift.py wiu --netlist $(WIU_ECO_BUILD)/eco.v --partition $(BUILD)/wiu_quad/route.v \
+	  --work $(BUILD)/checks/scan_shift/wiu_eco $(CHECK_OPTIONS)
+
+xcheck-wiu_eco: $(ECO_SOURCES)/applied
+	$(CHECK_RUN) scripts/xcheck.py wiu --rtl $(ECO_SOURCES)/rtl --work $(BUILD)/checks/xcheck/wiu_eco $(CHECK_OPTIONS)
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory $(ECO_FLAT_VARIABLES) flat-timing
+
+eco-targets:
+	$(MAKE) --no-print-directory $(ECO_FLAT_VARIABLES) targets

@@ -113,3 +113,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# The ECO against the routed 1.1 top
+
+[frozen]
+start = "build/wiu/route.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_spine.u_shared.u_control.status2[2]$_DFF_P_"]
+reason = "the ECO adds the register STATUS2[2] as a new sink of a standing clock leaf; its gates (eco_*) add no change that the kept items see, and it removes and moves nothing"
+
+# The ECO plan's figures, derived from the patch before the first round: 66 cells and at most two
+# hold cells on each of the five register inputs that it changes; 199 nets with a new or moved pin,
+# and half as many again for neighbours that the router moves aside.
+[[goal]]
+figure = "cells_added"
+max = 76
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
