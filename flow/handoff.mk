@@ -1,4 +1,5 @@
-# Hand-off views of the partition and the unit for chip integration, built from the routed databases
+# Hand-off views of the partition and the unit for chip integration, built from the routed databases.
+# The unit's come from the database after its ECO, the partition's from its 1.1 route.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FLOW := flow/handoff
@@ -11,6 +12,13 @@ PNR ?= $(error PNR is not set: the tool variables come from tools/tools.mk)
 # Chains are stitched after global placement and stitched again by clock leaf
 # with the clock tree, so the tree's netlist is the first with the chains as routed.
 HANDOFF_SCAN_STAGE := cts
+
+# The unit's database and its stage. The ECO adds a flop to a chain, so the
+# unit's scan netlist and chain list are the ECO's.
+HANDOFF_UNIT_BUILD ?= $(BUILD)/wiu_eco
+HANDOFF_UNIT_STAGE ?= eco
+HANDOFF_UNIT_DB := $(HANDOFF_UNIT_BUILD)/$(HANDOFF_UNIT_STAGE).odb
+HANDOFF_UNIT_VARIABLES = WIU_BUILD=$(abspath $(HANDOFF_UNIT_BUILD)) HANDOFF_STAGE=$(HANDOFF_UNIT_STAGE)
 
 handoff_names = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),$(1)))
 HANDOFF_GDS := $(call handoff_names,.gds)
@@ -44,7 +52,11 @@ handoff-sdc: $(HANDOFF_QUAD_SDC) $(HANDOFF_UNIT_SDC)
 
 # GDS as the flow streams it. The unit's already holds the partition's GDS in
 # each of its four instances.
-$(HANDOFF_GDS): $(HANDOFF)/%.gds: $(BUILD)/%/final.gds
+$(HANDOFF)/wiu_quad.gds: $(BUILD)/wiu_quad/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/wiu.gds: $(HANDOFF_UNIT_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -61,35 +73,52 @@ $(HANDOFF_QUAD_LIBERTY): $(HANDOFF)/wiu_quad_%.lib: $(BUILD)/wiu_quad/route.odb 
     $(HANDOFF_FLOW)/views.tcl
 	$(call handoff_run,views,wiu_quad_$*,HANDOFF_LEVEL=wiu_quad HANDOFF_CORNER=$*)
 
-$(HANDOFF_UNIT_LIBERTY): $(HANDOFF)/wiu_%.lib: $(BUILD)/wiu/route.odb constraints/wiu.sdc $(HANDOFF_FLOW)/views.tcl \
+$(HANDOFF_UNIT_LIBERTY): $(HANDOFF)/wiu_%.lib: $(HANDOFF_UNIT_DB) constraints/wiu.sdc $(HANDOFF_FLOW)/views.tcl \
     $(HANDOFF)/wiu_quad_%.lib $(HANDOFF)/wiu_quad.lef
-	$(call handoff_run,views,wiu_$*,HANDOFF_LEVEL=wiu HANDOFF_CORNER=$*)
+	$(call handoff_run,views,wiu_$*,HANDOFF_LEVEL=wiu HANDOFF_CORNER=$* $(HANDOFF_UNIT_VARIABLES))
 
 # Routed netlists without fill, decaps and taps, and with them and the supplies
-$(HANDOFF)/%.v $(HANDOFF)/%_physical.v &: $(BUILD)/%/route.odb $(HANDOFF_FLOW)/netlists.tcl
-	$(call handoff_run,netlists,netlists_$*,HANDOFF_LEVEL=$*)
+$(HANDOFF)/wiu_quad.v $(HANDOFF)/wiu_quad_physical.v &: $(BUILD)/wiu_quad/route.odb $(HANDOFF_FLOW)/netlists.tcl
+	$(call handoff_run,netlists,netlists_wiu_quad,HANDOFF_LEVEL=wiu_quad)
 
-# Scan-inserted netlist and its chain order, as the clock tree stage wrote them
-$(HANDOFF)/%_scan.v: $(BUILD)/%/$(HANDOFF_SCAN_STAGE).odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/$*/$(HANDOFF_SCAN_STAGE).v $@
+$(HANDOFF)/wiu.v $(HANDOFF)/wiu_physical.v &: $(HANDOFF_UNIT_DB) $(HANDOFF_FLOW)/netlists.tcl
+	$(call handoff_run,netlists,netlists_wiu,HANDOFF_LEVEL=wiu $(HANDOFF_UNIT_VARIABLES))
 
-$(HANDOFF)/%_scan_chains.txt: $(BUILD)/%/$(HANDOFF_SCAN_STAGE).odb
+# Scan-inserted netlist and its chain order, as the partition's clock tree
+# stage and the unit's ECO wrote them
+$(HANDOFF)/wiu_quad_scan.v: $(BUILD)/wiu_quad/$(HANDOFF_SCAN_STAGE).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/$*/reports/scan_chains.txt $@
+	cp $(BUILD)/wiu_quad/$(HANDOFF_SCAN_STAGE).v $@
+
+$(HANDOFF)/wiu_quad_scan_chains.txt: $(BUILD)/wiu_quad/$(HANDOFF_SCAN_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/wiu_quad/reports/scan_chains.txt $@
+
+$(HANDOFF)/wiu_scan.v: $(HANDOFF_UNIT_DB)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_UNIT_BUILD)/$(HANDOFF_UNIT_STAGE).v $@
+
+$(HANDOFF)/wiu_scan_chains.txt: $(HANDOFF_UNIT_DB)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_UNIT_BUILD)/reports/scan_chains.txt $@
 
 # Parasitics, with the kit's one set of extraction rules
-$(HANDOFF_SPEF): $(HANDOFF)/%.spef: $(BUILD)/%/route.odb scripts/extract_spef.tcl
-	@mkdir -p $(HANDOFF)/logs
-	FLAT_EXTRACT_DB=$(abspath $<) FLAT_EXTRACT_SPEF=$(abspath $@) FLAT_EXTRACT_RULES=$(HANDOFF_RULES) \
-	  $(PNR) -exit scripts/extract_spef.tcl > $(HANDOFF)/logs/spef_$*.log 2>&1 && test -s $@ || \
-	  { tail -20 $(HANDOFF)/logs/spef_$*.log; rm -f $@; exit 1; }
+handoff_spef = mkdir -p $(HANDOFF)/logs && \
+  FLAT_EXTRACT_DB=$(abspath $(1)) FLAT_EXTRACT_SPEF=$(abspath $@) FLAT_EXTRACT_RULES=$(HANDOFF_RULES) \
+  $(PNR) -exit scripts/extract_spef.tcl > $(HANDOFF)/logs/spef_$(2).log 2>&1 && test -s $@ || \
+  { tail -20 $(HANDOFF)/logs/spef_$(2).log; rm -f $@; exit 1; }
+
+$(HANDOFF)/wiu_quad.spef: $(BUILD)/wiu_quad/route.odb scripts/extract_spef.tcl
+	$(call handoff_spef,$<,wiu_quad)
+
+$(HANDOFF)/wiu.spef: $(HANDOFF_UNIT_DB) scripts/extract_spef.tcl
+	$(call handoff_spef,$<,wiu)
 
 # Constraints of each mode as the sign-off reads them, port drivers included
 $(HANDOFF_QUAD_SDC): $(HANDOFF)/wiu_quad_%.sdc: $(BUILD)/wiu_quad/route.odb constraints/wiu_quad.sdc \
     $(HANDOFF_FLOW)/sdc.tcl
 	$(call handoff_run,sdc,sdc_wiu_quad_$*,HANDOFF_LEVEL=wiu_quad HANDOFF_MODE=$*)
 
-$(HANDOFF_UNIT_SDC): $(HANDOFF)/wiu_%.sdc: $(BUILD)/wiu/route.odb constraints/wiu.sdc $(HANDOFF_FLOW)/sdc.tcl \
+$(HANDOFF_UNIT_SDC): $(HANDOFF)/wiu_%.sdc: $(HANDOFF_UNIT_DB) constraints/wiu.sdc $(HANDOFF_FLOW)/sdc.tcl \
     $(HANDOFF_QUAD_LIBERTY) $(HANDOFF)/wiu_quad.lef
-	$(call handoff_run,sdc,sdc_wiu_$*,HANDOFF_LEVEL=wiu HANDOFF_MODE=$*)
+	$(call handoff_run,sdc,sdc_wiu_$*,HANDOFF_LEVEL=wiu HANDOFF_MODE=$* $(HANDOFF_UNIT_VARIABLES))

@@ -11,9 +11,11 @@ if {$level ni {wiu_quad wiu}} {
   error "handoff: unknown level $level"
 }
 source [file dirname [info script]]/../$level/setup.tcl
+# The routed stage: route, or eco for the unit after its ECO (with WIU_BUILD at the ECO's folder)
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] && $::env(HANDOFF_STAGE) ne "" ? $::env(HANDOFF_STAGE) : "route"}]
 set_thread_count 1
 
-read_db $design(build)/route.odb
+read_db $design(build)/$stage.odb
 
 # Fill, decaps and taps have no logic and no Liberty, so the logical netlist leaves them out.
 file mkdir $out

@@ -15,6 +15,8 @@ if {$mode ni {func shift}} {
   error "handoff: unknown mode $mode"
 }
 source [file dirname [info script]]/../$level/setup.tcl
+# The routed stage: route, or eco for the unit after its ECO (with WIU_BUILD at the ECO's folder)
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] && $::env(HANDOFF_STAGE) ne "" ? $::env(HANDOFF_STAGE) : "route"}]
 set_thread_count 1
 
 # All three corners are loaded, so that each port budget's reference register
@@ -31,7 +33,7 @@ if {$level eq "wiu"} {
     read_liberty -corner $corner $view
   }
 }
-read_db $design(build)/route.odb
+read_db $design(build)/$stage.odb
 extract_parasitics -for_timing -ext_model_file $kit(rcx)
 
 # The routed tree is in place and the mode is set as a variable, as for the sign-off.

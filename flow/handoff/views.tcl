@@ -12,6 +12,8 @@ if {$level ni {wiu_quad wiu}} {
   error "handoff: unknown level $level"
 }
 source [file dirname [info script]]/../$level/setup.tcl
+# The routed stage: route, or eco for the unit after its ECO (with WIU_BUILD at the ECO's folder)
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] && $::env(HANDOFF_STAGE) ne "" ? $::env(HANDOFF_STAGE) : "route"}]
 set design(threads) [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF_THREADS) : 1}]
 
 # One corner a session, from the functional constraints without port drivers:
@@ -19,7 +21,7 @@ set design(threads) [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF
 # driver would be counted into every arc.
 if {$level eq "wiu_quad"} {
   set design(sdc_vars) {WIU_MODE func WIU_VIEW 1}
-  open_stage $corner route
+  open_stage $corner $stage
   set ::clock_tree_built 1
   read_sdc $design(sdc)
 } else {
@@ -39,7 +41,7 @@ if {$level eq "wiu_quad"} {
   }
   set ::handoff_drivers 0
   set design(sdc_vars) {WIU_MODE func}
-  open_top $corner route
+  open_top $corner $stage
   set ::clock_tree_built 1
   read_sdc $design(sdc)
   rename set_driving_cell {}
