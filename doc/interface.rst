@@ -68,7 +68,8 @@ A core reset alone has these effects:
 * A configuration request that arrives during the reset is not acknowledged
   until the core is out of reset, and the access is then made. A request
   that the core acknowledged before the reset and that the master has not
-  yet dropped is made a second time.
+  yet dropped is made a second time. Every ``WG_COUNT`` is then 0, so a
+  ``LAUNCH`` made a second time is dropped and sets STATUS2[2].
 
 The front end and the lanes share the core reset. After the reset the front
 end holds eight credits for each warp, and no warp is fetched until its
@@ -390,6 +391,9 @@ Requests that meet
    * - write of 1 to a STATUS2 bit that is set, followed by a dropped
        launch
      - the bit is cleared, then set again by the launch
+   * - ``LAUNCH`` acknowledged before a core reset and held through it
+     - made again after the reset and dropped, since every ``WG_COUNT`` is
+       then 0. STATUS2 reads 0x4 and the warp stays idle.
    * - write of 0 to ``WG_COUNT[g]`` while warps of ``g`` run
      - they run on. One that reaches a barrier waits, as described under
        Launch and barrier, with no error bit set
