@@ -84,4 +84,18 @@ $hints
 EOF
 
 cd "$work"
+
+# EQUIV_EXPECT=different: the proof is against RTL that the netlist must not
+# match, and only a difference found passes. An undecided search fails.
+if [ "${EQUIV_EXPECT:-equal}" = different ]; then
+  status=0
+  eqcheck --config job.yaml || status=$?
+  verdict=$(python3 -c "import json; print(json.load(open('report.json'))['verdict'])" 2>/dev/null || echo none)
+  if [ "$status" -eq 1 ] && [ "$verdict" = NOT-EQUIVALENT ]; then
+    echo "equiv.sh: $level differs from $netlist, as expected"
+    exit 0
+  fi
+  echo "equiv.sh: expected a difference between $level and $netlist, got exit $status and verdict $verdict" >&2
+  exit 1
+fi
 eqcheck --config job.yaml

@@ -20,3 +20,6 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1200
 # equiv_run,level,netlist,work_dir,stages_dir
 equiv_run = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(1) $(2) $(3) $(4)
+# equiv_differs,level,netlist,work_dir,stages_dir: passes only when the proof finds a difference
+equiv_differs = EQUIV_EXPECT=different EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+  tools/equiv.sh $(1) $(2) $(3) $(4)
