@@ -57,15 +57,14 @@ $(WIU_ECO_BUILD)/eco.png: flow/wiu/picture.tcl $(WIU_ECO_BUILD)/eco.def
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/wiu/picture.tcl > $(WIU_ECO_BUILD)/logs/picture.log 2>&1
 
 # The ECO netlist against the patched RTL, which must pass, and against the
-# unpatched 1.1 RTL, which must fail on the changed registers
-equiv-wiu_eco: $(WIU_ECO_BUILD)/eco.odb
-	$(call equiv_run,wiu_eco,$(WIU_ECO_BUILD)/eco.v,$(BUILD)/ci/equiv-wiu_eco,$(BUILD)/wiu/synth/stages)
+# unpatched 1.1 RTL, which must fail on the changed registers. The hints come
+# from the synthesis of the RTL that is compared: with the 1.1 synthesis' hints
+# the proof against the patched RTL ended undecided after 7 minutes.
+equiv-wiu_eco: $(WIU_ECO_BUILD)/eco.odb $(WIU_ECO_BUILD)/synth/synth.v
+	$(call equiv_run,wiu_eco,$(WIU_ECO_BUILD)/eco.v,$(BUILD)/ci/equiv-wiu_eco,$(WIU_ECO_BUILD)/synth/stages)
 
-equiv-wiu_eco-unpatched: $(WIU_ECO_BUILD)/eco.odb scripts/expect_unequal.py
-	@rm -rf $(BUILD)/ci/equiv-wiu_eco-unpatched
-	-$(call equiv_run,wiu,$(WIU_ECO_BUILD)/eco.v,$(BUILD)/ci/equiv-wiu_eco-unpatched,$(BUILD)/wiu/synth/stages)
-	$(PYTHON) scripts/expect_unequal.py $(BUILD)/ci/equiv-wiu_eco-unpatched/report.json \
-	  --points $(ECO_CHANGED_REGISTERS)
+equiv-wiu_eco-unpatched: $(WIU_ECO_BUILD)/eco.odb $(BUILD)/wiu/synth/synth.v
+	$(call equiv_differs,wiu,$(WIU_ECO_BUILD)/eco.v,$(BUILD)/ci/equiv-wiu_eco-unpatched,$(BUILD)/wiu/synth/stages)
 
 # Own checks on the ECO unit: scan shift through the ECO netlist, four-state
 # simulation of the patched RTL, and flat timing across both levels with the

@@ -308,12 +308,13 @@ filler_placement $design(fill)
 global_connect
 
 # Routes
-# Every net with a new or changed pin is routed again from its guides.
+# Every signal net with a new or changed pin is routed again from its guides.
+# The clock leaf keeps its wire, and the router adds the new flop's branch.
 set touched {}
 foreach cell $added {
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }
@@ -328,11 +329,11 @@ foreach bit {0 1 2} {
 }
 dict for {name net} $touched {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && [$net getSigType] eq "SIGNAL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets with a new or changed pin"
 global_route -end_incremental
 detailed_route -output_drc $eco_build/reports/eco_drc.rpt \
   -bottom_routing_layer $design(min_layer) -top_routing_layer $design(max_layer)
