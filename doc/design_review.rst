@@ -395,3 +395,116 @@ These cases were worked and held:
   rests on the timer's gating checks. Those are part of the route stage's
   timing, which ends at +20.0 ps of setup and +6.8 ps of hold in the
   partition and +23.2 ps and +9.5 ps at the top.
+
+Review of the launch ECO
+------------------------
+
+Release 1.2 drops a ``LAUNCH`` into a workgroup whose ``WG_COUNT`` is 0,
+sets STATUS2[2] for it, and reads 0x57495502 as ID, made as an ECO on the
+routed 1.1 top (Rohtak-WIU design plan, Functional ECO of release 1.1).
+The review worked the patched RTL (``eco/rtl.patch``), the ECO's gates
+(``flow/wiu/eco.tcl``) and the routed result of that script through these
+cases: a launch in the first access after a ``WG_COUNT`` write of 0 and of
+a nonzero count, a launch of a warp that is not idle into a group of count
+0, a W1C of STATUS2 in the cycle in which a bit is set, a core reset and a
+configuration reset during the launch access, the new flop in scan shift
+and capture, and the added cells against the ``[frozen]`` table. It used a
+small simulation of the patched spine, an evaluation of the 1.1 and ECO
+netlists with the cells' Liberty functions over 4,000 random states of the
+select, count and status registers, the netlists and DEFs before and after
+the ECO, and the flow's timing of the ECO database at the slow and fast
+corners. It did not run the sign-off command, a gate-level simulation of
+the whole ECO netlist, DRC, LVS or IR drop. The sign-off and own-check runs
+of the ECO unit came after the review and are in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering run
+   * - E1
+     - low
+     - ``WG_COUNT[6]`` is written 2, and a ``LAUNCH`` of warp 9 into group
+       6 is accepted and acknowledged. ``rst_n`` then falls for 20 cycles
+       while ``cfg_req`` stays high. As the interface says, the core makes
+       the held request a second time after the reset. The reset has set
+       every count to 0, so that launch is dropped, STATUS2 reads 0x4 and
+       warp 9 stays idle. The interface did not say that STATUS2[2] is set
+       again after a reset that clears it. In release 1.1 the warp was
+       launched again instead and waited at its first barrier for good.
+     - No RTL change. Rohtak-WIU interface, Clocks and resets and Requests
+       that meet, now give this outcome.
+     - the bench's ``+test=resets`` run (``eco/tb.patch``)
+   * - E2
+     - low
+     - The ECO's list of touched nets had 199 entries and left out
+       ``clknet_leaf_30_clk``, which gains the new flop's clock pin and a
+       branch of 8 wire pieces. Against the DEFs, 134 standing nets gained
+       or lost a pin, and 156 standing nets have other wires, among them
+       ``clknet_leaf_27_clk`` and ``scan_en``, 222 with the new nets.
+     - The record now lists clock nets with a new pin too (200 nets), and
+       the plan gives both counts. The goal of 300 stands.
+     - ``make eco-route`` (``reports/eco_nets.txt``), the sign-off's
+       ``frozen`` figure ``nets_rerouted``
+   * - E3
+     - low
+     - The plan said that every gate of the count path is SLVT of double
+       drive. ``eco_count_nonzero`` is an AOI22 of single drive (60.1 ps of
+       slew into its two loads) and ``eco_count_zero`` an LVT inverter. The
+       path keeps 113.5 ps of setup slack, so only the text was wrong.
+     - The plan now names both cells.
+     - the flow's timing of the ECO (``reports/eco.rpt``)
+   * - E4
+     - low
+     - Every flop of a chain drives the next from QN. Chain 3 had 445
+       flops and now has 446, so ``scan_out[3]`` no longer inverts what
+       ``scan_in[3]`` shifted in. The plan said only that the chain gets
+       one flop longer, and 1.1 patterns of chain 3 would fail.
+     - The plan and the integration notes say that chain 3 is now
+       non-inverting and its patterns must be made again.
+     - ``make scan-shift-wiu_eco``
+
+These cases were worked and held:
+
+* Launch after a count write. The count register loads at the edge that
+  ends the write's finish cycle, and the next access can start only after
+  the handshake's synchronizers and the core's three cycles, so a launch is
+  always judged against the count just written. In the simulation a
+  ``LAUNCH`` about 51 cycles after a write of 0 was dropped (STATUS2 0x4,
+  warp idle), and one after a write of 3 was accepted.
+* A warp that is not idle, into a group of count 0. STATUS2 read 0x5, and
+  0x7 with an empty mask too, and the warp's state stayed as it was. The
+  set terms of STATUS2[0] and [1] do not read the moved net. Over 16 random
+  states in which 1.1 accepts the launch, every D and clock-gate enable pin
+  of the ECO netlist matched the 1.1 netlist with the launch term forced to
+  0 where the count is 0, STATUS2 and ``access_rdata[2:0]`` aside.
+* W1C in the cycle of a set. It cannot happen, since both come from
+  configuration accesses to different addresses and the core takes one at
+  a time. If it could, the RTL and the ECO's gate both let the set win.
+  The evaluation of 4,000 states matched the patched RTL on STATUS2[2]'s
+  next state, the launch gate's enable, the barrier's launch term and
+  ``access_rdata[0..2]``, with any combination of the eight select
+  registers.
+* Resets. STATUS2[2] is cleared with the other bits, because its gate takes
+  the same core reset term as STATUS2[1]. A core reset in the finish cycle
+  clears ``finish``, ``launch_valid``, the warp state and STATUS2. A
+  configuration reset lets the core finish an access that it has started.
+* Scan. All 446 links of chain 3 in the ECO netlist run QN to SI, with the
+  new flop between STATUS2[1] and ``access_wdata[0]``, as the ECO's chain
+  list says. It shares STATUS2[1]'s clock leaf and scan enable net. Hold at
+  the fast corner is 17.9 ps on its SI, 21.9 ps on ``access_wdata[0]``'s SI
+  and 50.4 ps on its D. With ``scan_en`` low it takes its functional next
+  state.
+* Frozen cells. All 31,897 standing cells other than fill keep their place
+  and status, none is removed or resized, and six standing pins are wired
+  anew: the two launch accept gates, ``access_wdata[0]``'s SI and the D
+  pins of ``access_rdata[0..2]``. The fill was placed again (2,187 fill and
+  decap cells out, 1,344 in, the same decap in total within 0.1%).
+* Timing. In the flow's timing of the ECO database the count path
+  (``group_count[85]`` to ``warp_state[61]``) keeps 113.5 ps of setup, the
+  launch gate's enable 156.6 ps, and ``access_rdata[0..2]`` keep 92.9 to
+  97.2 ps of setup and 40.2 to 48.8 ps of hold.

@@ -15,6 +15,29 @@ flat run f12 (layouts t21 and q16, recorded in ``runs/flat_f12.rst``), the
 whole sign-off runs p10 and w11, or the views that ``make handoff`` wrote
 from those layouts. The release run's own record is ``runs/release_1.1.rst``.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the spine's function, as an ECO on the routed 1.1 top.
+A ``LAUNCH`` into a workgroup whose ``WG_COUNT`` is 0 is dropped and sets
+STATUS2[2], and ID reads 0x57495502 in place of 0x57495501 (Rohtak-WIU
+interface, Configuration port). Software can tell the two releases by ID.
+The ECO adds 66 cells in the spine, one of them the scan flop of STATUS2[2],
+and moves, removes and resizes no cell, so pins, outline, placement and
+clock tree are those of 1.1 (Rohtak-WIU design plan, Functional ECO of
+release 1.1).
+
+===================================== =========================================================
+View                                  Release 1.2
+===================================== =========================================================
+unit GDS, netlists, SPEF, SDC         new, from the ECO database ``build/wiu_eco/eco.odb``
+unit Liberty and LEF                  written again from the ECO database. Pins and outline are
+                                      unchanged
+unit scan netlist and chain order     new. Chain 3 (``scan_*[3]``) holds 446 flops and no
+                                      longer inverts, so its 1.1 patterns must be made again
+partition views (all)                 unchanged, the partition's 1.1 sign-off stands
+===================================== =========================================================
+
 Pins
 ----
 
@@ -196,7 +219,7 @@ at 10 ns, and no chain mixes clocks, so no lockup latch is needed.
 ====================== ====================== =========== ====== ==============
 Unit ports             Chains                 Clock       Chains Flops each
 ====================== ====================== =========== ====== ==============
-``scan_*[6:0]``        the spine's own        ``clk``     7      444 to 445
+``scan_*[6:0]``        the spine's own        ``clk``     7      444 to 446
 ``scan_*[7]``          the ``cfg_clk`` flops  ``cfg_clk`` 1      81
 ``scan_*[23:8]``       ``u_quad0``            ``clk``     16     1,065 to 1,066
 ``scan_*[39:24]``      ``u_quad1``            ``clk``     16     1,065 to 1,066
@@ -206,7 +229,9 @@ Unit ports             Chains                 Clock       Chains Flops each
 
 The longest chain shifts in about 10.7 us at 100 MHz. Each flop feeds the
 next from its inverting output, so a chain inverts its data at every
-stage. The chain order is in the ``*_scan_chains.txt`` views. On q16 and t21 every
+stage, and a chain with an odd number of flops inverts from end to end.
+Release 1.2 puts one flop more into chain 3 (446), which then no longer
+inverts. The chain order is in the ``*_scan_chains.txt`` views. On q16 and t21 every
 chain was traced from its scan output back to its scan input through its
 flops on the routed netlists.
 
@@ -285,8 +310,9 @@ as the sign-off draws them. The partition's LEF is the
 abstract that the top was built with. Each Liberty view is written in a
 session of its own corner from the functional constraints without port
 drivers, and the unit's links the partition's view of the same corner.
-The scan-inserted netlist is the clock tree stage's, because the chains
-are stitched after global placement and stitched again by clock leaf with
-the clock tree. The SDC is each level's constraints read as the sign-off
+The partition's scan-inserted netlist is the clock tree stage's, because
+the chains are stitched after global placement and stitched again by clock
+leaf with the clock tree. The unit's is the ECO's routed netlist, which has
+the new flop in chain 3. The SDC is each level's constraints read as the sign-off
 reads them, with the routed tree in place, and written out. No view is
 committed.

@@ -684,13 +684,18 @@ enable and the ``launch_valid`` gates, and the AND4 at the head of the
 barrier's launch tree. The set terms of STATUS2[0] and [1] keep the
 ungated term, so a launch with several reasons sets each of their bits.
 The count path runs from the count registers through seven gates into the
-barrier's launch tree, so its gates are SLVT and of double drive. With LVT
-gates of single drive it missed setup by 22 ps at the route (first round,
-not kept).
+barrier's launch tree, so its gates are SLVT, and all but the last (an
+AOI22 of single drive) are of double drive. With LVT gates of single drive
+and an inverter more it missed setup by 22 ps in the flow's timing after
+the route (first round, not kept), and with the gates above it keeps
+113.5 ps.
 
 STATUS2[2] is a scan flop (``SDFHx1``) on the clock leaf of STATUS2[1] and
-right after it in scan chain 3, which gets 1 flop longer. The ECO writes
-the chain list with the new flop in ``build/wiu_eco/reports/scan_chains.txt``.
+right after it in scan chain 3, which gets 1 flop longer (446). Each scan
+flop passes its inverted output to the next, so the chain, which inverted
+with 445 flops, no longer does, and any 1.1 patterns of chain 3 must be
+made again. The ECO writes the chain list with the new flop in
+``build/wiu_eco/reports/scan_chains.txt``.
 
 The plan's figures, derived from the patch before the first round, are the
 ECO's goals in the sign-off:
@@ -704,16 +709,20 @@ cells removed       0      the patch removes nothing
 cells resized       0      no standing cell is resized
 cells moved         0      every standing cell is locked while the new ones
                            are legalized
-nets rerouted       300    199 nets with a new or moved pin (the 66 new nets
-                           and 133 standing ones, 112 of them the count
-                           registers' outputs), and half as many again for
-                           neighbours that the router moves aside
+nets rerouted       300    199 signal nets with a new or moved pin (the 66
+                           new nets and 133 standing ones, 112 of them the
+                           count registers' outputs), and half as many again
+                           for neighbours that the router moves aside
 =================== ====== ===================================================
 
 The round removes the fill, places each new cell at the mean of the
 standing cells that it connects to and legalizes it with every standing
-cell locked, puts the fill back, destroys the wires of the touched nets and
-routes them again incrementally. Supplies are connected again, and the GDS
+cell locked, puts the fill back, destroys the wires of the touched signal
+nets and routes them again incrementally. The clock leaf of STATUS2[1] also
+gains a pin, the new flop's. It keeps its wire, and the router adds the
+branch, so 200 nets have a new or moved pin in all
+(``reports/eco_nets.txt``). The sign-off counts 222 nets whose wires
+changed, with the neighbours that the router moved. Supplies are connected again, and the GDS
 is merged from the ECO's DEF as at the top. The sign-off configuration
 ``signoff/wiu_eco.toml`` signs off the result with the top's limits and a
 ``[frozen]`` table that keeps ports, pins, pin order, outline, placement and

@@ -9,7 +9,7 @@ WIU_ECO_BUILD := $(BUILD)/wiu_eco
 PNR ?= $(error PNR is not set: the tool variables come from tools/tools.mk)
 
 .PHONY: eco-sources eco-synth eco-route eco-gds eco-picture equiv-wiu_eco equiv-wiu_eco-unpatched \
-  eco-checks scan-shift-wiu_eco xcheck-wiu_eco eco-flat-timing eco-targets
+  eco-checks scan-shift-wiu_eco xcheck-wiu_eco eco-flat-timing eco-targets eco-flat-record
 
 # Patched copy of the RTL and the testbench. A hunk that does not apply
 # exactly stops the build.
@@ -87,3 +87,6 @@ eco-flat-timing:
 
 eco-targets:
 	$(MAKE) --no-print-directory $(ECO_FLAT_VARIABLES) targets
+
+eco-flat-record:
+	$(MAKE) --no-print-directory $(ECO_FLAT_VARIABLES) flat-record RUN=$(RUN)
