@@ -9,6 +9,56 @@
  
    typedef struct {
      int          warp;
+--- a/tb/wiu_tb_cfg_master.sv
++++ b/tb/wiu_tb_cfg_master.sv
+@@ -26,6 +26,8 @@
+   bit          response_aborted;
+   bit          ack_seen;
+   bit          hold_through_reset = 0;
++  bit          hold_after_ack = 0;
++  int          ack_rises;
+   event        raised;
+   int          transfers;
+ 
+@@ -59,6 +61,7 @@
+       response_aborted = 0;
+       response_rdata = '0;
+       ack_seen = 0;
++      ack_rises = 0;
+ 
+       @(negedge cfg_clk);
+       waited = 0;
+@@ -89,7 +92,30 @@
+ 
+       if (!response_aborted) begin
+         ack_seen = 1;
++        ack_rises = 1;
+         response_rdata = cfg_rdata;
++
++        // A test can keep the request up after the acknowledge, across a core reset for example.
++        // The master then drops it at the first acknowledge after the test lets go, and counts
++        // every rise of the acknowledge while it waits.
++        if (hold_after_ack) begin
++          bit ack_before;
++          ack_before = 1'b1;
++          waited = 0;
++          while (hold_after_ack || !cfg_ack) begin
++            @(negedge cfg_clk);
++            waited++;
++            if (!cfg_rst_n && !hold_through_reset) begin
++              response_aborted = 1;
++              break;
++            end
++            if (cfg_ack && !ack_before) ack_rises++;
++            ack_before = cfg_ack;
++            if (waited > TIMEOUT_CYCLES)
++              bench_fail($sformatf("held request to %h has no acknowledge after %0d cycles", request_addr, waited));
++          end
++          response_rdata = cfg_rdata;
++        end
+         cfg_req = 1'b0;
+         if (trace) $display("%t cfg %s %h data %h", $realtime, request_write ? "write" : "read", request_addr,
+                             request_write ? request_wdata : response_rdata);
 --- a/tb/wiu_tb.sv
 +++ b/tb/wiu_tb.sv
 @@ -935,6 +935,126 @@
@@ -147,9 +197,75 @@
      config_expect(ADDR_STATUS2, 32'h0, "STATUS2 at the end");
    endtask
  
+@@ -1172,9 +1294,65 @@
+     config_expect(ADDR_STATUS, 32'h0, "STATUS after both resets");
+     for (int i = 0; i < 8 && i < launches.size(); i++)
+       expect_idle(launches[i].warp, "after both resets");
++    test_held_launch();
+     run_case("latency");
+   endtask
+ 
++  // Warp 45 is launched into workgroup 7 (count 2) and the master keeps the request up after the
++  // acknowledge until a core reset is over. The core makes the launch again, finds WG_COUNT[7]
++  // cleared by the reset and drops it, so no redirect may follow and STATUS2 reads 0x4.
++  task automatic test_held_launch();
++    int waited;
++
++    clear_case();
++    case_name = "held launch";
++    program_image[30'h640] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
++    program_image[30'h641] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
++    set_group(7, 2);
++    add_launch(45, 8'hC3, 7, 30'h640);
++    derive_all_expect();
++    config_write(ADDR_WG_COUNT + 8'd7, 32'd2);
++    config_write(ADDR_WARP_PC + 8'd45, 32'h190);
++
++    launch_requested[45] = 1;
++    u_cfg.hold_after_ack = 1;
++    fork
++      config_write(ADDR_LAUNCH, launch_word(45, 8'hC3, 7));
++      begin
++        @(u_cfg.raised);
++        wait (u_cfg.ack_seen);
++
++        // Accepted before the reset: redirected to its start and waiting at the barrier
++        waited = 0;
++        while (dispatched[45] < 1) begin
++          @(posedge clk);
++          if (++waited > 500) bench_fail("held launch: warp 45 did not reach its barrier before the core reset");
++        end
++        if (u_front_end.redirects[45] != 1 || u_front_end.first_redirect_pc[45] !== 30'h640)
++          bench_fail($sformatf("held launch: %0d redirects to %h before the core reset, expected 1 to 640",
++                               u_front_end.redirects[45], u_front_end.first_redirect_pc[45]));
++        repeat (10) @(posedge clk);
++        if (!cfg_req || !cfg_ack) bench_fail("held launch: request or acknowledge low before the core reset");
++
++        // The reset clears launch_requested, so a redirect for warp 45 after it fails at once
++        core_reset(CORE_RESET_CYCLES);
++        u_cfg.hold_after_ack = 0;
++      end
++    join
++    if (u_cfg.ack_rises != 2)
++      bench_fail($sformatf("held launch: the acknowledge rose %0d times, expected once before the core reset and once after", u_cfg.ack_rises));
++
++    repeat (100) @(posedge clk);
++    if (u_front_end.redirects[45] != 0) bench_fail("held launch: warp 45 was redirected after the core reset");
++    config_expect(ADDR_STATUS2, 32'h4, "launch held through a core reset");
++    config_expect(ADDR_WARP_STATE + 8'd45, 32'h0, "warp of the launch held through a core reset");
++    config_expect(ADDR_WG_COUNT + 8'd7, 32'h0, "WG_COUNT after the core reset");
++    config_expect(ADDR_WG_STATE + 8'd7, 32'h0, "WG_STATE after the core reset");
++    config_expect(ADDR_STATUS, 32'h0, "STATUS after the launch held through a core reset");
++    status_check_clear(ADDR_STATUS2, 32'h4, "launch held through a core reset");
++    $display("resets: launch held through a core reset was made again and dropped, STATUS2 read 4");
++  endtask
++
+   // Next cfg_clk edge whose next clk edge follows within one phase step of the given delay
+   task automatic wait_cfg_phase(real delay_ns);
+     real step_ns;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -111,7 +111,8 @@
+@@ -111,11 +111,15 @@
                 and waits at a barrier while both ports of its quadrant carry writebacks to those
                 registers. After the release its read must see its own values, and one writer per
                 quadrant must then stop at exactly 31 outstanding writes. Then repeated writebacks (see
@@ -159,7 +275,15 @@
  resets         Core reset alone in mid-traffic with junk inputs during it, an intake at edge 4 (must
                 be ignored) and at edge 5 (must be taken), a configuration write held through it, and
                 all warps idle afterwards. Then a configuration reset alone in mid-traffic, both resets
-@@ -179,6 +180,45 @@
+-               together, and a case run to completion after each.
++               together, and a case run to completion after each. Before the last case, a ``LAUNCH``
++               of warp 45 that the master holds past its acknowledge through a core reset must
++               redirect the warp before the reset and be acknowledged again and dropped after it, with
++               no redirect, ``STATUS2`` reading 0x4 and ``WARP_STATE[45]`` reading 0.
+ cfgreset       A request held through a long core reset and one through a long configuration reset,
+                then each reset swept over a write and a read, 32 offsets 2 cycles apart. Last, 24
+                writes cut by a configuration reset just after the raise, so that the request is up for
+@@ -179,6 +183,45 @@
  The write stage of commit 2875546 matches each writeback against the queued
  registers and against port 0, and the errors run passes on it.
  
