@@ -9,7 +9,7 @@ WIU_ECO_BUILD := $(BUILD)/wiu_eco
 PNR ?= $(error PNR is not set: the tool variables come from tools/tools.mk)
 
 .PHONY: eco-sources eco-synth eco-route eco-gds eco-picture equiv-wiu_eco equiv-wiu_eco-unpatched \
-  eco-checks scan-shift-wiu_eco xcheck-wiu_eco eco-flat-timing eco-targets eco-flat-record
+  eco-checks scan-shift-wiu_eco xcheck-wiu_eco eco-flat-timing eco-targets eco-flat-record eco-cells-picture
 
 # Patched copy of the RTL and the testbench. A hunk that does not apply
 # exactly stops the build.
@@ -90,3 +90,11 @@ eco-targets:
 
 eco-flat-record:
 	$(MAKE) --no-print-directory $(ECO_FLAT_VARIABLES) flat-record RUN=$(RUN)
+
+# Picture of the new cells (red) among the standing cells, with the registers that they read (blue)
+eco-cells-picture: $(WIU_ECO_BUILD)/eco.def scripts/eco_picture.py
+	$(PYTHON_KLAYOUT) scripts/eco_picture.py --def $< \
+	  --lef $(WIU_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(WIU_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --added '^(eco_|u_spine.u_shared.u_control.status2\[2\])' \
+	  --read 'group_count|select_|access_wdata\[(2|1[6-9])\]|status2\[1\]|access_rdata\[[012]\]|u_control.finish' \
+	  --width 420 --out runs/wiu_eco_cells.png

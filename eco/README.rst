@@ -1,0 +1,30 @@
+ECO patches
+===========
+
+Release 1.2 is release 1.1 with one functional change to the spine, made as
+an ECO (Rohtak-WIU design plan, Functional ECO of release 1.1). The 1.1
+sources stay as they are, so that make still rebuilds the 1.1 databases,
+and the change lives in two patches here. ``make eco-sources`` copies
+``rtl/`` and ``tb/`` to ``build/eco/src`` and applies both there, and a
+hunk that does not apply exactly stops the build.
+
+================ ==================================================================
+Patch            Change
+================ ==================================================================
+``rtl.patch``    ``wiu_spine_control``: a launch whose workgroup's ``WG_COUNT`` is 0
+                 is not accepted and sets STATUS2[2], which is cleared by a write
+                 of 1 like bits 1 and 0. ``UNIT_ID`` becomes 0x57495502.
+``tb.patch``     the expected ID, the dropped launches at the end of the errors
+                 run, a launch held through a core reset in the resets run, and
+                 the testbench README's description of both
+================ ==================================================================
+
+The patched bench was written from the interface, not from the RTL patch.
+It passes all 12 runs on the patched RTL. On the 1.1 RTL the errors,
+resets and cfgreset runs fail, and the errors run fails on its new checks
+too when its ID check is left out. The workload run is unchanged, so the
+power figures of 1.1 and 1.2 compare.
+
+``designs/wiu_eco.json`` names the patched copy, ``signoff/wiu_eco.toml``
+signs it off, and ``flow/eco.mk`` holds the targets that build and check
+the ECO unit.
