@@ -185,6 +185,16 @@ w12   wiu          sign-off, release run  +13.5        0          +7.3      --  
                    on t22 with p11                                                                   (levels, record)
 f13   flat         t22 with q17           +21.6        0          +3.3      --             --        equal to f12; targets
                                                                                                      pass
+e1    wiu          ECO round on t22, LVT  -22.1        -80.0      +10.0     none left      0         66 cells added; count
+                   count path (not kept)                                                             path misses
+e2    wiu          ECO round on t22, SLVT +23.2        0          +10.0     none left      0         66 cells added, 200 nets
+                   count path                                                                        touched, none moved
+w13   wiu_eco      sign-off, whole run    +13.8        0          +8.2      --             0         SIGNOFF PASS, 31 checks;
+                   on e2 with p10                                                                    531.7 mW; IR 0.79% /
+                                                                                                     0.49%; frozen 66/0/0/0,
+                                                                                                     222 nets
+f14   flat         e2 with q16            +21.6        0          +6.8      --             --        insertion 490 ps, skew
+                                                                                                     51 ps; targets pass
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 Release 1.1 gates every memory clock (commit 12ec8b3). Layouts q16 and t21
@@ -219,11 +229,22 @@ check 77 s, equivalence of both levels 33 s, and the sign-off's lock,
 design, bench, mutant and coverage checks 705 s beside them. The commit
 after it changes this paragraph only.
 
-Records: ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
+Release 1.2 is an ECO on the routed 1.1 top. The round e1 missed setup on
+the new count path and e2, kept, met it with SLVT gates. The whole run w13
+signed off e2 as ``wiu_eco`` with the top's limits, its ``frozen`` check
+and the ECO's goals, and wrote its figures to ``signoff.csv``. Flat run f14
+and the own checks passed on the ECO unit. ``eco_1.2.rst`` records it, and
+``wiu_eco_cells.png`` shows the new cells beside the registers that they
+read (``make eco-cells-picture``). A clean checkout ran ``.ci/run`` with an
+empty HOME at commit 9b36ddc, the ECO's round, bench and equivalence
+included, and passed in about 18 minutes (flow and checks 891 s, the
+sign-off's function checks 939 s beside them).
+
+Records: ``eco_1.2.rst`` (e1, e2, w13, f14), ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
 w8). The flat runs f1 to f10 are recorded in the port budget record, and
-``flat_f8.rst``, ``flat_f10.rst``, ``flat_f11.rst`` and ``flat_f12.rst`` are summaries as ``make flat-record``
-writes them. ``signoff.csv`` holds the figures that p10 and w11 recorded
+``flat_f8.rst``, ``flat_f10.rst``, ``flat_f11.rst``, ``flat_f12.rst`` and ``flat_f14.rst`` are summaries as ``make flat-record``
+writes them. ``signoff.csv`` holds the figures that p10, w11 and w13 recorded
 (``signoff run --record``), against which later runs are compared.
 ``wiu_gds.png`` is the assembled unit from w11's GDS
 (``make wiu-gds-picture``), ``wiu_place.png`` t3's placement, ``wiu_quad_route.png``

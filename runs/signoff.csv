@@ -14,6 +14,21 @@ wiu,setup_slack_ns,0.013489
 wiu,synth_cells,15041
 wiu,timed_endpoints,34470
 wiu,wire_length_um,231653
+wiu_eco,bench_issue_rate,1.181
+wiu_eco,bench_latency_cycles,7
+wiu_eco,cell_area_um2,3555.55
+wiu_eco,core_area_um2,176807
+wiu_eco,die_area_um2,177930
+wiu_eco,excepted_endpoints,308
+wiu_eco,exceptions,8
+wiu_eco,hold_slack_ns,0.008205
+wiu_eco,max_delays_ns,0.851
+wiu_eco,period_ns,0.851
+wiu_eco,power_mw,531.726
+wiu_eco,setup_slack_ns,0.013839
+wiu_eco,synth_cells,15104
+wiu_eco,timed_endpoints,34474
+wiu_eco,wire_length_um,233304
 wiu_quad,bench_issue_rate,1.181
 wiu_quad,bench_latency_cycles,7
 wiu_quad,cell_area_um2,14682
