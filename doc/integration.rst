@@ -25,7 +25,12 @@ interface, Configuration port). Software can tell the two releases by ID.
 The ECO adds 66 cells in the spine, one of them the scan flop of STATUS2[2],
 and moves, removes and resizes no cell, so pins, outline, placement and
 clock tree are those of 1.1 (Rohtak-WIU design plan, Functional ECO of
-release 1.1).
+release 1.1). Release 1.2 is commit 825de18. The ECO unit was signed off
+by the whole run w13 and the release run w14, the partition by p10 and the
+release run p12, and flat runs f14 and f15 timed both levels with the ECO
+unit (``runs/eco_1.2.rst``, ``runs/release_1.2.rst``). Its figures equal
+1.1's but for the top's setup (+13.8 ps), hold (+8.2 ps) and flat hold
+(+6.8 ps).
 
 ===================================== =========================================================
 View                                  Release 1.2

@@ -195,6 +195,18 @@ w13   wiu_eco      sign-off, whole run    +13.8        0          +8.2      --  
                                                                                                      222 nets
 f14   flat         e2 with q16            +21.6        0          +6.8      --             --        insertion 490 ps, skew
                                                                                                      51 ps; targets pass
+q18   wiu_quad     detailed route,        +20.0        0          +6.8      none left      0         route database and GDS
+                   release run at 825de18                                                            equal to q16's
+t23   wiu          detailed route,        +23.2        0          +9.5      none left      0         route database equal to
+                   release run at 825de18                                                            t21's
+e3    wiu          ECO round, release run +23.2        0          +10.0     none left      0         ECO database, netlist
+                   at 825de18                                                                        and GDS equal to e2's
+p12   wiu_quad     sign-off, release run  +19.8        0          +6.6      --             0         SIGNOFF PASS, 29 checks
+                   on q18                                                                            (record included)
+w14   wiu_eco      sign-off, release run  +13.8        0          +8.2      --             0         SIGNOFF PASS, 32 checks
+                   on e3 with p12                                                                    (frozen, levels, record)
+f15   flat         e3 with q18            +21.6        0          +6.8      --             --        equal to f14; targets
+                                                                                                     pass
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 Release 1.1 gates every memory clock (commit 12ec8b3). Layouts q16 and t21
@@ -240,10 +252,16 @@ empty HOME at commit 9b36ddc, the ECO's round, bench and equivalence
 included, and passed in about 18 minutes (flow and checks 891 s, the
 sign-off's function checks 939 s beside them).
 
-Records: ``eco_1.2.rst`` (e1, e2, w13, f14), ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
+Release 1.2 comes from one ``make release`` in a clean checkout of commit
+825de18 with ``build/`` linked to an empty folder (8,567 s). It rebuilt
+both levels and the ECO (q18, t23 and e3, equal to q16, t21 and e2), ran
+the release runs p12 and w14, both SIGNOFF PASS, the own checks with flat
+run f15 and the hand-off views. ``release_1.2.rst`` records it.
+
+Records: ``release_1.2.rst`` (q18, t23, e3, p12, w14, f15), ``eco_1.2.rst`` (e1, e2, w13, f14), ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
 w8). The flat runs f1 to f10 are recorded in the port budget record, and
-``flat_f8.rst``, ``flat_f10.rst``, ``flat_f11.rst``, ``flat_f12.rst`` and ``flat_f14.rst`` are summaries as ``make flat-record``
+``flat_f8.rst``, ``flat_f10.rst``, ``flat_f11.rst``, ``flat_f12.rst``, ``flat_f14.rst`` and ``flat_f15.rst`` are summaries as ``make flat-record``
 writes them. ``signoff.csv`` holds the figures that p10, w11 and w13 recorded
 (``signoff run --record``), against which later runs are compared.
 ``wiu_gds.png`` is the assembled unit from w11's GDS

@@ -97,6 +97,28 @@ cells moved    0     0
 nets rerouted  300   222    200 with a new or moved pin and 22 that the router moved
 ============== ===== ====== ===========================================================
 
+Bench
+-----
+
+The patched bench passes all 12 runs on the patched RTL (design 14 of 14,
+bench 16 of 16, in w13 and in the sign-off's bench check on the final
+patch). On the 1.1 RTL with only ``eco/tb.patch`` applied, the errors,
+resets and cfgreset runs fail, each first on the ID::
+
+   errors:   BENCH FAIL ID: register 00 reads 57495501, expected 57495502
+   resets:   BENCH FAIL first access after the configuration reset: register 00 reads 57495501, expected 57495502
+   cfgreset: BENCH FAIL request held through a configuration reset: register 00 reads 57495501, expected 57495502
+
+With the ID check left out in a scratch copy, the new checks fail on the
+1.1 RTL themselves, because 1.1 launches the warp::
+
+   errors:   BENCH FAIL cycle 21610: redirect for warp 17, which was never launched
+   resets:   BENCH FAIL cycle 9078: redirect for warp 45, which was never launched
+
+The errors run grew from 21,548 to 27,733 cycles and the resets run from
+11,996 to 12,709. All 12 runs take about 20 to 26 s of simulation, and the
+workload run is unchanged (10,218 cycles, issue rate 1.181).
+
 Equivalence and own checks
 --------------------------
 
