@@ -250,7 +250,9 @@ and the own checks passed on the ECO unit. ``eco_1.2.rst`` records it, and
 read (``make eco-cells-picture``). A clean checkout ran ``.ci/run`` with an
 empty HOME at commit 9b36ddc, the ECO's round, bench and equivalence
 included, and passed in about 18 minutes (flow and checks 891 s, the
-sign-off's function checks 939 s beside them).
+sign-off's function checks 939 s beside them). It passed again at commit
+71d960c in about 14 minutes (flow and checks 523 s, function checks 807 s
+beside them). The commit after it changes this paragraph only.
 
 Release 1.2 comes from one ``make release`` in a clean checkout of commit
 825de18 with ``build/`` linked to an empty folder (8,567 s). It rebuilt
