@@ -3,11 +3,14 @@
 
 lassign $argv level out_dir threads
 set overrides [lrange $argv 3 end]
-if {$level ni {wiu_quad wiu wiu_eco}} {
-  error "synth.tcl: level must be wiu_quad, wiu or wiu_eco, not '$level'"
+if {$level ni {wiu_quad wiu wiu_eco wiu5_quad wiu5}} {
+  error "synth.tcl: level must be wiu_quad, wiu, wiu_eco, wiu5_quad or wiu5, not '$level'"
 }
-# The ECO level is the unit top built from its patched sources.
+# The ECO level is the unit top built from its patched sources. The five-collector
+# derivative's partition and top are wiu5_quad and wiu5.
 set top [expr {$level eq "wiu_eco" ? "wiu" : $level}]
+set partition [expr {$top eq "wiu5" ? "wiu5_quad" : "wiu_quad"}]
+set is_partition [expr {$top in {wiu_quad wiu5_quad}}]
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out_dir
@@ -22,7 +25,7 @@ foreach vt {LVT SLVT} {
     }
   }
 }
-if {$top eq "wiu_quad"} {
+if {$is_partition} {
   set macros {fakeregfile_128x64 fakeregfile_32x46}
 } else {
   set macros {fakeregfile_64x64 fakeram7_64x28}
@@ -48,10 +51,10 @@ foreach name [regexp -all -inline {"[^"]+"} $quoted] {
 foreach override $overrides {
   read_rtl -parameter $override
 }
-if {$top eq "wiu"} {
+if {!$is_partition} {
   # The partition is a hardened block. Its timing view, once the partition's
   # flow has written one, replaces the black box's guessed port times.
-  read_rtl -blackbox wiu_quad
+  read_rtl -blackbox $partition
   if {[info exists ::env(WIU_QUAD_LIB)] && [file exists $::env(WIU_QUAD_LIB)]} {
     read_liberty $::env(WIU_QUAD_LIB)
   }
@@ -62,20 +65,24 @@ read_rtl -top $top {*}$rtl_files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
-if {$top eq "wiu_quad"} {
+if {$is_partition} {
   set_reset_inputs rst_n
 }
 
 # Slices and spine sections keep their hierarchy, so that every cell name
 # starts with its instance path and the floorplan can find them by query.
-if {$top eq "wiu_quad"} {
+if {$is_partition} {
   set_keep_hierarchy wiu_quad_slice
 } else {
   set_keep_hierarchy wiu_spine_section
 }
 
 set ::WIU_MODE func
-read_sdc -read_dir /opt/signoff $root/constraints/$top.sdc
+# The constraints that the design description names for the flow
+if {![regexp {"flow":\s*\{[^\}]*"sdc":\s*\[\s*"([^"]+)"} $description -> sdc_file]} {
+  error "synth.tcl: no flow SDC in designs/$level.json"
+}
+read_sdc -read_dir /opt/signoff $root/$sdc_file
 
 synthesize -stages $out_dir/stages
 
