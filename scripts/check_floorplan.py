@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed partition and its flow settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py --def PLACED.def --settings flow/NAME/setup.tcl
+Usage: check_floorplan.py --def PLACED.def --settings flow/NAME/setup.tcl [--settings DERIVATIVE.tcl]
        --limits signoff/NAME.limits.toml --lef FILE [--lef FILE ...]
 """
 
@@ -470,14 +470,17 @@ def check_layers(report, design, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings file; a later one overrides an earlier one, as the flow sources them")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         with open(args.limits, "rb") as handle:
             limits = tomllib.load(handle)
         lefs = read_lefs(args.lef)

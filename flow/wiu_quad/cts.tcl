@@ -23,7 +23,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_stage $design(build)/reports/cts.rpt "wiu_quad clock tree, slow and fast corners, estimated wires"
+report_stage $design(build)/reports/cts.rpt "$design(name) clock tree, slow and fast corners, estimated wires"
 report_clock_skew >> $design(build)/reports/cts.rpt
 report_clock_latency >> $design(build)/reports/cts.rpt
 save_stage $design(build) cts

@@ -15,7 +15,7 @@ if {[info exists ::env(WIU_QUAD_SPEF_DIR)]} {
 } else {
   extract_parasitics -for_timing -ext_model_file $kit(rcx)
 }
-report_stage $design(build)/reports/eco_before.rpt "wiu_quad before the ECO round"
+report_stage $design(build)/reports/eco_before.rpt "$design(name) before the ECO round"
 
 # Standing cells are locked, so that only new and resized cells move.
 set masters {}
@@ -71,4 +71,4 @@ check_placement
 save_stage $design(build) eco
 
 extract_parasitics -for_timing -ext_model_file $kit(rcx)
-report_stage $design(build)/reports/eco.rpt "wiu_quad after the ECO round, extracted wires"
+report_stage $design(build)/reports/eco.rpt "$design(name) after the ECO round, extracted wires"

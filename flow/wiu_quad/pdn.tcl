@@ -67,7 +67,7 @@ proc cut_supply_pins {length} {
       }
     }
     $pin setPlacementStatus FIRM
-    puts "wiu_quad: $net_name pins cut into $segments segments on [llength $straps] straps"
+    puts "partition: $net_name pins cut into $segments segments on [llength $straps] straps"
   }
 }
 cut_supply_pins 5.4

@@ -21,6 +21,6 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_stage $design(build)/reports/place.rpt "wiu_quad placed, slow corner, estimated wires"
+report_stage $design(build)/reports/place.rpt "$design(name) placed, slow corner, estimated wires"
 global_route -allow_congestion -verbose -congestion_report_file $design(build)/reports/place_congestion.rpt
 save_stage $design(build) place

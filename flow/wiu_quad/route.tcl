@@ -13,7 +13,7 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_stage $design(build)/reports/global_route.rpt "wiu_quad global routes, slow and fast corners, estimated wires"
+report_stage $design(build)/reports/global_route.rpt "$design(name) global routes, slow and fast corners, estimated wires"
 save_stage $design(build) global_route
 
 detailed_route -output_drc $design(build)/reports/route_drc.rpt \
@@ -42,4 +42,4 @@ save_stage $design(build) route
 
 extract_parasitics -for_timing -ext_model_file $kit(rcx)
 write_spef $design(build)/route.spef
-report_stage $design(build)/reports/route.rpt "wiu_quad routed, slow and fast corners, extracted wires"
+report_stage $design(build)/reports/route.rpt "$design(name) routed, slow and fast corners, extracted wires"

@@ -76,3 +76,9 @@ set design(clock_root) BUFx12f_ASAP7_75t_L
 set design(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set design(clock_skew) 50
 set design(hold_margin) 5
+
+# A derivative of the partition (the five-collector wiu5_quad) runs these stage scripts with its own
+# settings file, sourced last, which names the level and changes what differs from these.
+if {[info exists ::env(WIU_QUAD_SETTINGS)]} {
+  source $::env(WIU_QUAD_SETTINGS)
+}
