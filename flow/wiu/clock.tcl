@@ -36,7 +36,7 @@ check_placement
 save_stage $design(build) cts
 
 estimate_parasitics -placement
-report_stage $design(build)/reports/cts.rpt "wiu clock tree, slow and fast corners, estimated wires"
+report_stage $design(build)/reports/cts.rpt "$design(name) clock tree, slow and fast corners, estimated wires"
 report_rows $design(build)/reports/cts.rpt
 report_clock_plan $design(build)/reports/cts.rpt
 report_clock_skew >> $design(build)/reports/cts.rpt

@@ -67,7 +67,7 @@ save_stage $design(build) place
 
 # Reports at the slow corner on estimated wires
 estimate_parasitics -placement
-report_stage $design(build)/reports/place.rpt "wiu placement, slow corner, estimated wires"
+report_stage $design(build)/reports/place.rpt "$design(name) placement, slow corner, estimated wires"
 report_rows $design(build)/reports/place.rpt
 
 # Congestion from a trial global route, which is not kept

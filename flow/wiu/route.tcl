@@ -13,7 +13,7 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_stage $design(build)/reports/global_route.rpt "wiu global routes, slow and fast corners, estimated wires"
+report_stage $design(build)/reports/global_route.rpt "$design(name) global routes, slow and fast corners, estimated wires"
 save_stage $design(build) global_route
 
 # Fill goes in before the detailed routes, since decaps put in after them
@@ -44,6 +44,6 @@ check_placement
 save_stage $design(build) route
 
 extract_parasitics -ext_model_file $kit(rcx) -for_timing
-report_stage $design(build)/reports/route.rpt "wiu routed, slow and fast corners, extracted wires"
+report_stage $design(build)/reports/route.rpt "$design(name) routed, slow and fast corners, extracted wires"
 report_rows $design(build)/reports/route.rpt
 report_clock_plan $design(build)/reports/route.rpt

@@ -87,6 +87,12 @@ set design(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 # extracted routes come out slower than their estimates
 set design(route_setup_margin) 15
 
+# A derivative of the unit (the five-collector wiu5) runs these stage scripts with its own settings
+# file, sourced here, which names the level and its partition and changes what differs from these.
+if {[info exists ::env(WIU_SETTINGS)]} {
+  source $::env(WIU_SETTINGS)
+}
+
 # open_top corners ?previous?: as open_stage, with the partition's abstract and timing views read
 # between the kit and the design. A corner without a view leaves the partition's paths untimed.
 proc open_top {corners {previous {}}} {
