@@ -16,6 +16,9 @@ case $level in
   wiu|wiu_eco) top=wiu; macros="fakeregfile_64x64 fakeram7_64x28"; clocks="['clk', 'cfg_clk']"; boxes="--blackbox wiu_quad"
        # With two clocks eqcheck cannot judge pulses at the crossings, which the crossing check covers.
        control="control_rule: off" ;;
+  wiu5_quad) macros="fakeregfile_128x64 fakeregfile_32x46"; clocks="['clk']"; boxes=""; control="" ;;
+  wiu5) macros="fakeregfile_64x64 fakeram7_64x28"; clocks="['clk', 'cfg_clk']"; boxes="--blackbox wiu5_quad"
+       control="control_rule: off" ;;
   *) echo "equiv.sh: unknown level $level" >&2; exit 2 ;;
 esac
 
