@@ -26,3 +26,11 @@ release-1.2-record: scripts/release_hashes.py
 	  --header "SHA-256 of release 1.2 (commit 825de18): its layouts, netlists and hand-off views." \
 	  --header "Written from the clean rebuild of 825de18 by 'make -j 2 release' (runs q18, t23, e3 and the" \
 	  --header "hand-off views; Release 1.2 run in the run table) with make release-1.2-record."
+
+# The comparisons that make signoff and CI run, on what each has built
+.PHONY: release-1.2-signoff-compare release-1.2-ci-compare
+release-1.2-signoff-compare:
+	$(MAKE) --no-print-directory release-1.2-compare RELEASE12_REQUIRE="$(RELEASE12_SIGNOFF_REQUIRE)"
+
+release-1.2-ci-compare:
+	$(MAKE) --no-print-directory release-1.2-compare RELEASE12_REQUIRE="$(RELEASE12_CI_REQUIRE)"
