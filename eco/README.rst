@@ -14,16 +14,28 @@ Patch            Change
 ``rtl.patch``    ``wiu_spine_control``: a launch whose workgroup's ``WG_COUNT`` is 0
                  is not accepted and sets STATUS2[2], which is cleared by a write
                  of 1 like bits 1 and 0. ``UNIT_ID`` becomes 0x57495502.
-``tb.patch``     the expected ID, the dropped launches at the end of the errors
-                 run, a launch held through a core reset in the resets run, and
-                 the testbench README's description of both
+``tb.patch``     the expected ID, new checks in the errors and resets runs, and
+                 the testbench README's description of them. The errors run
+                 ends with the dropped launches. A ``WG_COUNT`` write of 0x80
+                 must then read back as 0 and make the next launch into its
+                 workgroup drop with STATUS2[2]. Ones written to
+                 STATUS2[31:3] must read back as zero and leave the clear of
+                 bits 2 to 0 as it is. The resets run holds a launch through
+                 a core reset, which must be made again and dropped. A
+                 configuration reset inside the core reset cancels it if the
+                 master gives up its transfer, and if the master keeps its
+                 request, the launch is made again and dropped. A launch that
+                 the master drops inside the core reset must not be made
+                 again, and the next access must be its own.
 ================ ==================================================================
 
 The patched bench was written from the interface, not from the RTL patch.
-It passes all 12 runs on the patched RTL. On the 1.1 RTL the errors,
-resets and cfgreset runs fail, and the errors run fails on its new checks
-too when its ID check is left out. The workload run is unchanged, so the
-power figures of 1.1 and 1.2 compare.
+It passes all 12 runs on the patched RTL. Each case that it adds to the
+errors and resets runs was also seen to fail on a copy of that RTL with a
+fault, as the testbench README lists. On the 1.1 RTL the errors, resets and
+cfgreset runs fail, and the errors run fails on its new checks too when its
+ID check is left out. The workload run is unchanged, so the power figures
+of 1.1 and 1.2 compare.
 
 ``designs/wiu_eco.json`` names the patched copy, ``signoff/wiu_eco.toml``
 signs it off, and ``flow/eco.mk`` holds the targets that build and check

@@ -11,16 +11,17 @@
      int          warp;
 --- a/tb/wiu_tb_cfg_master.sv
 +++ b/tb/wiu_tb_cfg_master.sv
-@@ -26,6 +26,8 @@
+@@ -26,6 +26,9 @@
    bit          response_aborted;
    bit          ack_seen;
    bit          hold_through_reset = 0;
 +  bit          hold_after_ack = 0;
++  bit          drop_held = 0;
 +  int          ack_rises;
    event        raised;
    int          transfers;
  
-@@ -59,6 +61,7 @@
+@@ -59,6 +62,7 @@
        response_aborted = 0;
        response_rdata = '0;
        ack_seen = 0;
@@ -28,7 +29,7 @@
  
        @(negedge cfg_clk);
        waited = 0;
-@@ -89,7 +92,30 @@
+@@ -89,7 +93,31 @@
  
        if (!response_aborted) begin
          ack_seen = 1;
@@ -37,12 +38,13 @@
 +
 +        // A test can keep the request up after the acknowledge, across a core reset for example.
 +        // The master then drops it at the first acknowledge after the test lets go, and counts
-+        // every rise of the acknowledge while it waits.
++        // every rise of the acknowledge while it waits. With drop_held it drops the request at
++        // once, even with the acknowledge low.
 +        if (hold_after_ack) begin
 +          bit ack_before;
 +          ack_before = 1'b1;
 +          waited = 0;
-+          while (hold_after_ack || !cfg_ack) begin
++          while ((hold_after_ack || !cfg_ack) && !drop_held) begin
 +            @(negedge cfg_clk);
 +            waited++;
 +            if (!cfg_rst_n && !hold_through_reset) begin
@@ -188,76 +190,263 @@
    task automatic test_errors();
      logic [63:0] exit_op;
      logic [63:0] barrier_op;
-@@ -1070,6 +1190,8 @@
+@@ -1070,9 +1190,99 @@
        $display("errors: warp 40 took %0d operations before its buffer was full", sent);
        status_check_clear(ADDR_STATUS, 32'h00002000, "intake with no credit");
      end
 +
 +    test_launch_drops();
++    test_count_high_bit();
++    test_status2_unused();
      config_expect(ADDR_STATUS2, 32'h0, "STATUS2 at the end");
    endtask
  
-@@ -1172,9 +1294,65 @@
++  // WG_COUNT keeps bits 6:0 of a write, so 0x80 is a count of 0. It clears the workgroup's
++  // exit count like any count write, and a launch into the workgroup is then dropped. 0x81 is a
++  // count of 1, so bit 7 must not stop the write either.
++  task automatic test_count_high_bit();
++    int redirects_before;
++
++    clear_case();
++    case_name = "count write of 0x80";
++    program_image[30'h680] = make_op(KIND_PLAIN, 1'b1, 6'd12, 34'd0);
++    program_image[30'h681] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0, 3'b001, 6'd12);
++    add_launch(26, 8'h99, 11, 30'h680);
++    add_launch(27, 8'h5A, 11, 30'h680);
++    derive_all_expect();
++
++    config_write(ADDR_WG_COUNT + 8'd11, 32'd2);
++    start_traffic();
++    launch_one(0);
++    wait_case_done();
++    config_expect(ADDR_WG_STATE + 8'd11, 32'h100, "workgroup 11 after one exit");
++
++    config_write(ADDR_WG_COUNT + 8'd11, 32'h80);
++    config_expect(ADDR_WG_COUNT + 8'd11, 32'h0, "WG_COUNT after a write of 0x80");
++    config_expect(ADDR_WG_STATE + 8'd11, 32'h0, "WG_STATE after a count write of 0x80");
++    redirects_before = u_front_end.redirects[26];
++    config_write(ADDR_LAUNCH, launch_word(26, 8'h99, 11));
++    expect_dropped(26, redirects_before, 32'hB0, 32'h4, "launch after a count write of 0x80");
++    config_write(ADDR_STATUS2, 32'h4);
++
++    config_write(ADDR_WG_COUNT + 8'd11, 32'h81);
++    config_expect(ADDR_WG_COUNT + 8'd11, 32'h1, "WG_COUNT after a write of 0x81");
++    start_traffic();
++    launch_one(1);
++    wait_case_done();
++    if (u_front_end.redirects[27] != 1) bench_fail("launch after a count write of 0x81 was not redirected once");
++    config_expect(ADDR_WARP_STATE + 8'd27, 32'hB0, "warp launched after a count write of 0x81, after its exit");
++    config_expect(ADDR_WG_STATE + 8'd11, 32'h100, "workgroup 11 after a count write of 0x81 and one exit");
++    config_expect(ADDR_STATUS2, 32'h0, "STATUS2 after a count write of 0x81 and a launch");
++    $display("count write of 0x80: read back as 0, the next launch dropped with STATUS2[2]; 0x81 took a launch");
++  endtask
++
++  // Bits 31:3 of STATUS2 read zero, and ones written to them change nothing. Each write below
++  // sets many of them, with STATUS2 clear, with all three bits set and beside a clear of one bit.
++  task automatic test_status2_unused();
++    logic [31:0] clears [4] = '{32'hFFFFFFF8, 32'hAAAAAAAA, 32'h55555551, 32'hFFFFFFFC};
++    logic [31:0] after [4] = '{32'h7, 32'h5, 32'h4, 32'h0};
++    int redirects_before;
++
++    clear_case();
++    case_name = "STATUS2 unused bits";
++    program_image[30'h6C0] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
++    program_image[30'h6C1] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
++    set_group(12, 2);
++    add_launch(28, 8'hF0, 12, 30'h6C0);
++    add_launch(29, 8'h0F, 12, 30'h6C0);
++    derive_all_expect();
++
++    config_write(ADDR_STATUS2, 32'hFFFFFFF8);
++    config_expect(ADDR_STATUS2, 32'h0, "STATUS2 clear, after writing ones to bits 31:3");
++
++    // Warp 28 waits at a barrier for warp 29, so a launch of it sets all three bits
++    config_write(ADDR_WG_COUNT + 8'd15, 32'd0);
++    start_traffic();
++    configure_groups();
++    launch_one(0);
++    while (dispatched[28] < 1) @(posedge clk);
++    repeat (20) @(posedge clk);
++    traffic_on = 0;
++    redirects_before = u_front_end.redirects[28];
++    config_write(ADDR_LAUNCH, launch_word(28, 8'h00, 15));
++    expect_dropped(28, redirects_before, 32'hC2, 32'h7, "live warp with an empty mask into a workgroup with a count of 0");
++
++    foreach (clears[k]) begin
++      config_write(ADDR_STATUS2, clears[k]);
++      config_expect(ADDR_STATUS2, after[k], $sformatf("STATUS2 after writing %h", clears[k]));
++    end
++    config_expect(ADDR_STATUS, 32'h0, "STATUS after writes to STATUS2");
++    config_expect(ADDR_WARP_STATE + 8'd28, 32'hC2, "warp waiting, after writes to STATUS2");
++
++    start_traffic();
++    launch_one(1);
++    wait_case_done();
++    if (u_front_end.redirects[28] != redirects_before) bench_fail("warp 28 was redirected after writes to STATUS2");
++    config_expect(ADDR_WG_STATE + 8'd12, 32'h200, "workgroup 12 after both exits");
++    $display("STATUS2 unused bits: 5 writes of ones to bits 31:3 changed nothing, and each clear took only its own bits");
++  endtask
++
+   // Traffic from the workload case, launched in part, gives a busy start state. Its workgroup
+   // waits at a barrier for every warp, so the count is cut to the warps launched here.
+   task automatic start_workload_traffic(int launch_count);
+@@ -1172,9 +1382,161 @@
      config_expect(ADDR_STATUS, 32'h0, "STATUS after both resets");
      for (int i = 0; i < 8 && i < launches.size(); i++)
        expect_idle(launches[i].warp, "after both resets");
 +    test_held_launch();
++    test_held_launch_cfg_reset();
++    test_held_launch_dropped();
      run_case("latency");
    endtask
  
-+  // Warp 45 is launched into workgroup 7 (count 2) and the master keeps the request up after the
-+  // acknowledge until a core reset is over. The core makes the launch again, finds WG_COUNT[7]
-+  // cleared by the reset and drops it, so no redirect may follow and STATUS2 reads 0x4.
-+  task automatic test_held_launch();
-+    int waited;
++  localparam int HELD_RESET_CYCLES = 64;
 +
++  // A warp of workgroup 7 (count 2) runs a barrier and an exit. The master will keep the
++  // request of its launch up after the acknowledge until the test lets go.
++  task automatic prepare_held_launch(int warp, logic [7:0] mask, logic [29:0] pc, string name);
 +    clear_case();
-+    case_name = "held launch";
-+    program_image[30'h640] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
-+    program_image[30'h641] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
++    case_name = name;
++    program_image[pc] = make_op(KIND_BARRIER, 1'b0, 6'd0, 34'd0);
++    program_image[pc + 30'd1] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
 +    set_group(7, 2);
-+    add_launch(45, 8'hC3, 7, 30'h640);
++    add_launch(warp, mask, 7, pc);
 +    derive_all_expect();
 +    config_write(ADDR_WG_COUNT + 8'd7, 32'd2);
-+    config_write(ADDR_WARP_PC + 8'd45, 32'h190);
-+
-+    launch_requested[45] = 1;
++    config_write(ADDR_WARP_PC + 8'(warp), {4'd0, pc[29:2]});
++    launch_requested[warp] = 1;
 +    u_cfg.hold_after_ack = 1;
++  endtask
++
++  // Accepted before the reset: redirected to its start and waiting at the barrier
++  task automatic wait_held_launch(int warp, logic [29:0] pc, string name);
++    int waited;
++    @(u_cfg.raised);
++    wait (u_cfg.ack_seen);
++    waited = 0;
++    while (dispatched[warp] < 1) begin
++      @(posedge clk);
++      if (++waited > 500) bench_fail($sformatf("%s: warp %0d did not reach its barrier before the core reset", name, warp));
++    end
++    if (u_front_end.redirects[warp] != 1 || u_front_end.first_redirect_pc[warp] !== pc)
++      bench_fail($sformatf("%s: %0d redirects to %h before the core reset, expected 1 to %h",
++                           name, u_front_end.redirects[warp], u_front_end.first_redirect_pc[warp], pc));
++    repeat (10) @(posedge clk);
++    if (!cfg_req || !cfg_ack) bench_fail($sformatf("%s: request or acknowledge low before the core reset", name));
++  endtask
++
++  // The reset clears launch_requested, so a redirect for the warp after it fails at once
++  task automatic check_after_held_launch(int warp, logic [31:0] status2, string name);
++    repeat (100) @(posedge clk);
++    if (u_front_end.redirects[warp] != 0) bench_fail($sformatf("%s: warp %0d was redirected after the core reset", name, warp));
++    config_expect(ADDR_STATUS2, status2, name);
++    config_expect(ADDR_WARP_STATE + 8'(warp), 32'h0, {name, ", warp state"});
++    config_expect(ADDR_WG_COUNT + 8'd7, 32'h0, {name, ", WG_COUNT after the core reset"});
++    config_expect(ADDR_WG_STATE + 8'd7, 32'h0, {name, ", WG_STATE after the core reset"});
++    config_expect(ADDR_STATUS, 32'h0, {name, ", STATUS"});
++  endtask
++
++  // Warp 45 is launched and the launch held until a core reset is over. The core makes the
++  // launch again, finds WG_COUNT[7] cleared by the reset and drops it, so STATUS2 reads 0x4.
++  task automatic test_held_launch();
++    prepare_held_launch(45, 8'hC3, 30'h640, "held launch");
 +    fork
 +      config_write(ADDR_LAUNCH, launch_word(45, 8'hC3, 7));
 +      begin
-+        @(u_cfg.raised);
-+        wait (u_cfg.ack_seen);
-+
-+        // Accepted before the reset: redirected to its start and waiting at the barrier
-+        waited = 0;
-+        while (dispatched[45] < 1) begin
-+          @(posedge clk);
-+          if (++waited > 500) bench_fail("held launch: warp 45 did not reach its barrier before the core reset");
-+        end
-+        if (u_front_end.redirects[45] != 1 || u_front_end.first_redirect_pc[45] !== 30'h640)
-+          bench_fail($sformatf("held launch: %0d redirects to %h before the core reset, expected 1 to 640",
-+                               u_front_end.redirects[45], u_front_end.first_redirect_pc[45]));
-+        repeat (10) @(posedge clk);
-+        if (!cfg_req || !cfg_ack) bench_fail("held launch: request or acknowledge low before the core reset");
-+
-+        // The reset clears launch_requested, so a redirect for warp 45 after it fails at once
++        wait_held_launch(45, 30'h640, case_name);
 +        core_reset(CORE_RESET_CYCLES);
 +        u_cfg.hold_after_ack = 0;
 +      end
 +    join
 +    if (u_cfg.ack_rises != 2)
 +      bench_fail($sformatf("held launch: the acknowledge rose %0d times, expected once before the core reset and once after", u_cfg.ack_rises));
-+
-+    repeat (100) @(posedge clk);
-+    if (u_front_end.redirects[45] != 0) bench_fail("held launch: warp 45 was redirected after the core reset");
-+    config_expect(ADDR_STATUS2, 32'h4, "launch held through a core reset");
-+    config_expect(ADDR_WARP_STATE + 8'd45, 32'h0, "warp of the launch held through a core reset");
-+    config_expect(ADDR_WG_COUNT + 8'd7, 32'h0, "WG_COUNT after the core reset");
-+    config_expect(ADDR_WG_STATE + 8'd7, 32'h0, "WG_STATE after the core reset");
-+    config_expect(ADDR_STATUS, 32'h0, "STATUS after the launch held through a core reset");
++    check_after_held_launch(45, 32'h4, "launch held through a core reset");
 +    status_check_clear(ADDR_STATUS2, 32'h4, "launch held through a core reset");
 +    $display("resets: launch held through a core reset was made again and dropped, STATUS2 read 4");
++  endtask
++
++  // A configuration reset of minimum length starts 23 cycles into a long core reset, after the
++  // core reset has dropped the acknowledge, and ends well before it
++  task automatic core_reset_with_cfg_reset();
++    fork
++      core_reset(HELD_RESET_CYCLES);
++      begin
++        repeat (24) @(posedge clk);
++        #(0.3 * period_ns);
++        cfg_reset_pulse(CFG_RESET_CYCLES);
++      end
++    join
++  endtask
++
++  // A configuration reset comes while a launch is held through a core reset. Our master gives
++  // up its transfer with that reset, so the request is gone before the core leaves reset and
++  // nothing is made again. A master that keeps the request through the configuration reset
++  // presents it anew afterwards. The core takes it after its own reset and drops the launch.
++  task automatic test_held_launch_cfg_reset();
++    logic [31:0] unused;
++    bit aborted;
++
++    prepare_held_launch(44, 8'h3C, 30'h650, "held launch given up in a configuration reset");
++    fork
++      config_access(1'b1, ADDR_LAUNCH, launch_word(44, 8'h3C, 7), unused, aborted);
++      begin
++        wait_held_launch(44, 30'h650, case_name);
++        core_reset_with_cfg_reset();
++      end
++    join
++    u_cfg.hold_after_ack = 0;
++    config_expect(ADDR_ID, ID_VALUE, {case_name, ", first access after both resets"});
++    check_after_held_launch(44, 32'h0, case_name);
++
++    prepare_held_launch(43, 8'h96, 30'h660, "held launch kept through a configuration reset");
++    u_cfg.hold_through_reset = 1;
++    fork
++      config_write(ADDR_LAUNCH, launch_word(43, 8'h96, 7));
++      begin
++        wait_held_launch(43, 30'h660, case_name);
++        core_reset_with_cfg_reset();
++        u_cfg.hold_after_ack = 0;
++      end
++    join
++    u_cfg.hold_through_reset = 0;
++    if (u_cfg.ack_rises != 2)
++      bench_fail($sformatf("%s: the acknowledge rose %0d times, expected once before the resets and once after",
++                           case_name, u_cfg.ack_rises));
++    check_after_held_launch(43, 32'h4, case_name);
++    status_check_clear(ADDR_STATUS2, 32'h4, case_name);
++    $display("resets: configuration reset in a held launch's core reset: given up, nothing made; kept, made again and dropped");
++  endtask
++
++  // The master drops a held launch 23 cycles into a long core reset, after the reset has dropped
++  // the acknowledge, and raises a read of ID at once. The launch must not be made again, and the
++  // read is acknowledged after the core reset with its own data.
++  task automatic test_held_launch_dropped();
++    logic [31:0] value;
++
++    prepare_held_launch(46, 8'h81, 30'h670, "held launch dropped in the core reset");
++    fork
++      begin
++        config_write(ADDR_LAUNCH, launch_word(46, 8'h81, 7));
++        if (rst_n) bench_fail($sformatf("%s: the request did not end inside the core reset", case_name));
++        u_cfg.drop_held = 0;
++        u_cfg.hold_after_ack = 0;
++        config_read(ADDR_ID, value);
++        if (!rst_n) bench_fail($sformatf("%s: read raised in the core reset acknowledged during it", case_name));
++        if (value !== ID_VALUE)
++          bench_fail($sformatf("%s: read of ID raised in the core reset returned %h, expected %h", case_name, value, ID_VALUE));
++      end
++      begin
++        wait_held_launch(46, 30'h670, case_name);
++        core_reset_assert();
++        repeat (23) @(posedge clk);
++        u_cfg.drop_held = 1;
++        repeat (HELD_RESET_CYCLES - 24) @(posedge clk);
++        core_reset_release();
++        repeat (5) @(posedge clk);
++      end
++    join
++    check_after_held_launch(46, 32'h0, case_name);
++    $display("resets: held launch dropped in the core reset was not made again, and the next read was its own");
 +  endtask
 +
    // Next cfg_clk edge whose next clk edge follows within one phase step of the given delay
@@ -265,13 +454,14 @@
      real step_ns;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -111,11 +111,15 @@
+@@ -111,11 +111,18 @@
                 and waits at a barrier while both ports of its quadrant carry writebacks to those
                 registers. After the release its read must see its own values, and one writer per
                 quadrant must then stop at exactly 31 outstanding writes. Then repeated writebacks (see
 -               below), again followed by the write limit of 31. Also the register map.
 +               below), again followed by the write limit of 31. Also the register map, and last the
-+               launches that the spine drops (see Dropped launches).
++               launches that the spine drops, a ``WG_COUNT`` write of 0x80 and writes to the unused
++               bits of ``STATUS2`` (see Dropped launches).
  resets         Core reset alone in mid-traffic with junk inputs during it, an intake at edge 4 (must
                 be ignored) and at edge 5 (must be taken), a configuration write held through it, and
                 all warps idle afterwards. Then a configuration reset alone in mid-traffic, both resets
@@ -279,11 +469,13 @@
 +               together, and a case run to completion after each. Before the last case, a ``LAUNCH``
 +               of warp 45 that the master holds past its acknowledge through a core reset must
 +               redirect the warp before the reset and be acknowledged again and dropped after it, with
-+               no redirect, ``STATUS2`` reading 0x4 and ``WARP_STATE[45]`` reading 0.
++               no redirect, ``STATUS2`` reading 0x4 and ``WARP_STATE[45]`` reading 0. Three more held
++               launches follow, with a configuration reset or a dropped request inside a long core
++               reset (see Launches held across resets).
  cfgreset       A request held through a long core reset and one through a long configuration reset,
                 then each reset swept over a write and a read, 32 offsets 2 cycles apart. Last, 24
                 writes cut by a configuration reset just after the raise, so that the request is up for
-@@ -179,6 +183,45 @@
+@@ -179,6 +186,150 @@
  The write stage of commit 2875546 matches each writeback against the queued
  registers and against port 0, and the errors run passes on it.
  
@@ -319,12 +511,117 @@
 +bits that are clear, must leave a set bit alone, and a write of 1 to bit 2
 +or to bits 1 and 0 must clear only those bits.
 +
++Two more checks close the errors run. ``WG_COUNT`` holds bits 6 to 0 of a
++write, so a write of 0x80 is a count of 0. The interface gives the field's
++width and says only that unused bits read zero. We take it that a write
++ignores them, as the register map check already does for a write of all
++ones. Warp 26 first runs to its exit in workgroup 11 (count 2), and 0x80 is
++then written to ``WG_COUNT[11]``. The count must read 0 and ``WG_STATE[11]``
++must read 0, because every count write restarts the counts. A launch of
++warp 26 into workgroup 11 must then be dropped, with ``STATUS2`` reading
++0x4, no redirect and ``WARP_STATE[26]`` keeping 0xB0. A write of 0x81 must
++read back as 1 and let warp 27 run to its exit.
++
++Last, bits 31 to 3 of ``STATUS2`` must read zero, and ones written to them
++must change nothing. A write of 0xFFFFFFF8 must leave a clear ``STATUS2``
++at 0. Warp 28 then waits at a barrier and is launched again with an empty
++mask into workgroup 15 (count 0), which sets all three bits, and each write
++below must clear only its own low bits.
++
++=========== ==============
++Write       STATUS2 after
++=========== ==============
++0xFFFFFFF8  0x7
++0xAAAAAAAA  0x5
++0x55555551  0x4
++0xFFFFFFFC  0x0
++=========== ==============
++
++``STATUS`` must still read 0 and warp 28 must still wait, with no redirect,
++until warp 29 arrives and both run to their exits.
++
++We ran the errors run on copies of the 1.2 RTL, each with one fault, in a
++trial outside the sign-off. The bench before these two checks passed on
++every one of them.
++
++================================================== ==========================================
++Fault                                              Failure
++================================================== ==========================================
++a count write with bit 7 set saturates at 0x7F     ``WG_COUNT[11]`` reads 0x7F after 0x80
++bit 7 is kept for the launch check, as a count of  warp 26 dispatched beyond its 2 expected
++128                                                operations at cycle 28,084
++a count write of 0 keeps the arrival and exit      ``WG_STATE[11]`` reads 0x100 after 0x80
++counts
++a ``STATUS2`` write with any of bits 31:3 set      ``STATUS2`` reads 0 after 0xFFFFFFF8, 0x7
++clears all three bits                              expected
++bits 31:3 of ``STATUS2`` are read/write            ``STATUS2`` reads 0xFFFFFFF8
++================================================== ==========================================
++
 +On the release 1.1 RTL the errors run fails at its first check, because
 +``ID`` reads 0x57495501. In a trial outside the sign-off with the bench's ID
 +value left at 0x57495501, it failed at cycle 21,610 on a redirect for warp
 +17, which the bench never launched. With the launches of warp 17 left out
 +as well, it failed at the first launch of warp 50, where ``STATUS2`` read
 +0x1 and 0x5 was expected.
++
++Launches held across resets
++~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++A ``LAUNCH`` that the master holds past its acknowledge through a core
++reset is made again after the reset and dropped, since every ``WG_COUNT``
++is then 0 (Rohtak-WIU interface, section Clocks and resets). The resets run
++checks this with warp 45 and then three variants, each with its own warp of
++workgroup 7 (count 2) running a barrier and an exit. Each launch must
++redirect its warp before the reset, and the warp must reach its barrier.
++The variants' core reset lasts 64 cycles. It drops the acknowledge about 14
++cycles after the pin falls, and the event of each variant comes 23 cycles
++after the pin.
++
++====== ================================================= ==================================
++Warp   Held launch                                       Outcome
++====== ================================================= ==================================
++45     through a core reset of 16 cycles                 made again and dropped, the
++                                                         acknowledge rises twice, STATUS2
++                                                         reads 0x4
++44     a configuration reset of 4 ``cfg_clk`` cycles     nothing is made again, the first
++       inside the core reset, with which the master      access reads ``ID``, STATUS2
++       gives up its transfer                             reads 0
++43     the same reset, with the master keeping its       made again and dropped, the
++       request through it                                acknowledge rises twice, STATUS2
++                                                         reads 0x4
++46     dropped by the master inside the core reset,      nothing is made again, the read is
++       followed at once by a read of ``ID``              acknowledged after the core reset
++                                                         and returns ``ID``, STATUS2 reads 0
++====== ================================================= ==================================
++
++After each one the warp must get no redirect and read idle, and
++``WG_COUNT[7]``, ``WG_STATE[7]`` and ``STATUS`` must read 0.
++
++The interface does not name these combinations, so we derive them from the
++rules for each reset. A configuration reset returns the port to idle and
++clears the request, so a request that the master keeps up through it is a
++new one once that reset ends, as the cfgreset run already assumes. It comes
++while the core is still in reset, so it is acknowledged and made after the
++core reset, and the launch is dropped for its count of 0. The core makes a
++request again only if the master has not yet dropped it, which we read as
++still up when the core leaves reset. A request given up with a
++configuration reset, or dropped inside the core reset, is therefore not
++made again.
++
++Each variant failed in a trial outside the sign-off on a copy of the 1.2
++RTL with one fault in the configuration port, on which the bench before
++these variants passed:
++
++================================================== ==========================================
++Fault                                              Failure
++================================================== ==========================================
++an acknowledge that falls with the request up      warp 44: the first access after both
++sets a flag, which neither reset clears, that      resets reads 0 for ``ID``
++keeps the request and its registers until the
++core acknowledges again
++the configuration reset leaves the request set     warp 43: STATUS2 reads 0, 0x4 expected
++the request falls only while the acknowledge is up warp 46: the read of ``ID`` returns 0
++================================================== ==========================================
 +
  Assertions
  ----------
