@@ -25,7 +25,8 @@ wiu5_quad_run = mkdir -p $(WIU5_QUAD_BUILD)/logs && \
   $(PNR) -exit $(WIU5_QUAD_FLOW)/$(1).tcl > $(WIU5_QUAD_BUILD)/logs/$(2).log 2>&1 || \
   { tail -20 $(WIU5_QUAD_BUILD)/logs/$(2).log; exit 1; }
 
-.PHONY: wiu5_quad-floorplan wiu5_quad-place wiu5_quad-cts wiu5_quad-route wiu5_quad-views wiu5_quad-check wiu5_quad-picture
+.PHONY: wiu5_quad-floorplan wiu5_quad-place wiu5_quad-cts wiu5_quad-route wiu5_quad-views wiu5_quad-check wiu5_quad-picture \
+  wiu5_quad-congestion-picture
 
 wiu5_quad-floorplan: $(WIU5_QUAD_BUILD)/floorplan.odb
 wiu5_quad-place: $(WIU5_QUAD_BUILD)/place.odb
@@ -79,3 +80,21 @@ $(WIU5_QUAD_BUILD)/final.gds: $(WIU5_QUAD_BUILD)/route.def scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(WIU5_QUAD_LEFS)) $(addprefix --gds ,$(WIU5_QUAD_KIT_GDS)) \
 	  --allow-empty 'fakeregfile_.*' --out $@ 2> $(WIU5_QUAD_BUILD)/logs/gds.log
+
+# Congestion map of the placed partition, from a global route of the placed DEF
+wiu5_quad-congestion-picture: $(WIU5_QUAD_BUILD)/place_congestion.png
+
+$(WIU5_QUAD_BUILD)/place_congestion.png: $(WIU5_QUAD_BUILD)/place.def scripts/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $@) LAYOUT_LEFS="$(WIU5_QUAD_LEFS)" \
+	  LAYOUT_LAYERS=M2-M6 $(OPENROAD) -exit scripts/congestion_picture.tcl > $(WIU5_QUAD_BUILD)/logs/congestion_picture.log 2>&1 \
+	  && test -f $@
+
+# The committed pictures of the placed partition
+.PHONY: wiu5_quad-run-pictures
+wiu5_quad-run-pictures: $(WIU5_QUAD_BUILD)/place.def scripts/layout_picture.tcl scripts/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath runs/wiu5_quad_place.png) LAYOUT_WIDTH=480 \
+	  LAYOUT_LEFS="$(WIU5_QUAD_LEFS)" $(OPENROAD) -exit scripts/layout_picture.tcl > $(WIU5_QUAD_BUILD)/logs/run_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath runs/wiu5_quad_congestion.png) LAYOUT_WIDTH=480 \
+	  LAYOUT_LEFS="$(WIU5_QUAD_LEFS)" LAYOUT_LAYERS=M2-M6 $(OPENROAD) -exit scripts/congestion_picture.tcl \
+	  > $(WIU5_QUAD_BUILD)/logs/run_congestion_picture.log 2>&1
+	test -s runs/wiu5_quad_place.png && test -s runs/wiu5_quad_congestion.png
