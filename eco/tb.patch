@@ -63,7 +63,54 @@
                              request_write ? request_wdata : response_rdata);
 --- a/tb/wiu_tb.sv
 +++ b/tb/wiu_tb.sv
-@@ -935,6 +935,126 @@
+@@ -438,6 +438,46 @@
+     if (samples < 40) bench_fail($sformatf("stream: only %0d operations measured", samples));
+     if (worst > 10) bench_fail($sformatf("stream: latency %0d cycles, limit 10", worst));
+     if (bubbles != 0) bench_fail($sformatf("stream: the warp missed %0d cycles", bubbles));
++    test_stream_slots();
++  endtask
++
++  // The case streams warp 0 only. Here one warp in every quadrant streams 40 operations that read
++  // and write nothing, first in issue slot 1 and then in slot 0. The slot with second choice of
++  // collector alternates every cycle, so each slot must also issue while it has second choice.
++  task automatic test_stream_slots();
++    for (int slot = 1; slot >= 0; slot--) begin
++      int best;
++      int worst;
++      int samples;
++      int bubbles;
++      clear_case();
++      case_name = $sformatf("stream in slot %0d", slot);
++      for (int k = 0; k < 40; k++) program_image[30'h3000 + 30'(k)] = make_op(KIND_PLAIN, 1'b0, 6'd0, 34'(k + 1));
++      program_image[30'h3028] = make_op(KIND_EXIT, 1'b0, 6'd0, 34'd0);
++      set_group(13, 4);
++      for (int q = 0; q < 4; q++) add_launch(16 * q + 8 * slot + 2 * q + 1, 8'hFF, 13, 30'h3000);
++      derive_all_expect();
++      launch_all();
++      wait_case_done();
++      latency_range(best, worst, samples);
++      bubbles = 0;
++      foreach (launches[i]) begin
++        int w;
++        w = launches[i].warp;
++        for (int k = 1; k < dispatch_cycle[w].size(); k++) begin
++          if (dispatch_cycle[w][k] - dispatch_cycle[w][k-1] > 1) begin
++            bubbles++;
++            $display("%s: warp %0d operation %0d leaves %0d cycles after the one before",
++                     case_name, w, k, dispatch_cycle[w][k] - dispatch_cycle[w][k-1]);
++          end
++        end
++      end
++      $display("%s: %0d operations, %0d to %0d cycles, %0d bubbles", case_name, samples, best, worst, bubbles);
++      if (samples < 160) bench_fail($sformatf("%s: only %0d operations measured", case_name, samples));
++      if (worst > 10) bench_fail($sformatf("%s: latency %0d cycles, limit 10", case_name, worst));
++      if (bubbles != 0) bench_fail($sformatf("%s: the warps missed %0d cycles", case_name, bubbles));
++    end
++    check_final_states();
+   endtask
+ 
+   task automatic test_lists();
+@@ -935,6 +975,126 @@
      $display("repeated writeback: every quadrant kept the first data of 9 registers and dropped 6 repeats");
    endtask
  
@@ -190,7 +237,7 @@
    task automatic test_errors();
      logic [63:0] exit_op;
      logic [63:0] barrier_op;
-@@ -1070,9 +1190,99 @@
+@@ -1070,9 +1230,99 @@
        $display("errors: warp 40 took %0d operations before its buffer was full", sent);
        status_check_clear(ADDR_STATUS, 32'h00002000, "intake with no credit");
      end
@@ -290,7 +337,7 @@
    // Traffic from the workload case, launched in part, gives a busy start state. Its workgroup
    // waits at a barrier for every warp, so the count is cut to the warps launched here.
    task automatic start_workload_traffic(int launch_count);
-@@ -1172,9 +1382,161 @@
+@@ -1172,9 +1422,161 @@
      config_expect(ADDR_STATUS, 32'h0, "STATUS after both resets");
      for (int i = 0; i < 8 && i < launches.size(); i++)
        expect_idle(launches[i].warp, "after both resets");
@@ -454,7 +501,19 @@
      real step_ns;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -111,11 +111,18 @@
+@@ -70,7 +70,10 @@
+ latency        Case ``latency``. Prints ``FIGURE latency_cycles`` (the worst operation) and fails
+                above the specification's 10 cycles.
+ stream         Case ``stream``, 40 independent operations of one warp: every latency at most 10 cycles
+-               and no cycle missed between dispatches.
++               and no cycle missed between dispatches. Then one warp in each quadrant streams 40
++               operations that read and write nothing, first in issue slot 1 and then in slot 0, with
++               the same checks. The slot with second choice of collector alternates every cycle, so
++               each slot must issue both with first and with second choice.
+ banks          Case ``banks``: bank conflicts and operand values.
+ lists          Cases ``lists`` and, after a core reset, ``launch_high``, whose warps must be
+                redirected to their launch PC. Then ``divergence``, ``divergence_moved`` and ``walks``
+@@ -111,11 +114,18 @@
                 and waits at a barrier while both ports of its quadrant carry writebacks to those
                 registers. After the release its read must see its own values, and one writer per
                 quadrant must then stop at exactly 31 outstanding writes. Then repeated writebacks (see
@@ -475,7 +534,7 @@
  cfgreset       A request held through a long core reset and one through a long configuration reset,
                 then each reset swept over a write and a read, 32 offsets 2 cycles apart. Last, 24
                 writes cut by a configuration reset just after the raise, so that the request is up for
-@@ -179,6 +186,150 @@
+@@ -179,6 +189,150 @@
  The write stage of commit 2875546 matches each writeback against the queued
  registers and against port 0, and the errors run passes on it.
  
@@ -625,4 +684,55 @@
 +
  Assertions
  ----------
+ 
+@@ -364,6 +518,50 @@
+ fc9aa38 and passed, each ending on the same cycle as on Verilator (resets
+ aside, whose random delays follow the seed).
+ 
++Mutants of the five-collector derivative
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++The derivative runs this bench with its own top and ID. Its first sign-off
++mutants runs, with the bench before the stream run's second part below,
++left two survivors at the partition ``wiu5_quad`` (29 of 30 mutants over
++all modules and 19 of 20 in control logic caught) and five at the top
++``wiu5`` (28 of 30 and 17 of 20). The top's run also came before the
++dropped and held launches above. Four of the seven are 1.x survivors
++again, drawn in the same lines of the list engine, and the reasoning above
++holds for them unchanged:
++
++============================ ================================================
++Derivative survivor          Same change as
++============================ ================================================
++partition 16                 partition 17, ``target_before_next``
++partition 92                 partition 92, the PC-follows test
++top 16 (quadrant 2)          unit 16, a list macro's read enable
++top 98 (quadrant 3)          unit 97, ``target_is_second``
++============================ ================================================
++
++Top mutant 97 inverts ``two_free`` in quadrant 2's scheduler. The slot with
++second choice of collector then issues only while fewer than two
++collectors are free, and with two or more free a warp of that slot waits a
++cycle for first choice. A single warp streaming there leaves one operation
++every other cycle. The stream case streams warp 0 alone, so nothing
++streamed in quadrant 2. The stream run now also streams one warp in every
++quadrant in each slot. On a copy of the derivative's RTL with the inversion
++in quadrant 2 only, warp 45 left 40 operations two cycles apart, and the
++run failed on a latency of 22 cycles.
++
++Two survivors of the top change nothing that any input can show, at three
++collectors as well as at five:
++
++* Top 25, the hold value of ``entry_same`` stuck at 0 in quadrant 0, so the
++  flag clears in every cycle but the capture state's. The engine reads the
++  flag only in its compare state, which follows the capture state and
++  nothing else, so it always reads the value just captured.
++* Top 100, ``engine_hole`` stuck at 1 as the select of the compare state's
++  choice of the next hole flag in quadrant 1. Where the flag is set, that
++  choice gives ``engine_hole && entry_valid && entry_before``, and
++  otherwise the flag itself. With the select stuck, the first value is
++  taken always. With the flag clear it is 0, which is the flag itself.
++
+ Configuration timing
+ ~~~~~~~~~~~~~~~~~~~~
  
