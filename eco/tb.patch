@@ -685,7 +685,7 @@
  Assertions
  ----------
  
-@@ -364,6 +518,50 @@
+@@ -364,6 +518,63 @@
  fc9aa38 and passed, each ending on the same cycle as on Verilator (resets
  aside, whose random delays follow the seed).
  
@@ -732,6 +732,19 @@
 +  choice gives ``engine_hole && entry_valid && entry_before``, and
 +  otherwise the flag itself. With the select stuck, the first value is
 +  taken always. With the flag clear it is 0, which is the flag itself.
++
++The mutants runs of commit d3c8dd1, the first with the new stream run,
++drew the same mutants. Mutant 97 of the top failed in the stream run, and
++the other six survivors above survived again:
++
++========== =============== ============ ================
++Level      Bench           All mutants  Control mutants
++========== =============== ============ ================
++wiu5_quad  first runs      29 of 30     19 of 20
++wiu5_quad  commit d3c8dd1  29 of 30     19 of 20
++wiu5       first runs      28 of 30     17 of 20
++wiu5       commit d3c8dd1  28 of 30     18 of 20
++========== =============== ============ ================
 +
  Configuration timing
  ~~~~~~~~~~~~~~~~~~~~
