@@ -27,9 +27,14 @@ if {[llength $list_macros] != 4} {
   error "macros: [llength $list_macros] list macros, 4 expected"
 }
 
-# The control band is as wide as its own cells and the list macros need at the partition's utilization.
+# The control band is as wide as its own cells and the list macros need at the partition's utilization,
+# or at a band utilization of its own where the settings give one.
+set control_utilization $design(utilization)
+if {[info exists design(control_utilization)]} {
+  set control_utilization $design(control_utilization)
+}
 set control_cells [cell_area {^(?!u_slice)} $scan_map]
-set control_width [expr {($control_cells / $design(utilization) + [macro_area $list_macros]) / $core_height}]
+set control_width [expr {($control_cells / $control_utilization + [macro_area $list_macros]) / $core_height}]
 set slice_left [snap [expr {$core_left + $control_width}] $design(macro_step_x) ceil]
 puts [format "macros: control band %.1f um wide for %.0f um2 of cells" [expr {$slice_left - $core_left}] $control_cells]
 

@@ -16,22 +16,31 @@ estimate_parasitics -global_routing
 report_stage $design(build)/reports/global_route.rpt "$design(name) global routes, slow and fast corners, estimated wires"
 save_stage $design(build) global_route
 
+# A level may route on more threads than its other stages; runs still repeat at that count.
+if {[info exists design(route_threads)]} {
+  set_thread_count $design(route_threads)
+}
 detailed_route -output_drc $design(build)/reports/route_drc.rpt \
   -bottom_routing_layer $design(min_layer) \
   -top_routing_layer $design(max_layer)
 
 # The router gives up once its count stops falling, which the straps over
 # the register files can cause. Further calls go on from its wires.
-for {set call 0} {$call < 2 && [detailed_route_num_drvs] > 0} {incr call} {
+set calls 2
+if {[info exists design(route_calls)]} {
+  set calls $design(route_calls)
+}
+for {set call 0} {$call < $calls && [detailed_route_num_drvs] > 0} {incr call} {
   detailed_route -output_drc $design(build)/reports/route_drc.rpt \
     -bottom_routing_layer $design(min_layer) \
     -top_routing_layer $design(max_layer)
 }
 
 # A route that ends with violations stops the flow here, with the router's
-# report in reports/route_drc.rpt and the global-route database kept.
+# report in reports/route_drc.rpt and its wires saved as route_open for a repair.
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
+  save_stage $design(build) route_open
   error "route: $violations router violations left, see reports/route_drc.rpt"
 }
 
