@@ -5,6 +5,13 @@ open_stage {slow fast} cts
 set ::clock_tree_built 1
 read_sdc $design(sdc)
 
+# A level may keep part of each layer's tracks out of the global routes, so that the detailed
+# router finds room beside them.
+if {[info exists design(route_layer_adjustments)]} {
+  foreach {layer value} $design(route_layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $value
+  }
+}
 global_route -congestion_report_file $design(build)/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -skip_vt_swap
