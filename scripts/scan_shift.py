@@ -10,14 +10,11 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PARTITION = "wiu_quad"
 
-# Own chains of each level, and the partition chains that pass through the top's pins
-LEVELS = {
-    "wiu_quad": {"own": 16, "partitions": 0},
-    "wiu": {"own": 8, "partitions": 4},
-}
+# Own chains of a partition and of a top, and the partition instances at the top
 PARTITION_CHAINS = 16
+TOP_CHAINS = 8
+PARTITION_INSTANCES = 4
 
 CELL = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
@@ -158,9 +155,9 @@ def write_wrapper(path, level, ports, chains):
     path.write_text("\n".join(lines))
 
 
-def write_box(path, ports):
+def write_box(path, module, ports):
     """Partition stand-in whose chains are plain wires from scan_in to scan_out."""
-    lines = ["`timescale 1ns/1ps", "", f"module {PARTITION} ("]
+    lines = ["`timescale 1ns/1ps", "", f"module {module} ("]
     lines.append(",\n".join(f"  {name}" for _, name, _ in ports))
     lines.append(");")
     for direction, name, width in ports:
@@ -203,7 +200,9 @@ def relative(path):
 
 def run(args):
     level = args.level
-    layout = LEVELS[level]
+    partition_module = args.partition_module
+    partition_chains = args.partition_chains
+    layout = {"own": args.own_chains, "partitions": args.partitions}
     netlist = Path(args.netlist) if args.netlist else ROOT / "build" / level / "place.v"
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -214,7 +213,7 @@ def run(args):
     ports, cells = read_netlist(netlist, level)
     own_flops = scan_flops(cells)
     chains = port_width(ports, "scan_in")
-    expected = layout["own"] + layout["partitions"] * PARTITION_CHAINS
+    expected = layout["own"] + layout["partitions"] * partition_chains
     if chains != expected or port_width(ports, "scan_out") != expected:
         raise CheckError(f"scan_in and scan_out of {level} should have {expected} bits")
     if own_flops == 0:
@@ -224,32 +223,32 @@ def run(args):
     sources = [netlist]
     partition_flops = 0
     if layout["partitions"]:
-        instances = cells.get(PARTITION, 0)
+        instances = cells.get(partition_module, 0)
         if instances != layout["partitions"]:
-            raise CheckError(f"{relative(netlist)} has {instances} instances of {PARTITION}, "
+            raise CheckError(f"{relative(netlist)} has {instances} instances of {partition_module}, "
                              f"not {layout['partitions']}")
         partition = Path(args.partition) if args.partition != "box" else None
         if partition is None:
-            box_ports = Path(args.partition_ports) if args.partition_ports else latest_netlist(PARTITION)
+            box_ports = Path(args.partition_ports) if args.partition_ports else latest_netlist(partition_module)
             if not box_ports.is_file():
                 raise CheckError(f"the partition's ports are read from {box_ports}, which is missing")
-            quad_ports, _ = read_netlist(box_ports, PARTITION)
-            box = work / f"{PARTITION}_box.sv"
-            write_box(box, quad_ports)
+            quad_ports, _ = read_netlist(box_ports, partition_module)
+            box = work / f"{partition_module}_box.sv"
+            write_box(box, partition_module, quad_ports)
             sources.append(box)
             summary.append(f"Partitions: wire stand-ins, chains {layout['own']} to {expected - 1} "
                            f"checked from the top's pins through each partition's pins")
         else:
             if not partition.is_file():
                 raise CheckError(f"partition netlist {partition} is missing")
-            _, quad_cells = read_netlist(partition, PARTITION)
+            _, quad_cells = read_netlist(partition, partition_module)
             partition_flops = scan_flops(quad_cells)
             netlists.append(quad_cells)
             sources.append(partition)
             summary.append(f"Partitions: {relative(partition)}, {partition_flops} scan flops each")
 
     library = cell_library(netlists, ROOT / "build/checks/cells")
-    macros = macro_models(netlists, {PARTITION})
+    macros = macro_models(netlists, {partition_module})
     wrapper = work / "scan_shift_dut.sv"
     write_wrapper(wrapper, level, ports, chains)
     filelist = work / "files.f"
@@ -259,7 +258,7 @@ def run(args):
     # A chain may be twice the mean length of its group before it counts as broken. The
     # other 128 cycles hold the testbench's fill, marker, pattern and tail.
     longest = max(own_flops // layout["own"] + 1,
-                  partition_flops // PARTITION_CHAINS + 1 if partition_flops else 0)
+                  partition_flops // partition_chains + 1 if partition_flops else 0)
     limit = 2 * longest + 128
     command = [args.simulator, str(filelist), "scan_shift_tb",
                f"+chains={chains}", f"+limit={limit}", f"+period_ns={args.period_ns}"]
@@ -339,18 +338,18 @@ def run(args):
         if total != own_flops:
             failures.append(f"own chains hold {total} flops, the netlist {own_flops}")
     for quad in range(layout["partitions"]):
-        first = layout["own"] + quad * PARTITION_CHAINS
-        group = [lengths.get(index) for index in range(first, first + PARTITION_CHAINS)]
+        first = layout["own"] + quad * partition_chains
+        group = [lengths.get(index) for index in range(first, first + partition_chains)]
         if None in group:
             continue
         total = sum(group)
         if partition_flops:
-            summary.append(f"Partition {quad}, chains {first} to {first + PARTITION_CHAINS - 1}: "
+            summary.append(f"Partition {quad}, chains {first} to {first + partition_chains - 1}: "
                            f"{total} flops in the chains, {partition_flops} in its netlist")
             if total != partition_flops:
                 failures.append(f"partition {quad} chains hold {total} flops, its netlist {partition_flops}")
         else:
-            summary.append(f"Partition {quad}, chains {first} to {first + PARTITION_CHAINS - 1}: "
+            summary.append(f"Partition {quad}, chains {first} to {first + partition_chains - 1}: "
                            f"connected through its pins")
             if total != 0:
                 failures.append(f"partition {quad} chains pass {total} flops outside the partition")
@@ -366,11 +365,20 @@ def run(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("level", help="module of the level: the partition module, or a top that holds it")
+    parser.add_argument("--partition-module", default="wiu_quad",
+                        help="the partition's module name (default wiu_quad)")
+    parser.add_argument("--own-chains", type=int,
+                        help=f"chains of the level's own flops (default {PARTITION_CHAINS} in the partition, "
+                             f"{TOP_CHAINS} at a top)")
+    parser.add_argument("--partitions", type=int,
+                        help=f"partition instances at a top (default {PARTITION_INSTANCES})")
+    parser.add_argument("--partition-chains", type=int, default=PARTITION_CHAINS,
+                        help=f"chains of each partition (default {PARTITION_CHAINS})")
     parser.add_argument("--netlist", help="stitched netlist (default build/LEVEL/place.v)")
     parser.add_argument("--partition", default=None,
                         help="partition netlist at the top, or 'box' for wire stand-ins "
-                             "(default build/wiu_quad/place.v)")
+                             "(default build/PARTITION_MODULE/place.v)")
     parser.add_argument("--partition-ports", help="netlist that gives the stand-ins' ports")
     parser.add_argument("--work", help="work folder (default build/checks/scan_shift/LEVEL)")
     parser.add_argument("--simulator", default=str(ROOT / "tools/simulate.sh"),
@@ -379,8 +387,15 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
     args = parser.parse_args()
+    top = args.level != args.partition_module
+    if args.own_chains is None:
+        args.own_chains = TOP_CHAINS if top else args.partition_chains
+    if args.partitions is None:
+        args.partitions = PARTITION_INSTANCES if top else 0
+    if args.own_chains < 1 or args.partitions < 0 or args.partition_chains < 1:
+        parser.error("a level needs at least one chain of its own, and a partition at least one chain")
     if args.partition is None:
-        args.partition = str(ROOT / "build" / PARTITION / "place.v")
+        args.partition = str(ROOT / "build" / args.partition_module / "place.v")
 
     if args.work is None:
         args.work = str(ROOT / "build/checks/scan_shift" / args.level)

@@ -11,7 +11,10 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-LEVELS = ("wiu_quad", "wiu")
+BENCH = ROOT / "tests/xcheck_tb.sv"
+
+# Bench module and the DUT module that it instantiates, for a partition and for a top
+BENCHES = {"partition": ("xcheck_wiu_quad_tb", "wiu_quad"), "top": ("xcheck_wiu_tb", "wiu")}
 RESULT = re.compile(r"^xcheck: (\S+) (?:known after edge (\d+), must be after edge (\d+), checked to edge (\d+)"
                     r"|failed: (.*))$")
 
@@ -42,27 +45,47 @@ def rtl_files(level, rtl):
     return files + models
 
 
-def netlist_files(level, netlist, partition):
+def netlist_files(level, netlist, partition, partition_module):
     """A level's netlist with the kit's cell models; the top takes the partition's netlist too."""
     sys.path.insert(0, str(ROOT / "scripts"))
     from scan_shift import cell_library, macro_models, read_netlist
 
     sources = [netlist]
     cells = [read_netlist(netlist, level)[1]]
-    if level == "wiu":
+    if level != partition_module:
         if partition is None or not partition.is_file():
             raise CheckError(f"partition netlist {partition} is missing")
         sources.append(partition)
-        cells.append(read_netlist(partition, "wiu_quad")[1])
+        cells.append(read_netlist(partition, partition_module)[1])
     for source in sources:
         if not source.is_file():
             raise CheckError(f"netlist {source} is missing")
     library = cell_library(cells, ROOT / "build/checks/cells")
-    return library + macro_models(cells, {"wiu_quad"}) + sources
+    return library + macro_models(cells, {partition_module}) + sources
+
+
+def bench_for(level, role, work):
+    """The bench file and its top module. A level of another name gets a copy of the bench in
+    which the DUT is that level."""
+    module, dut = BENCHES[role]
+    if level == dut:
+        return BENCH, module
+    text = BENCH.read_text()
+    start = text.find(f"module {module};")
+    end = text.find("endmodule", start)
+    if start < 0 or end < 0:
+        raise CheckError(f"{relative(BENCH)} has no module {module}")
+    body, count = re.subn(rf"^(\s*){dut}(\s+u_dut\s*\()", rf"\g<1>{level}\g<2>", text[start:end], flags=re.M)
+    if count != 1:
+        raise CheckError(f"{relative(BENCH)}: {module} instantiates {dut} as u_dut {count} times, not once")
+    copy = work / f"xcheck_{level}_tb.sv"
+    copy.write_text(text[:start] + body + text[end:])
+    return copy, module
 
 
 def run(args):
     level = args.level
+    role = "partition" if level == args.partition_module else "top"
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
@@ -71,16 +94,17 @@ def run(args):
         if not netlist.is_file():
             raise CheckError(f"netlist {netlist} is missing")
         partition = Path(args.partition) if args.partition else None
-        files = netlist_files(level, netlist, partition)
-        source = relative(netlist) + (f" with {relative(partition)}" if level == "wiu" else "")
+        files = netlist_files(level, netlist, partition, args.partition_module)
+        source = relative(netlist) + (f" with {relative(partition)}" if role == "top" else "")
     else:
         rtl = Path(args.rtl)
         files = rtl_files(level, rtl)
         source = f"RTL in {relative(rtl)}"
+    bench, bench_module = bench_for(level, role, work)
     filelist = work / "files.f"
-    filelist.write_text("".join(f"{Path(file).resolve()}\n" for file in files + [ROOT / "tests/xcheck_tb.sv"]))
+    filelist.write_text("".join(f"{Path(file).resolve()}\n" for file in files + [bench]))
 
-    command = [args.simulator, str(filelist), f"xcheck_{level}_tb"]
+    command = [args.simulator, str(filelist), bench_module]
     environment = dict(os.environ, SIM_THREADS=str(args.threads), SIM_SEED=str(args.seed),
                        SIM_CELLS="1" if args.netlist else "0",
                        SIM_ASSERT="1" if args.assertions == "on" else "0")
@@ -137,7 +161,9 @@ def run(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=LEVELS)
+    parser.add_argument("level", help="module of the level: the partition module, or a top that holds it")
+    parser.add_argument("--partition-module", default="wiu_quad",
+                        help="the partition's module name (default wiu_quad)")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="RTL folder (default rtl/)")
     parser.add_argument("--netlist", help="simulate this netlist instead of the RTL")
     parser.add_argument("--partition", help="partition netlist, with --netlist at the top")
