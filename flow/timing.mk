@@ -1,11 +1,18 @@
 # Flat timing of the unit through all four partition instances, the port budget record and the targets check
 
 FLAT_BUILD ?= build/flat
+FLAT_TOP_MODULE ?= wiu
+FLAT_PARTITION_MODULE ?= wiu_quad
 FLAT_TOP_STAGE ?= route
 FLAT_PARTITION_STAGE ?= route
-FLAT_TOP_DB ?= build/wiu/$(FLAT_TOP_STAGE).odb
-FLAT_TOP_NETLIST ?= build/wiu/$(FLAT_TOP_STAGE).v
-FLAT_PARTITION_NETLIST ?= build/wiu_quad/$(FLAT_PARTITION_STAGE).v
+FLAT_TOP_DB ?= build/$(FLAT_TOP_MODULE)/$(FLAT_TOP_STAGE).odb
+FLAT_TOP_NETLIST ?= build/$(FLAT_TOP_MODULE)/$(FLAT_TOP_STAGE).v
+FLAT_PARTITION_NETLIST ?= build/$(FLAT_PARTITION_MODULE)/$(FLAT_PARTITION_STAGE).v
+# Both tops take the unit's SDC. The partition's SDC gives the derates of its own macros, and its
+# sign-off configuration the port budgets.
+FLAT_SDC ?= constraints/wiu.sdc
+FLAT_PARTITION_SDC ?= constraints/$(FLAT_PARTITION_MODULE).sdc
+FLAT_BUDGETS ?= signoff/$(FLAT_PARTITION_MODULE).toml
 FLAT_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast typical
@@ -19,34 +26,35 @@ PYTHON ?= python3
 # top's does not yet, so the top is extracted here from its database with the
 # same rules. FLAT_EXTRACT_ALLOW_FAULTS=1 extracts a route that still has
 # shorts, for a first look only.
-FLAT_TOP_SPEF ?= $(FLAT_BUILD)/spef/wiu.spef
-FLAT_PARTITION_SPEF ?= build/wiu_quad/$(FLAT_PARTITION_STAGE).spef
+FLAT_TOP_SPEF ?= $(FLAT_BUILD)/spef/$(FLAT_TOP_MODULE).spef
+FLAT_PARTITION_SPEF ?= build/$(FLAT_PARTITION_MODULE)/$(FLAT_PARTITION_STAGE).spef
 FLAT_EXTRACT_ALLOW_FAULTS ?= 0
 
-$(FLAT_BUILD)/spef/wiu.spef: $(FLAT_TOP_DB) scripts/extract_spef.tcl
+$(FLAT_BUILD)/spef/$(FLAT_TOP_MODULE).spef: $(FLAT_TOP_DB) scripts/extract_spef.tcl
 	@mkdir -p $(@D)
 	FLAT_EXTRACT_DB=$(abspath $<) FLAT_EXTRACT_SPEF=$(abspath $@) FLAT_EXTRACT_RULES=$(FLAT_RULES) \
 	  FLAT_EXTRACT_ALLOW_FAULTS=$(FLAT_EXTRACT_ALLOW_FAULTS) \
-	  $(PNR) -exit scripts/extract_spef.tcl > $(@D)/wiu.log 2>&1 && test -s $@ || \
-	  { tail -20 $(@D)/wiu.log; rm -f $@; exit 1; }
+	  $(PNR) -exit scripts/extract_spef.tcl > $(@D)/$(FLAT_TOP_MODULE).log 2>&1 && test -s $@ || \
+	  { tail -20 $(@D)/$(FLAT_TOP_MODULE).log; rm -f $@; exit 1; }
 
 # One session for each mode and corner, each on one thread. With make -j 4
 # four run side by side.
 $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/session.json): $(FLAT_BUILD)/%/session.json: \
     $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) \
-    constraints/wiu.sdc scripts/flat_timing.tcl
+    $(FLAT_SDC) $(FLAT_PARTITION_SDC) scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_TOP_MODULE=$(FLAT_TOP_MODULE) FLAT_PARTITION_MODULE=$(FLAT_PARTITION_MODULE) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
-	  FLAT_OUT=$(@D) FLAT_THREADS=1 \
+	  FLAT_SDC=$(FLAT_SDC) FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) FLAT_OUT=$(@D) FLAT_THREADS=1 \
 	  $(PNR) -exit scripts/flat_timing.tcl > $(@D)/session.log 2>&1 && test -s $@ || \
 	  { tail -20 $(@D)/session.log; exit 1; }
 
 $(FLAT_BUILD)/summary.json: $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/session.json) scripts/flat_summary.py \
-    signoff/wiu_quad.toml
+    $(FLAT_BUDGETS)
 	$(PYTHON) scripts/flat_summary.py --build $(FLAT_BUILD) --sessions $(FLAT_SESSIONS) \
-	  --budgets signoff/wiu_quad.toml
+	  --budgets $(FLAT_BUDGETS) --top $(FLAT_TOP_MODULE) --partition $(FLAT_PARTITION_MODULE)
 
 flat-timing: $(FLAT_BUILD)/summary.json
 	@cat $(FLAT_BUILD)/report.txt
@@ -63,23 +71,31 @@ budget-record: $(FLAT_BUILD)/summary.json scripts/budget_table.py
 FLAT_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 FLAT_TARGET_LEFS := $(addprefix $(FLAT_KIT_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeregfile_128x64.lef fakeregfile_32x46.lef)
-FLAT_PARTITION_FLOORPLAN ?= build/wiu_quad/floorplan.def
-FLAT_TOP_DEF ?= build/wiu/$(FLAT_TOP_STAGE).def
-FLAT_PARTITION_DEF ?= build/wiu_quad/$(FLAT_PARTITION_STAGE).def
+FLAT_PARTITION_FLOORPLAN ?= build/$(FLAT_PARTITION_MODULE)/floorplan.def
+FLAT_TOP_DEF ?= build/$(FLAT_TOP_MODULE)/$(FLAT_TOP_STAGE).def
+FLAT_PARTITION_DEF ?= build/$(FLAT_PARTITION_MODULE)/$(FLAT_PARTITION_STAGE).def
 # The abstract that the top was placed with, which sets the channel widths
-FLAT_PARTITION_LEF ?= $(WIU_PARTITION_VIEWS)/wiu_quad.lef
+FLAT_PARTITION_CELL ?= $(FLAT_PARTITION_MODULE)
+FLAT_PARTITION_LEF ?= $(WIU_PARTITION_VIEWS)/$(FLAT_PARTITION_CELL).lef
+# The unit's planned figures where they differ from release 1.2's, as check_targets.py options
+FLAT_TARGET_OPTIONS ?=
 
 targets: $(FLAT_BUILD)/summary.json scripts/check_targets.py
 	$(PYTHON) scripts/check_targets.py --summary $< \
 	  --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
 	  --partition-floorplan $(FLAT_PARTITION_FLOORPLAN) --partition-def $(FLAT_PARTITION_DEF) \
-	  --top-def $(FLAT_TOP_DEF) --partition-lef $(FLAT_PARTITION_LEF) $(addprefix --lef ,$(FLAT_TARGET_LEFS))
+	  --top-def $(FLAT_TOP_DEF) --partition-lef $(FLAT_PARTITION_LEF) $(addprefix --lef ,$(FLAT_TARGET_LEFS)) \
+	  --top $(FLAT_TOP_MODULE) --partition $(FLAT_PARTITION_MODULE) --partition-cell $(FLAT_PARTITION_CELL) \
+	  $(FLAT_TARGET_OPTIONS)
 
 # A flat run's committed record, runs/flat_RUN.rst: worst slack of every session,
 # clock insertion, skew and partition arrivals, and the worst setup and hold paths
+FLAT_RECORD_TARGET ?= flat-record
+
 flat-record: $(FLAT_BUILD)/summary.json scripts/flat_record.py
-	@test -n "$(RUN)" || { echo "flat-record: name the flat run, as in RUN=f9"; exit 1; }
-	$(PYTHON) scripts/flat_record.py --build $(FLAT_BUILD) --run "$(RUN)" --out runs/flat_$(RUN).rst
+	@test -n "$(RUN)" || { echo "$(FLAT_RECORD_TARGET): name the flat run, as in RUN=f9"; exit 1; }
+	$(PYTHON) scripts/flat_record.py --build $(FLAT_BUILD) --run "$(RUN)" --out runs/flat_$(RUN).rst \
+	  --top $(FLAT_TOP_MODULE) --target $(FLAT_RECORD_TARGET)
 
 # Partition-side slack of every port against its budget, on the routed
 # partition with its own SPEF. The database is read as it stands and is no

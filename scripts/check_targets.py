@@ -10,7 +10,8 @@ import re
 import sys
 from pathlib import Path
 
-# The block implementation specification, Targets and Floorplan
+# The block implementation specification, Targets and Floorplan. Release 1.2's
+# starting utilization and chain counts are the options' defaults.
 SLVT_LIMIT_PCT = 25.0
 START_UTILIZATION_PCT = 62.0
 CHANNEL_LIMIT_UM = 12.0
@@ -21,8 +22,10 @@ SKEW_LIMIT_PS = 120.0
 INSTANCES = ["u_quad0", "u_quad1", "u_quad2", "u_quad3"]
 
 # The outline is rounded up to the placement grid, which moves the starting
-# utilization by up to about a point on a 190 um partition.
+# utilization by up to about 1.4 points on a partition of 190 to 200 um.
 UTILIZATION_TOLERANCE_PCT = 1.5
+
+FLOORPLAN_LINE = re.compile(r"^floorplan: cells (\d+) um2, macros (\d+) um2, core ([\d.]+) um square$", re.M)
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CELL_OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
@@ -219,6 +222,7 @@ def read_def(path):
 
 
 def utilization(design, sizes):
+    """Starting utilization, cell and macro area, core area and the core's width and height."""
     if not design["rows"]:
         raise InputError("no rows in the DEF")
     row_height = None
@@ -239,7 +243,15 @@ def utilization(design, sizes):
     x1 = max(row[2] for row in design["rows"])
     y1 = max(row[1] for row in design["rows"]) + row_height
     core = (x1 - x0) * (y1 - y0)
-    return 100.0 * (cells + macros) / core, cells, macros, core
+    return 100.0 * (cells + macros) / core, cells, macros, core, (x1 - x0, y1 - y0)
+
+
+def planned_core(path):
+    """The core side that the partition's floorplan stage measured and printed."""
+    found = FLOORPLAN_LINE.findall(read_text(path))
+    if not found:
+        raise InputError(f"{path}: no 'floorplan: cells ... core ... um square' line")
+    return float(found[-1][2])
 
 
 def channels(top, partition_height):
@@ -285,38 +297,59 @@ def main():
     parser.add_argument("--partition-floorplan", required=True, help="the partition's floorplan DEF")
     parser.add_argument("--partition-lef", required=True, help="the partition abstract that the top was placed with")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
+    parser.add_argument("--top", default="wiu", help="the top's module (default wiu)")
+    parser.add_argument("--partition", default="wiu_quad", help="the partition's module (default wiu_quad)")
+    parser.add_argument("--partition-cell", help="the partition's cell in its abstract (default its module)")
+    parser.add_argument("--partition-chains", type=int, default=PARTITION_CHAINS,
+                        help=f"planned scan chains of the partition (default {PARTITION_CHAINS})")
+    parser.add_argument("--top-chains", type=int, default=TOP_CHAINS,
+                        help=f"planned chains of the top's own flops (default {TOP_CHAINS})")
+    parser.add_argument("--utilization-pct", type=float, default=START_UTILIZATION_PCT,
+                        help=f"the partition's starting utilization target (default {START_UTILIZATION_PCT:.0f})")
+    parser.add_argument("--utilization-tolerance-pct", type=float, default=UTILIZATION_TOLERANCE_PCT,
+                        help=f"points either side of that target (default {UTILIZATION_TOLERANCE_PCT})")
+    parser.add_argument("--floorplan-log",
+                        help="the partition floorplan stage's log, whose measured core is the planned outline")
     args = parser.parse_args()
+    top, partition = args.top, args.partition
+    partition_cell = args.partition_cell or partition
     report = Report()
 
     # Threshold voltage mix
     top_name, top_directions, top_instances = read_netlist(args.top_netlist)
     partition_name, partition_directions, partition_instances = read_netlist(args.partition_netlist)
-    if (top_name, partition_name) != ("wiu", "wiu_quad"):
-        raise InputError(f"netlists of {top_name} and {partition_name}, not wiu and wiu_quad")
-    for level, instances in (("wiu_quad", partition_instances), ("wiu", top_instances)):
+    if (top_name, partition_name) != (top, partition):
+        raise InputError(f"netlists of {top_name} and {partition_name}, not {top} and {partition}")
+    for level, instances in ((partition, partition_instances), (top, top_instances)):
         share, slvt, total = slvt_share(instances)
         report.check(f"slvt/{level}", share <= SLVT_LIMIT_PCT,
                      f"{share:.1f}% ({slvt} of {total} cells), at most {SLVT_LIMIT_PCT:.0f}%")
 
     # Partition utilization
     sizes = read_lef_sizes(args.lef)
-    start, cells, macros, core = utilization(read_def(args.partition_floorplan), sizes)
-    report.check("utilization/wiu_quad", abs(start - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+    start, cells, macros, core, _ = utilization(read_def(args.partition_floorplan), sizes)
+    report.check(f"utilization/{partition}", abs(start - args.utilization_pct) <= args.utilization_tolerance_pct,
                  f"{start:.1f}% at the floorplan ({cells:.0f} um2 cells, {macros:.0f} um2 macros, {core:.0f} um2 core),"
-                 f" starting target {START_UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT} points")
-    partition = read_def(args.partition_def)
-    routed, cells, _, _ = utilization(partition, sizes)
-    report.note("utilization/wiu_quad/routed", f"{routed:.1f}% ({cells:.0f} um2 cells)")
+                 f" starting target {args.utilization_pct:.0f}% within {args.utilization_tolerance_pct} points")
+    routed_layout = read_def(args.partition_def)
+    routed, cells, _, _, routed_core = utilization(routed_layout, sizes)
+    report.note(f"utilization/{partition}/routed", f"{routed:.1f}% ({cells:.0f} um2 cells)")
 
     # Channels between the partitions
     abstract = read_lef_sizes([args.partition_lef])
-    if "wiu_quad" not in abstract:
-        raise InputError(f"{args.partition_lef} has no wiu_quad")
-    width, height, _ = abstract["wiu_quad"]
-    die = partition["die"]
+    if partition_cell not in abstract:
+        raise InputError(f"{args.partition_lef} has no {partition_cell}")
+    width, height, _ = abstract[partition_cell]
+    die = routed_layout["die"]
     outline = (die[2] - die[0], die[3] - die[1])
-    report.check("outline/wiu_quad", abs(outline[0] - width) < 0.001 and abs(outline[1] - height) < 0.001,
+    report.check(f"outline/{partition}", abs(outline[0] - width) < 0.001 and abs(outline[1] - height) < 0.001,
                  f"partition layout {outline[0]:.2f} x {outline[1]:.2f} um, abstract at the top {width:.2f} x {height:.2f} um")
+    if args.floorplan_log:
+        side = planned_core(args.floorplan_log)
+        report.check(f"outline/{partition}/plan",
+                     abs(routed_core[0] - side) < 0.001 and abs(routed_core[1] - side) < 0.001,
+                     f"routed core {routed_core[0]:.2f} x {routed_core[1]:.2f} um,"
+                     f" {side:.2f} um square measured at the floorplan")
     for gap, lower, upper in channels(read_def(args.top_def), height):
         report.check(f"channel/{lower}-{upper}", 0.0 <= gap <= CHANNEL_LIMIT_UM,
                      f"{gap:.2f} um, at most {CHANNEL_LIMIT_UM:.0f} um")
@@ -328,19 +361,19 @@ def main():
     stitched = [port for port, (_, flops, _) in chains.items() if flops > 0]
     crossed = [port for port, (start, _, _) in chains.items() if start != port.replace("scan_out", "scan_in")]
     lengths = [chains[port][1] for port in stitched]
-    report.check("scan/wiu_quad",
-                 len(stitched) == PARTITION_CHAINS and len(chains) == PARTITION_CHAINS and not crossed,
+    report.check(f"scan/{partition}",
+                 len(stitched) == args.partition_chains and len(chains) == args.partition_chains and not crossed,
                  f"{len(stitched)} of {len(chains)} scan outputs reach a scan input through flops"
                  + (f" ({min(lengths)} to {max(lengths)} flops)" if lengths else "")
-                 + (f", {len(crossed)} from another index" if crossed else "") + f", target {PARTITION_CHAINS}")
-    chains = trace_chains(top_directions, top_instances, "wiu_quad", partition_directions)
+                 + (f", {len(crossed)} from another index" if crossed else "") + f", target {args.partition_chains}")
+    chains = trace_chains(top_directions, top_instances, partition, partition_directions)
     own = [port for port, (_, flops, boxes) in chains.items() if flops > 0 and not boxes]
     through = [port for port, (_, _, boxes) in chains.items() if boxes]
     lengths = [chains[port][1] for port in own]
-    report.check("scan/wiu", len(own) == TOP_CHAINS and len(own) + len(through) == len(chains),
+    report.check(f"scan/{top}", len(own) == args.top_chains and len(own) + len(through) == len(chains),
                  f"{len(own)} chains of the top's own flops"
                  + (f" ({min(lengths)} to {max(lengths)} flops)" if lengths else "")
-                 + f" and {len(through)} through the partitions, target {TOP_CHAINS}")
+                 + f" and {len(through)} through the partitions, target {args.top_chains}")
 
     # Clock tree and timing through the hierarchy
     summary = read_summary(args.summary)

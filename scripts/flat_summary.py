@@ -10,6 +10,7 @@ import sys
 import tomllib
 from pathlib import Path
 
+ROOT = Path(__file__).resolve().parent.parent
 INSTANCES = ["u_quad0", "u_quad1", "u_quad2", "u_quad3"]
 SETUP_SESSION = "func_slow"
 HOLD_SESSION = "func_fast"
@@ -45,9 +46,18 @@ def group_of(port, direction):
     raise SummaryError(f"port {port} ({direction}) belongs to no budget group")
 
 
-def read_budgets(path):
+def read_budgets(path, partition):
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
+
+    # The partition's sign-off configuration names the partition's design, whose top is the partition.
+    if "design" not in config:
+        raise SummaryError(f"{path} names no design")
+    with open(ROOT / config["design"]) as handle:
+        design = json.load(handle)
+    if design.get("top") != partition:
+        raise SummaryError(f"{path} holds the budgets of {design.get('top')}, not of the partition {partition}")
+
     entries = []
     for entry in config.get("timing", {}).get("port", []):
         modes = entry.get("modes")
@@ -67,7 +77,7 @@ def budget_of(entries, port, direction):
     raise SummaryError(f"no {key} budget for {port} in the sign-off configuration")
 
 
-def read_session(build, name):
+def read_session(build, name, top):
     path = build / name / "session.json"
     if not path.exists():
         raise SummaryError(f"session {name} wrote no {path}")
@@ -86,6 +96,8 @@ def read_session(build, name):
         if not report.exists():
             raise SummaryError(f"session {name} wrote no {report}")
     text = paths.read_text()
+    if not text.startswith(f"# {top} flat,"):
+        raise SummaryError(f"{paths} is not a flat run of {top}: {text.splitlines()[0] if text else 'empty'}")
     for side in ("max", "min"):
         if f"Path Type: {side}" not in text:
             raise SummaryError(f"{paths} holds no {side} path")
@@ -145,19 +157,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, type=Path)
     parser.add_argument("--sessions", required=True, nargs="+")
-    parser.add_argument("--budgets", required=True, type=Path)
+    parser.add_argument("--budgets", required=True, type=Path, help="the partition's sign-off configuration")
+    parser.add_argument("--top", default="wiu", help="the top's module (default wiu)")
+    parser.add_argument("--partition", default="wiu_quad", help="the partition's module (default wiu_quad)")
     args = parser.parse_args()
 
     for needed in (SETUP_SESSION, HOLD_SESSION):
         if needed not in args.sessions:
             raise SummaryError(f"session {needed} is needed for the port table")
-    sessions = {name: read_session(args.build, name) for name in args.sessions}
+    sessions = {name: read_session(args.build, name, args.top) for name in args.sessions}
     inputs = {json.dumps(session["inputs"], sort_keys=True) for session in sessions.values()}
     if len(inputs) != 1:
         raise SummaryError("the sessions did not all time the same netlists and parasitics")
 
     # Port table: setup at the slow corner, hold at the fast one, functional mode
-    budgets = read_budgets(args.budgets)
+    budgets = read_budgets(args.budgets, args.partition)
     setup_ports = read_ports(Path(sessions[SETUP_SESSION]["ports"]))
     hold_ports = read_ports(Path(sessions[HOLD_SESSION]["ports"]))
     if setup_ports.keys() != hold_ports.keys():
@@ -223,7 +237,7 @@ def main():
                                    + [show(entry["setup"][i]) for i in INSTANCES]
                                    + [show(entry["hold"][i]) for i in INSTANCES]) + "\n")
 
-    lines = [f"Flat timing of wiu through {', '.join(INSTANCES)}", ""]
+    lines = [f"Flat timing of {args.top} through {', '.join(INSTANCES)}", ""]
     for key, value in summary["inputs"].items():
         lines.append(f"{key:18} {value}")
     lines += ["", f"{'session':14} {'setup WNS':>10} {'TNS':>10} {'fails':>6} {'hold WNS':>10} {'TNS':>10} {'fails':>6}"]

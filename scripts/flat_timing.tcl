@@ -18,12 +18,15 @@ set top_spef [file normalize [setting FLAT_TOP_SPEF]]
 set partition_netlist [file normalize [setting FLAT_PARTITION_NETLIST]]
 set partition_spef [file normalize [setting FLAT_PARTITION_SPEF]]
 set sdc [file normalize [setting FLAT_SDC $root/constraints/wiu.sdc]]
+set top_module [setting FLAT_TOP_MODULE wiu]
+set partition_module [setting FLAT_PARTITION_MODULE wiu_quad]
+set partition_sdc [file normalize [setting FLAT_PARTITION_SDC $root/constraints/$partition_module.sdc]]
 set out [file normalize [setting FLAT_OUT]]
 set instances {u_quad0 u_quad1 u_quad2 u_quad3}
 if {$mode ni {func shift}} {
   error "flat_timing: unknown mode $mode"
 }
-foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef $sdc] {
+foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef $sdc $partition_sdc] {
   if {![file exists $file]} {
     error "flat_timing: missing $file"
   }
@@ -44,12 +47,13 @@ foreach lib [kit_libs $corner {L SL} $macros] {
 # its Liberty view, if any, is never read here.
 read_verilog $top_netlist
 read_verilog $partition_netlist
-link_design wiu
+link_design $top_module
 
 foreach instance $instances {
   set cell [get_cells $instance]
-  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "wiu_quad" || ![get_property $cell is_hierarchical]} {
-    error "flat_timing: $instance is not linked as the hierarchical module wiu_quad"
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ne $partition_module
+      || ![get_property $cell is_hierarchical]} {
+    error "flat_timing: $instance is not linked as the hierarchical module $partition_module"
   }
 }
 
@@ -79,10 +83,24 @@ source $sdc
 
 # The unit's SDC derates only the macros it instantiates itself. The
 # partition's register-file and list macros also have a typical view alone,
-# so they get the same 10% that the partition's own SDC gives them.
-set partition_macros [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
-set_timing_derate -early -cell_delay 0.90 $partition_macros
-set_timing_derate -late -cell_delay 1.10 $partition_macros
+# so they get the derates that the partition's own SDC gives them, read from
+# its typical_only lines. The rest of that SDC is for the partition alone.
+set channel [open $partition_sdc]
+set partition_text [read $channel]
+close $channel
+if {![regexp -line {^set typical_only \[get_lib_cells \{([^\}]+)\}\]\s*$} $partition_text -> macro_patterns]} {
+  error "flat_timing: $partition_sdc names no typical_only macros"
+}
+set partition_macros [get_lib_cells $macro_patterns]
+if {[llength $partition_macros] == 0} {
+  error "flat_timing: no library cell matches $macro_patterns of $partition_sdc"
+}
+foreach side {early late} {
+  if {![regexp -line "^set_timing_derate -$side -cell_delay (\\S+) \\\$typical_only\\s*\$" $partition_text -> derate]} {
+    error "flat_timing: $partition_sdc has no $side derate of its typical_only macros"
+  }
+  set_timing_derate -$side -cell_delay $derate $partition_macros
+}
 
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set channel [open $out/unannotated.txt w]
@@ -142,7 +160,7 @@ set hold_tns [sta::total_negative_slack -min]
 set hold_count [violations min]
 lassign [worst_path min] hold_start hold_end
 
-set title "wiu flat, $mode mode, $corner corner"
+set title "$top_module flat, $mode mode, $corner corner"
 set channel [open $out/paths.rpt w]
 puts $channel "# $title: worst setup and hold paths"
 close $channel
