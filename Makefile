@@ -151,7 +151,7 @@ $(SYNTH_LEVELS:%=equiv-%): equiv-%: $(BUILD)/%/synth/synth.v
 # netlist, and the comparison of the rebuilt release 1.2 files with their record follow. Every step
 # runs, and any failure fails the run.
 CI_FLOW_TARGETS ?= wiu_quad-route wiu_quad-views wiu-route eco-route wiu5_quad-route wiu5_quad-views wiu5-route
-CI_CHECK_TARGETS ?= wiu_quad-check wiu5_quad-check checks route-slack budget-check
+CI_CHECK_TARGETS ?= wiu_quad-check wiu5_quad-check checks route-slack budget-check wiu5-budget-check
 CI_JOBS ?= 3
 CI_STEPS := "synth size" "-k -j $(CI_JOBS) $(CI_FLOW_TARGETS) $(CI_CHECK_TARGETS) ci-early-wiu_quad" early-wiu equiv \
   equiv-wiu_eco release-1.2-ci-compare

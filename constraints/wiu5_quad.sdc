@@ -1,5 +1,5 @@
-# wiu5_quad partition constraints (ps, fF): the five-collector derivative, from the 1.x partition's
-# rebudgeted port budgets, to be rebudgeted once after the derivative's first flat run
+# wiu5_quad partition constraints (ps, fF): the five-collector derivative, with the port budgets of its
+# own rebudget after flat run f16
 
 # Settings, from a Tcl global or the environment
 proc wiu_setting {name default} {
@@ -75,22 +75,30 @@ if {$wiu_mode eq "shift"} {
   set_output_delay {*}$outside -max $shift_budget [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
-  # Spine, west edge
+  # Spine, west edge. The launch, release and scan signals leave spine registers at mid-height, and
+  # the top's share of their hop was short by up to 48 ps in f16 while the partition had 300 ps to
+  # spare, so the top takes most of it. rst_n has a budget of its own.
   set refill_inputs [get_ports {ib_valid* ib_warp* ib_op*}]
-  set spine_inputs [get_ports {rst_n wc_launch* wc_release* scan_en scan_in*}]
-  set spine_outputs [get_ports {wc_redirect* wc_barrier* wc_exit* wc_error* scan_out*}]
+  set control_inputs [get_ports {wc_launch* wc_release* scan_en scan_in*}]
+  set reset_input [get_ports rst_n]
+  set spine_outputs [get_ports {wc_redirect* wc_barrier* wc_exit* wc_error*}]
+  set scan_outputs [get_ports {scan_out*}]
   set_input_delay {*}$outside -max 340 $refill_inputs
   set_input_delay {*}$outside -min 0 $refill_inputs
-  set_input_delay {*}$outside -max 270 $spine_inputs
-  set_input_delay {*}$outside -min 0 $spine_inputs
+  set_input_delay {*}$outside -max 445 $control_inputs
+  set_input_delay {*}$outside -min 0 $control_inputs
+  set_input_delay {*}$outside -max 275 $reset_input
+  set_input_delay {*}$outside -min 0 $reset_input
   set_output_delay {*}$outside -max 380 $spine_outputs
   set_output_delay {*}$outside -min 0 $spine_outputs
+  set_output_delay {*}$outside -max 535 $scan_outputs
+  set_output_delay {*}$outside -min 0 $scan_outputs
 
   # The freed-slot credit leaves a register here, and the spine still has to
   # select the warp and meet the buffer macro's address setup in the same
   # cycle, so the spine takes most of this hop.
   set credit_outputs [get_ports {ib_free*}]
-  set_output_delay {*}$outside -max 630 $credit_outputs
+  set_output_delay {*}$outside -max 665 $credit_outputs
   set_output_delay {*}$outside -min 0 $credit_outputs
 
   # Lanes, east edge
@@ -101,6 +109,6 @@ if {$wiu_mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $dispatch_outputs
   set_input_delay {*}$outside -max 420 $writeback_inputs
   set_input_delay {*}$outside -min 0 $writeback_inputs
-  set_input_delay {*}$outside -max 530 $branch_inputs
+  set_input_delay {*}$outside -max 495 $branch_inputs
   set_input_delay {*}$outside -min 0 $branch_inputs
 }

@@ -62,10 +62,11 @@ flat-timing: $(FLAT_BUILD)/summary.json
 # The record's slack table is written from a flat run's summary and committed.
 # RUN names the flat run as the record cites it.
 BUDGET_RECORD ?= doc/budget_slack.inc
+BUDGET_RECORD_TARGET ?= budget-record
 
 budget-record: $(FLAT_BUILD)/summary.json scripts/budget_table.py
 	@test -n "$(RUN)" || { echo "budget-record: name the flat run, as in RUN='flat run 1'"; exit 1; }
-	$(PYTHON) scripts/budget_table.py --summary $< --run "$(RUN)" --out $(BUDGET_RECORD)
+	$(PYTHON) scripts/budget_table.py --summary $< --run "$(RUN)" --out $(BUDGET_RECORD) --target $(BUDGET_RECORD_TARGET)
 
 # Targets of the specification that the sign-off command does not measure
 FLAT_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

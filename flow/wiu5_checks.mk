@@ -45,3 +45,40 @@ wiu5-targets:
 
 wiu5-flat-record:
 	$(MAKE) --no-print-directory $(WIU5_FLAT_VARIABLES) flat-record RUN=$(RUN)
+
+# The derivative's budget record: its budget table, from the constraints and the sign-off
+# configuration, which must agree port by port, and the slack table of one of its flat runs
+WIU5_BUDGET_OPTIONS = --sdc constraints/wiu5_quad.sdc --config $(WIU5_BUDGETS) --rtl $(WIU5_CHECK_SOURCES)/rtl/wiu5_quad.sv \
+  --module wiu5_quad --out doc/wiu5_port_budgets.inc --target wiu5-budget-table
+
+.PHONY: wiu5-budget-table wiu5-budget-check wiu5-budget-record
+wiu5-budget-table: scripts/port_budgets.py $(WIU5_CHECK_SOURCES)/applied
+	$(PYTHON) scripts/port_budgets.py $(WIU5_BUDGET_OPTIONS)
+
+wiu5-budget-check: scripts/port_budgets.py $(WIU5_CHECK_SOURCES)/applied
+	$(PYTHON) scripts/port_budgets.py $(WIU5_BUDGET_OPTIONS) --check
+
+wiu5-budget-record:
+	$(MAKE) --no-print-directory $(WIU5_FLAT_VARIABLES) budget-record BUDGET_RECORD=doc/wiu5_budget_slack_$(RUN).inc BUDGET_RECORD_TARGET=wiu5-budget-record \
+	  RUN="flat run $(RUN)"
+
+# Partition-side slack of every port of the routed wiu5_quad against its budgets, one corner a
+# session, and the split of a flat run's slack between the levels
+WIU5_PORT_SLACK := $(BUILD)/port_slack_wiu5
+WIU5_PORT_SLACK_FLAT ?= $(BUILD)/flat_wiu5/summary.json
+WIU5_PORT_SLACK_FLAT_RUN ?= f16
+
+.PHONY: wiu5-port-slack
+wiu5-port-slack: scripts/port_slack.tcl scripts/port_slack.py
+	@test -f $(BUILD)/wiu5_quad/route.odb && test -f $(BUILD)/wiu5_quad/route.spef || \
+	  { echo "wiu5-port-slack: the partition's routed database or SPEF is missing"; exit 1; }
+	for corner in slow fast; do \
+	  mkdir -p $(WIU5_PORT_SLACK)/$$corner; \
+	  PORT_SLACK_CORNER=$$corner PORT_SLACK_OUT=$(WIU5_PORT_SLACK)/$$corner PORT_SLACK_THREADS=2 \
+	    WIU_QUAD_SETTINGS=$(abspath flow/wiu5_quad/setup.tcl) WIU_QUAD_BUILD=$(abspath $(BUILD)/wiu5_quad) \
+	    WIU_QUAD_NETLIST=$(abspath $(BUILD)/wiu5_quad/synth/synth.v) WIU_QUAD_SDC=$(abspath constraints/wiu5_quad.sdc) \
+	    $(PNR) -exit scripts/port_slack.tcl > $(WIU5_PORT_SLACK)/$$corner/session.log 2>&1 && \
+	    test -s $(WIU5_PORT_SLACK)/$$corner/ports.tsv || { tail -20 $(WIU5_PORT_SLACK)/$$corner/session.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/port_slack.py --build $(WIU5_PORT_SLACK) --budgets $(WIU5_BUDGETS) --partition wiu5_quad \
+	  --flat $(WIU5_PORT_SLACK_FLAT) --flat-run '$(WIU5_PORT_SLACK_FLAT_RUN)'

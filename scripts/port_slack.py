@@ -75,13 +75,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, type=Path)
     parser.add_argument("--budgets", required=True, type=Path)
+    parser.add_argument("--partition", default="wiu_quad", help="the partition module that the budgets are for")
     parser.add_argument("--flat", type=Path, help="summary.json of a flat run")
     parser.add_argument("--flat-run", default="flat run")
     parser.add_argument("--flat-table", type=Path, help="a record table of an earlier flat run")
     parser.add_argument("--flat-table-run", default="earlier flat run")
     args = parser.parse_args()
 
-    budgets = read_budgets(args.budgets)
+    budgets = read_budgets(args.budgets, args.partition)
     ports = read_partition(args.build)
     runs = []
     if args.flat:

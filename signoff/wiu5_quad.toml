@@ -19,20 +19,32 @@ name = "shift"
 sdc = ["constraints/wiu5_quad.sdc"]
 vars = { WIU_MODE = "shift" }
 
-# Port budgets of the partition, from the mean clock arrival, after the rebudget
+# Port budgets of the partition, from the mean clock arrival, after the derivative's rebudget on
+# flat run f16 (Partition port budgets of the derivative, Rebudget)
 
 # The only ib_* outputs are the credits ib_free*
 [[timing.port]]
 name = ["ib_*"]
 modes = ["func"]
 input_ns = [0.0, 0.340]
-output_ns = [0.0, 0.630]
+output_ns = [0.0, 0.665]
 
 [[timing.port]]
-name = ["rst_n", "wc_*", "scan_*"]
+name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.270]
+input_ns = [0.0, 0.275]
+
+[[timing.port]]
+name = ["wc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.535]
 
 [[timing.port]]
 name = ["dsp_*"]
@@ -47,7 +59,7 @@ input_ns = [0.0, 0.420]
 [[timing.port]]
 name = ["br_*"]
 modes = ["func"]
-input_ns = [0.0, 0.530]
+input_ns = [0.0, 0.495]
 
 [[timing.port]]
 name = ["*"]
