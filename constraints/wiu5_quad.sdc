@@ -75,12 +75,13 @@ if {$wiu_mode eq "shift"} {
   set_output_delay {*}$outside -max $shift_budget [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
-  # Spine, west edge. The launch, release and scan signals leave spine registers at mid-height, and
+  # Spine, west edge. The launch, release and scan inputs leave spine registers at mid-height, and
   # the top's share of their hop was short by up to 48 ps in f16 while the partition had 300 ps to
   # spare, so the top takes most of it. rst_n has a budget of its own.
   set refill_inputs [get_ports {ib_valid* ib_warp* ib_op*}]
-  set control_inputs [get_ports {wc_launch* wc_release* scan_en scan_in*}]
+  set control_inputs [get_ports {wc_launch* wc_release* scan_in*}]
   set reset_input [get_ports rst_n]
+  set scan_enable [get_ports scan_en]
   set spine_outputs [get_ports {wc_redirect* wc_barrier* wc_exit* wc_error*}]
   set scan_outputs [get_ports {scan_out*}]
   set_input_delay {*}$outside -max 340 $refill_inputs
@@ -89,6 +90,11 @@ if {$wiu_mode eq "shift"} {
   set_input_delay {*}$outside -min 0 $control_inputs
   set_input_delay {*}$outside -max 275 $reset_input
   set_input_delay {*}$outside -min 0 $reset_input
+
+  # The flow leaves scan_en free, so that hold is repaired on the shift paths, and its tree to every
+  # flop keeps the 1.x budget.
+  set_input_delay {*}$outside -max 270 $scan_enable
+  set_input_delay {*}$outside -min 0 $scan_enable
   set_output_delay {*}$outside -max 380 $spine_outputs
   set_output_delay {*}$outside -min 0 $spine_outputs
   set_output_delay {*}$outside -max 535 $scan_outputs

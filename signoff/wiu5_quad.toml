@@ -41,10 +41,19 @@ input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.380]
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
 output_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.270]
 
 [[timing.port]]
 name = ["dsp_*"]
