@@ -385,7 +385,7 @@ def check_scan(report, design, lefs, settings):
                  f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops or latches")
 
     def is_repeater(master):
-        return re.match(r"(BUF|INV|HB)", master) is not None
+        return re.match(r"(BUF|INV|HB|CKINV)", master) is not None
 
     def successors(net):
         found_flops, found_ports, seen, queue = [], [], {net}, [net]
