@@ -321,3 +321,32 @@ leaf with the clock tree. The unit's is the ECO's routed netlist, which has
 the new flop in chain 3. The SDC is each level's constraints read as the sign-off
 reads them, with the routed tree in place, and written out. No view is
 committed.
+
+Five-collector derivative
+-------------------------
+
+The derivative ``wiu5`` is not released, and nothing on this page above
+applies to it unless stated here. It has the same ports, clocks, resets,
+modes, scan ports and register map as release 1.2, with ID 0x57493502, and
+its cells are named ``wiu5`` and ``wiu5_quad``, so that a library can hold
+both units' views. Its outline and pin positions differ from 1.2's:
+
+==================================== ======================= ======================
+Figure                               ``wiu5`` (dt2)          ``wiu`` (1.2)
+==================================== ======================= ======================
+unit outline                         229.392 x 840.576 um    220.752 x 806.016 um
+partition outline                    203.04 um square        194.40 um square
+partition pitch, north to south      211.20 um               202.56 um
+channels                             8.16 um                 8.16 to 8.35 um
+``clk``, ``cfg_clk`` pins            y = 416.4 um, M4 / M6   y = 398.3 / 409.0 um
+configuration and reset pins         y = 408.3 to 432.3 um   y = 391 to 415 um
+east edge pins                       9,038                   9,036
+==================================== ======================= ======================
+
+The lane pins of each quadrant follow their partition slice at the new
+pitch, so they lie higher than in 1.2, counted from the south edge, by up
+to about 35 um in quadrant 0. The exact shapes will be in the derivative's
+LEF. The top's bump sites are in
+``signoff/wiu5.bumps.toml``. Timing is not closed (flat run f17 misses setup
+by 28.2 ps at the writeback inputs), so the derivative's views are for
+floorplanning only, and ``make handoff`` does not build them yet.
