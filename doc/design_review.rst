@@ -508,3 +508,73 @@ These cases were worked and held:
   (``group_count[85]`` to ``warp_state[61]``) keeps 113.5 ps of setup, the
   launch gate's enable 156.6 ps, and ``access_rdata[0..2]`` keep 92.9 to
   97.2 ps of setup and 40.2 to 48.8 ps of hold.
+
+Review of the five-collector derivative
+---------------------------------------
+
+The derivative's plan (Rohtak-WIU design plan, Five-collector derivative)
+was reviewed once before any work on it, with the requirements, the whole
+plan and the released design's run records, by working cases in ordinary
+operation, at limits and mode changes, and against the budgets. The
+outline, channels, east-edge pin use, crossbar width, insertion delay,
+partition IR drop and power estimates were recomputed and held. Four
+findings were kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering run
+   * - D1
+     - medium
+     - The release 1.2 bench had never run at five collectors. Its events
+       run counts cycle coincidences (two exits in one quadrant, an exit
+       pair within 3 cycles of a resolution) that three collectors once
+       broke (b2). A run that no longer produces its case fails bench,
+       gate-level simulation and mutants alike.
+     - The 1.2 bench runs at five collectors before any layout work, and
+       the result is recorded. A stimulus whose case no longer arises may
+       be rearranged in ``wiu5/tb.patch``, with no check removed or
+       loosened and the first result kept.
+     - db1: all twelve runs pass at the first try with no stimulus
+       changed, issue rate 1.563, latency 7 cycles; the derivative's bench
+       in the sign-off's bench check of both levels (dp1, dw1)
+   * - D2
+     - medium
+     - CI's function checks took 807 to 939 s with the ECO unit's. The
+       derivative's bench, mutants and coverage add some 700 to 850 s, and
+       the flow gains two levels on the same cores, so CI would reach 26
+       to 32 minutes.
+     - ``make function`` runs the two units' checks side by side, each on
+       four jobs, and the first CI run with the derivative is timed.
+     - CI run of the landing commit, in the run table
+   * - D3
+     - high
+     - With the top cell ``wiu``, the same ports and ID 0x57495502, a
+       later release would hand off two different LEF macros, Liberty
+       cells and GDS structures named ``wiu`` (229.4 x 840.6 um against
+       220.8 x 806.0 um). A library that holds both keeps one, and ID
+       cannot tell which unit was integrated.
+     - The derivative's cells are ``wiu5_quad`` and ``wiu5``, and ID
+       reads 0x57493502. The bench patch names the DUT and expects the ID.
+       The integration notes give the new outline and pins.
+     - db1 (the errors run reads ID, and fails on 0x57495502), the cell
+       names of dq1 and dt1
+   * - D4
+     - high
+     - A release that signs off only the derivative's levels leaves release
+       1.2 unchecked, while the design counts as signed off only when one
+       ``make signoff`` passes at every level. The own checks named only
+       ``wiu_quad`` and ``wiu``.
+     - ``make signoff`` signs off all five levels, the two units side by
+       side, and runs the own checks on both units. The SHA-256 of release
+       1.2's layouts, netlists and views, from the rebuild of its commit,
+       are committed before any flow file changed
+       (``runs/release_1.2.sha256``), and ``make signoff``, ``make
+       release`` and CI compare every rebuild with them.
+     - ``make release-1.2-compare``, passing on the release 1.2 rebuild
+       and failing on a changed ``eco.def``; the CI comparison

@@ -727,3 +727,132 @@ is merged from the ECO's DEF as at the top. The sign-off configuration
 ``signoff/wiu_eco.toml`` signs off the result with the top's limits and a
 ``[frozen]`` table that keeps ports, pins, pin order, outline, placement and
 clock tree against the 1.1 top, with the new flop as the one exception.
+
+Five-collector derivative
+-------------------------
+
+The derivative is the unit at five collectors per partition, for a shader
+core that needs the throughput. It carries the function of release 1.2 and
+is built afresh through the whole flow. Both of its cells are named apart
+from release 1.2's, so that one library can hold the views of both, and
+software tells them apart by ID.
+
+=========== =============== ============ ========== ===========
+Level       Cell            Collectors   ID         Released as
+=========== =============== ============ ========== ===========
+partition   ``wiu5_quad``   5            --         not yet
+unit top    ``wiu5``        --           0x57493502 not yet
+partition   ``wiu_quad``    3            --         1.2
+unit top    ``wiu``         --           0x57495502 1.2
+=========== =============== ============ ========== ===========
+
+Clocks, resets, modes, ports and every register but ID are release 1.2's.
+The derivative's sources are release 1.2's (``rtl/`` with ``eco/rtl.patch``)
+with one more patch, ``wiu5/rtl.patch``, which make applies to a second copy
+in ``build/wiu5_src`` (``make wiu5-sources``). It sets ``COLLECTORS`` to 5 in
+the partition, which the top instantiates with no parameter override,
+renames the two modules and changes ID. The bench is release 1.2's with
+``wiu5/tb.patch``, which names the DUT ``wiu5`` and expects its ID. The flow
+runs the 1.x stage scripts with the derivative's own settings file sourced
+last (``flow/wiu5_quad/setup.tcl`` and ``flow/wiu5/setup.tcl``), its own
+make files (``flow/wiu5_quad.mk``, ``flow/wiu5.mk``) and build folders
+``build/wiu5_quad`` and ``build/wiu5``. The top keeps the unit's
+constraints, and the partition starts from the 1.x partition's rebudgeted
+constraints in ``constraints/wiu5_quad.sdc``.
+
+Size
+~~~~
+
+The first synthesis of ``wiu5_quad`` (run ds1, commit c6ed830) gives 86,909
+cells, 17 of them buffers and ties, and 18,943 registers, with 13,330 um2
+of cells beside 9,397 um2 of macros. That count replaces the
+specification's 75,000 as the derivative's planned size in the size check
+(``make size``), which allows 1.5 times the plan. It is 17.7% above release
+1.2's 73,822, close to the 85,726 that five collectors gave before the
+memory clock gates. The top synthesizes to 15,132 cells.
+
+Outline
+~~~~~~~
+
+The scan netlist at the floorplan holds 14,972 um2 of cells. With the
+macros that makes 24,369 um2, and at the starting utilization of 62% the
+core needs 39,305 um2, a square of 198.26 um. The core is 198.72 um square
+(736 rows of 0.27 um), which gives 61.7% at the floorplan, and the die adds
+2.16 um on each side as in 1.x:
+
+======================== ============ =========== ==============
+Figure                   Derivative   Release 1.2 Plan estimate
+======================== ============ =========== ==============
+scan netlist cells       14,972 um2   12,671 um2  --
+macros                   9,397 um2    9,397 um2   9,397 um2
+core side                198.72 um    190.08 um   --
+die side                 203.04 um    194.40 um   205.20 um
+die area                 41,225 um2   37,791 um2  42,107 um2
+utilization at floorplan 61.7%        61.3%       62%
+======================== ============ =========== ==============
+
+This outline is fixed from here on, and it becomes the die-area goal of
+``wiu5_quad`` at the next review. 
+
+Floorplan
+~~~~~~~~~
+
+The partition keeps the 1.x arrangement, and the same stage scripts place
+it from the larger outline. The control band is 54.9 um wide for its
+6,471 um2 of cells and the list macros (1.x: 55.7 um). The four slices are
+49.7 um tall (1.x: 47.5 um), and the channels between the macros of a pair
+are 16.0 um wide (1.x: 13.8 um). The 287 spine ports take the west edge
+and the 2,259 lane ports the east edge, as in 1.x, and every floorplan and
+scan target of ``make wiu5_quad-check`` holds on the placed design (16
+chains of 1,183 to 1,184 flops).
+
+Five collectors widen each slice's crossbar from 9 to 15 source slots of 64
+bits, and the dispatch select from 3:1 to 5:1, so the crossbar needs about
+5/3 of its 1.x routing in a slice that is only 4% taller. The global route
+after placement has no overflow, but 22.6% of the die is above what
+detailed routing can fill, against 17.1% in 1.x, and the crowded places are
+the crossbar strips between the slices' macro rows and the channels of the
+two eastern macro pairs in the southern slices (``runs/wiu5_quad_congestion.png``).
+
+The first placement (dq1) reached -33.0 ps of setup at the slow corner with
+scan flops, clock gates, 5% OCV and 25 ps of uncertainty in, within the 5%
+of the period (-42.5 ps) that the plan allows before the clock tree. Only
+two paths missed, both from ``wb_reg`` to the writeback queue's
+``queued`` flags. The tree met setup (+0.3 ps) and hold (+5.6 ps), and so
+did the global routes (-1.0 and +6.6 ps).
+
+With the global routes on every track, the detailed router left one short
+in the crossbar of slice 3 after three calls and an hour on four threads,
+and a second try on eight threads still had three after 45 minutes. The
+router's knots sat where the congestion map is hottest. The flow now keeps
+25% of M2's tracks, 15% of M3's and 10% of M4 to M6 out of the global routes
+of the partition, so that the crossbar's wires spread before detailed
+routing, and the same tree then routed with no violation in 15 minutes on
+eight threads (+15.6 ps setup, +6.3 ps hold in the flow's timing). A band of
+its own utilization for the control (narrower control band, wider channels)
+helped the placement's congestion a little (21.1% against 22.6% of the die
+above full) but cost 46 ps of setup at the global route, so it is not used.
+
+Unit
+~~~~
+
+The top stacks the four ``wiu5_quad`` north to south against the spine with
+the stage scripts of 1.x. The unit is 229.392 x 840.576 um (1.x: 220.752 x
+806.016 um), the channels are 8.16 um, and each quadrant's spine section
+lies beside its own partition at the new pitch of 211.2 um. The
+partition's own clock insertion grew from 290 to 345 ps, so the top's tree
+clocks the spine later than in 1.x to keep the two levels' mean arrivals
+together.
+
+Budgets and the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass (dq1 in dt1) was timed flat in f16 and rebudgeted once
+(Partition port budgets of the derivative). The launch, release and scan
+inputs moved from 270 to 445 ps, ``scan_out`` from 380 to 535 ps, the
+credits from 630 to 665 ps and the branch inputs from 530 to 495 ps, and
+``rst_n`` got its own 275 ps. The rebudgeted pass (dq2 in dt2) is what the
+flow now builds. Flat run f17 gives 538.7 ps of insertion and 61.6 ps of
+skew, meets hold (+6.0 ps) and misses setup by 28.2 ps at the writeback
+inputs and by 6.7 ps at the credits, paths that were short on both sides of
+the pins before the rebudget. Their closure, and release 2.0, come next.

@@ -67,3 +67,9 @@ $(WIU5_BUILD)/final.gds: $(WIU5_BUILD)/route.def build/wiu5_quad/final.gds scrip
 	$(PYTHON) scripts/gds_merge.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(WIU5_LEFS)) $(addprefix --gds ,$(WIU5_GDS_LIBRARIES)) \
 	  --allow-empty 'fakeregfile_.*|fakeram7_.*' --out $@ 2> $(WIU5_BUILD)/logs/gds.log
+
+# Small picture of the assembled unit's GDS for the README, written by scripts/gds_picture.py
+.PHONY: wiu5-gds-picture
+wiu5-gds-picture: $(WIU5_BUILD)/final.gds scripts/gds_picture.py
+	$(PYTHON_KLAYOUT) scripts/gds_picture.py --gds $< --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --width 360 \
+	  --out runs/wiu5_gds.png
