@@ -260,6 +260,26 @@ both levels and the ECO (q18, t23 and e3, equal to q16, t21 and e2), ran
 the release runs p12 and w14, both SIGNOFF PASS, the own checks with flat
 run f15 and the hand-off views. ``release_1.2.rst`` records it.
 
+The derivative's first full pass is recorded in ``wiu5.rst`` (ds1, db1,
+dq1, dt1, f16, dp1, dq2, dt2, f17, dw1), its bench at five collectors in
+``wiu5_bench.rst`` and its flat runs in ``flat_f16.rst`` and
+``flat_f17.rst``. ``wiu5_quad_place.png`` and ``wiu5_quad_congestion.png``
+show dq2's placement and the global router's use of each gcell on it, and
+``wiu5_gds.png`` the assembled unit from dt2's GDS. ``release_1.2.sha256``
+holds the SHA-256 of release 1.2's 41 layouts, netlists and views from the
+clean rebuild of 825de18, and ``excerpts/release-1.2-compare.txt`` the
+comparison passing on that rebuild and failing on a changed file. A clean
+checkout ran ``.ci/run`` with an empty HOME at commit 2c5212f, the first
+with the derivative in it, and passed in 1,092 s (about 18 minutes):
+synthesis and size of all levels 35 s, both units through detailed routing
+with the floorplan, routed-slack, scan-shift, four-state and budget checks
+and the partition's early check 691 s, the top's early check 85 s,
+equivalence of every level 77 s, of the ECO netlist 9 s, and the release
+1.2 comparison 1 s (15 files the same, the rest not built in CI), with the
+two units' function checks side by side beside them in 1,092 s. Its
+derivative layouts are file for file those of dq2 and dt2. The commits
+after it change documents, records and one picture target only.
+
 Records: ``release_1.2.rst`` (q18, t23, e3, p12, w14, f15), ``eco_1.2.rst`` (e1, e2, w13, f14), ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
 w8). The flat runs f1 to f10 are recorded in the port budget record, and
