@@ -207,6 +207,31 @@ w14   wiu_eco      sign-off, release run  +13.8        0          +8.2      --  
                    on e3 with p12                                                                    (frozen, levels, record)
 f15   flat         e3 with q18            +21.6        0          +6.8      --             --        equal to f14; targets
                                                                                                      pass
+ds1   wiu5_quad    synthesis, five        --           --         --        --             --        86,909 cells, 18,943
+                   collectors                                                                        registers
+db1   wiu5         1.2 bench at five      --           --         --        --             --        12 of 12 runs pass, issue
+                   collectors                                                                        rate 1.563, latency 7
+dq1   wiu5_quad    detailed route, global +15.6        0          +6.3      5,493 over the 0         26,901 um2, 68%; on every
+                   routes off part of the                                   kept tracks              track 1 short was left
+                   tracks
+dt1   wiu5         detailed route (dq1's  -38.5        -1,818.7   +7.0      none left      0         229.392 x 840.576 um,
+                   views)                                                                            8,290 hold cells
+f16   flat         dt1 with dq1           -2.5         -4.8       -12.8     --             --        insertion 570.0 ps, skew
+                                                                                                     78.6 ps, levels 48.0 ps
+                                                                                                     apart
+dp1   wiu5_quad    sign-off, whole run on +1.3         --         +6.0      --             0         FAIL: electrical, clocks,
+                   dq1                                                                               record; 142.0 mW, IR 0.58
+                                                                                                     / 0.61%
+dq2   wiu5_quad    detailed route,        -36.0        -47.5      +6.8      5,509 over the 0         26,992 um2, 68%, 8,405
+                   rebudgeted                                               kept tracks              hold cells
+dt2   wiu5         detailed route (dq2's  -29.0        -675.1     +6.0      none left      0         7,145 hold cells
+                   views)
+f17   flat         dt2 with dq2           -28.2        -125.2     +6.0      --             --        insertion 538.7 ps, skew
+                                                                                                     61.6 ps, levels 8.7 ps
+                                                                                                     apart
+dw1   wiu5         sign-off, whole run on -60.4        --         +0.1      --             0         FAIL: slack, levels,
+                   dt1                                                                               record; 610.5 mW, IR 0.54
+                                                                                                     / 0.42%
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 Release 1.1 gates every memory clock (commit 12ec8b3). Layouts q16 and t21
@@ -280,7 +305,7 @@ two units' function checks side by side beside them in 1,092 s. Its
 derivative layouts are file for file those of dq2 and dt2. The commits
 after it change documents, records and one picture target only.
 
-Records: ``release_1.2.rst`` (q18, t23, e3, p12, w14, f15), ``eco_1.2.rst`` (e1, e2, w13, f14), ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
+Records: ``wiu5.rst`` (ds1, db1, dq1, dt1, f16, dp1, dq2, dt2, f17, dw1), ``release_1.2.rst`` (q18, t23, e3, p12, w14, f15), ``eco_1.2.rst`` (e1, e2, w13, f14), ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
 w8). The flat runs f1 to f10 are recorded in the port budget record, and
 ``flat_f8.rst``, ``flat_f10.rst``, ``flat_f11.rst``, ``flat_f12.rst``, ``flat_f14.rst`` and ``flat_f15.rst`` are summaries as ``make flat-record``

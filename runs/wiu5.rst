@@ -140,7 +140,61 @@ times it free. It keeps 270 ps, and that layout was not kept.
 Sign-off
 --------
 
-Pending.
+The whole sign-off runs are of the first pass, before the rebudget, from a
+checkout of commit 7f7e904 with dq1 and dt1: dp1 of the partition and then
+dw1 of the top, in both modes, without ``--record``
+(``excerpts/dp1.txt``, ``excerpts/dw1.txt``).
+
+dp1 ran 5,857 s and ended SIGNOFF FAIL with 25 checks passed. Timing, DRC,
+LVS, equivalence, the bench, gate-level simulation, mutants, power and IR
+drop all passed. It failed:
+
+* ``electrical``: 40 pins over the 320 ps slew limit at the slow corner,
+  12 at the others (worst ``rebuffer1387/A`` at 414.9 ps), and the port
+  ``wb_valid[1]`` meets logic with no buffer between;
+* ``clocks``: the port register ``u_slice3.g_port[1].g_operand[0].operand[18]``
+  is clocked 48.2 ps after the mean arrival, against the 42.6 ps (5% of
+  the period) allowed, 1 of 7,880 port registers;
+* ``record``: ``signoff.csv`` has no row for ``wiu5_quad``, since the run
+  did not record.
+
+========================= ============= ==================
+Figure                    dp1           1.2 (p10)
+========================= ============= ==================
+setup, slow corner        +1.3 ps       +19.8 ps
+hold, fast corner         +6.0 ps       +6.6 ps
+power, workload run       142.0 mW      123.7 mW
+static drop, VDD / VSS    0.58% / 0.61% 0.59% / 0.58%
+cells (sign-off count)    86,873        73,822
+cell area                 17,269 um2    --
+die area                  41,225 um2    37,791 um2
+mutants                   29/30, 19/20  29/30, 19/20
+========================= ============= ==================
+
+dw1 ran 2,378 s on dt1 with dq1's views and ended SIGNOFF FAIL with 28
+checks passed, among them DRC, LVS, electrical, clocks, the bench, gate-level
+simulation, mutants, power, IR drop and the issue-rate goal (1.563). It
+failed:
+
+* ``slack``: setup -60.4 ps at the slow corner from ``wb_reg[53]`` to
+  ``u_quad2/wb_reg[13]``, 83 of 10,296 endpoints, all from the ``wb_*``
+  ports into the partitions' writeback inputs (hold +0.1 ps);
+* ``levels``: the partition's run dp1 did not pass;
+* ``record``: ``signoff.csv`` has no row for ``wiu5``.
+
+========================= ============= ==================
+Figure                    dw1           1.2 (w13)
+========================= ============= ==================
+setup, slow corner        -60.4 ps      +13.8 ps
+hold, fast corner         +0.1 ps       +8.2 ps
+power, workload run       610.5 mW      531.7 mW
+static drop, VDD / VSS    0.54% / 0.42% 0.79% / 0.49%
+top cells (sign-off)      15,119        --
+die area                  192,820 um2   177,930 um2
+========================= ============= ==================
+
+The unit's power counts each partition at dp1's 142.0 mW, against the
+targets of 165 mW a partition and 700 mW for the unit.
 
 Not run or not closed
 ---------------------
