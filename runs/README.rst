@@ -303,7 +303,10 @@ equivalence of every level 77 s, of the ECO netlist 9 s, and the release
 1.2 comparison 1 s (15 files the same, the rest not built in CI), with the
 two units' function checks side by side beside them in 1,092 s. Its
 derivative layouts are file for file those of dq2 and dt2. The commits
-after it change documents, records and one picture target only.
+after it change documents, records and one picture target only. CI
+passed again at commit a25fe77 in 1,156 s (flow and checks 695 s, function
+checks 1,156 s beside them), and the commit after it changes this
+paragraph only.
 
 Records: ``wiu5.rst`` (ds1, db1, dq1, dt1, f16, dp1, dq2, dt2, f17, dw1), ``release_1.2.rst`` (q18, t23, e3, p12, w14, f15), ``eco_1.2.rst`` (e1, e2, w13, f14), ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
