@@ -27,3 +27,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
+# Outline fixed after the first full pass by the 62% starting utilization: 203.04 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 41226
