@@ -102,9 +102,10 @@ if {$wiu_mode eq "shift"} {
 
   # The freed-slot credit leaves a register here, and the spine still has to
   # select the warp and meet the buffer macro's address setup in the same
-  # cycle, so the spine takes most of this hop.
+  # cycle, so the spine takes most of this hop. Its count and pointer sums no
+  # longer wait for the credit, which gives back 45 ps to the partition.
   set credit_outputs [get_ports {ib_free*}]
-  set_output_delay {*}$outside -max 665 $credit_outputs
+  set_output_delay {*}$outside -max 620 $credit_outputs
   set_output_delay {*}$outside -min 0 $credit_outputs
 
   # Lanes, east edge
@@ -113,7 +114,9 @@ if {$wiu_mode eq "shift"} {
   set branch_inputs [get_ports {br_valid* br_warp* br_taken* br_target*}]
   set_output_delay {*}$outside -max 450 $dispatch_outputs
   set_output_delay {*}$outside -min 0 $dispatch_outputs
-  set_input_delay {*}$outside -max 420 $writeback_inputs
+  # The writeback inputs end in flops at the pins, and the spare of the hop
+  # is split between the levels.
+  set_input_delay {*}$outside -max 545 $writeback_inputs
   set_input_delay {*}$outside -min 0 $writeback_inputs
   set_input_delay {*}$outside -max 495 $branch_inputs
   set_input_delay {*}$outside -min 0 $branch_inputs

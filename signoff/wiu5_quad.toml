@@ -27,7 +27,7 @@ vars = { WIU_MODE = "shift" }
 name = ["ib_*"]
 modes = ["func"]
 input_ns = [0.0, 0.340]
-output_ns = [0.0, 0.665]
+output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -63,7 +63,7 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["wb_*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.0, 0.545]
 
 [[timing.port]]
 name = ["br_*"]

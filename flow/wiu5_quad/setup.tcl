@@ -4,6 +4,22 @@
 
 set design(name) wiu5_quad
 
+# placement
+# Setup repair took wb_valid[1]'s port buffer out in the first pass and left the port on a clock
+# gate's enable and two repair buffers, so the port nets are held once they are buffered.
+set design(keep_port_buffers) 1
+
+# clock tree
+# Port registers must stay within 42.6 ps (5% of the period) of the mean register arrival. With
+# the tree's skew bound at 50 ps, one dispatch register came 48.2 ps after it in the first pass.
+set design(clock_skew) 40
+
+# repair
+# Timing repair's new buffers left 40 pins over the 320 ps slew limit at the slow corner in the
+# first pass, mostly inputs of its own buffers on long wires. Slew and load are repaired again
+# after it, at the tree and at the global routes, with a fifth of each limit kept for routing.
+set design(slew_margin) 20
+
 # routing
 # The five-collector crossbar routes more slowly than 1.x's: with the global routes on every track, the
 # first route ended with one short after three calls and an hour. Keeping a quarter of M2's tracks and

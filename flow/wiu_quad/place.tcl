@@ -12,6 +12,17 @@ scan_stitch $design(scan_chains) $design(scan_in) $design(scan_out) $design(scan
 # Port buffers, so that every port meets one cell the top can rely on; scan ports included
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $design(port_buffer)
+
+# A level may hold its port nets from here on, because setup repair can take a port buffer out
+# and leave the port on logic.
+if {[info exists design(keep_port_buffers)] && $design(keep_port_buffers)} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 repair_design
 detailed_placement
 

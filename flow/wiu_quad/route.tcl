@@ -16,6 +16,12 @@ global_route -congestion_report_file $design(build)/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin $design(hold_margin)
+
+# A level may repair slew and load again after timing repair, whose new buffers can drive long
+# wires, with a margin for the wires that routing adds.
+if {[info exists design(slew_margin)]} {
+  repair_design -slew_margin $design(slew_margin) -cap_margin $design(slew_margin)
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
