@@ -14,10 +14,14 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $design(port_buffer)
 
 # A level may hold its port nets from here on, because setup repair can take a port buffer out
-# and leave the port on logic.
+# and leave the port on logic. The chain ports stay free, since the tree stage stitches them again.
 if {[info exists design(keep_port_buffers)] && $design(keep_port_buffers)} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
+    set bus [regsub {\[.*} [$bterm getName] {}]
+    if {$bus in [list $design(scan_in) $design(scan_out)]} {
+      continue
+    }
     if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
       $net setDoNotTouch 1
     }
