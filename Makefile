@@ -108,7 +108,7 @@ signoff-wiu_eco: $(BUILD)/wiu_eco/final.gds $(BUILD)/wiu_eco/synth/synth.v | sig
     $(filter signoff-wiu,$(SIGNOFF_RUNS))
 	$(SIGNOFF) run -j $(SIGNOFF_WHOLE_CORES) signoff/wiu_eco.toml $(SIGNOFF_WHOLE_OPTIONS)
 
-signoff-wiu5_quad: $(BUILD)/wiu5_quad/final.gds $(WIU5_QUAD_VIEWS) $(BUILD)/wiu5_quad/synth/synth.v
+signoff-wiu5_quad: $(BUILD)/wiu5_quad/final.gds $(WIU5_QUAD_VIEWS) $(BUILD)/wiu5_quad/synth/synth.v wiu5_quad-electrical
 	$(SIGNOFF) run -j $(SIGNOFF_WHOLE_CORES) signoff/wiu5_quad.toml $(SIGNOFF_WHOLE_OPTIONS)
 
 signoff-wiu5: $(BUILD)/wiu5/final.gds $(BUILD)/wiu5/synth/synth.v | signoff-wiu5_quad

@@ -60,6 +60,11 @@ $(WIU5_QUAD_BUILD)/views/wiu5_quad.lef: $(WIU5_QUAD_BUILD)/views/wiu5_quad_slow.
 $(WIU5_QUAD_BUILD)/views/wiu5_quad_%.lib: $(WIU5_QUAD_BUILD)/$(WIU5_QUAD_VIEW_STAGE).odb $(WIU5_QUAD_FLOW)/views.tcl
 	$(call wiu5_quad_run,views,views_$*,WIU_QUAD_CORNER=$* WIU_QUAD_VIEW_STAGE=$(WIU5_QUAD_VIEW_STAGE))
 
+# Slew, load and port buffers of the routed partition on its extracted wires, ahead of the sign-off
+.PHONY: wiu5_quad-electrical
+wiu5_quad-electrical: $(WIU5_QUAD_BUILD)/$(WIU5_QUAD_VIEW_STAGE).odb $(WIU5_QUAD_FLOW)/electrical.tcl
+	$(call wiu5_quad_run,electrical,electrical_$(WIU5_QUAD_VIEW_STAGE),WIU_QUAD_CHECK_STAGE=$(WIU5_QUAD_VIEW_STAGE))
+
 # Floorplan and scan targets on the placed design
 wiu5_quad-check: $(WIU5_QUAD_BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings $(WIU5_QUAD_FLOW)/setup.tcl --settings $(WIU5_QUAD_SETTINGS) \
