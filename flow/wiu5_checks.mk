@@ -82,3 +82,23 @@ wiu5-port-slack: scripts/port_slack.tcl scripts/port_slack.py
 	done
 	$(PYTHON) scripts/port_slack.py --build $(WIU5_PORT_SLACK) --budgets $(WIU5_BUDGETS) --partition wiu5_quad \
 	  --flat $(WIU5_PORT_SLACK_FLAT) --flat-run '$(WIU5_PORT_SLACK_FLAT_RUN)'
+
+# The derivative's refill engine against release 1.2's. Its sums were rearranged for timing alone, so
+# the two modules must be equal in every state. WIU5_CREDIT_FAULT, a sed expression for the
+# derivative's copy, shows the proof failing on a changed sum.
+YOSYS ?= yosys
+WIU5_CREDIT_PROOF := $(BUILD)/checks/wiu5_credit_proof
+WIU5_CREDIT_FAULT ?=
+
+.PHONY: wiu5-credit-proof
+wiu5-credit-proof: scripts/spine_buffer_equiv.ys scripts/spine_buffer_cells.sv $(WIU5_CHECK_SOURCES)/applied \
+    $(ECO_SOURCES)/applied
+	rm -rf $(WIU5_CREDIT_PROOF) && mkdir -p $(WIU5_CREDIT_PROOF)
+	sed 's/^module wiu_spine_buffer/module buffer_released/' $(ECO_SOURCES)/rtl/wiu_spine_buffer.sv \
+	  > $(WIU5_CREDIT_PROOF)/released.sv
+	sed -e 's/^module wiu_spine_buffer/module buffer_derivative/' $(if $(WIU5_CREDIT_FAULT),-e '$(WIU5_CREDIT_FAULT)') \
+	  $(WIU5_CHECK_SOURCES)/rtl/wiu_spine_buffer.sv > $(WIU5_CREDIT_PROOF)/derivative.sv
+	cp scripts/spine_buffer_equiv.ys scripts/spine_buffer_cells.sv $(WIU5_CREDIT_PROOF)/
+	cd $(WIU5_CREDIT_PROOF) && $(YOSYS) -q -l proof.log spine_buffer_equiv.ys > /dev/null || \
+	  { grep -i "unproven\|error" proof.log | tail -5; exit 1; }
+	grep "Equivalence successfully proven" $(WIU5_CREDIT_PROOF)/proof.log
