@@ -114,9 +114,10 @@ if {$wiu_mode eq "shift"} {
   set branch_inputs [get_ports {br_valid* br_warp* br_taken* br_target*}]
   set_output_delay {*}$outside -max 450 $dispatch_outputs
   set_output_delay {*}$outside -min 0 $dispatch_outputs
-  # The writeback inputs end in flops at the pins, and the spare of the hop
-  # is split between the levels.
-  set_input_delay {*}$outside -max 545 $writeback_inputs
+  # The writeback inputs end in flops at the pins. At 545 ps the data's flops
+  # beside the farthest slice missed by 4.1 ps (dq3), so the partition keeps
+  # 346 ps and the top 100 ps of the hop.
+  set_input_delay {*}$outside -max 480 $writeback_inputs
   set_input_delay {*}$outside -min 0 $writeback_inputs
   set_input_delay {*}$outside -max 495 $branch_inputs
   set_input_delay {*}$outside -min 0 $branch_inputs

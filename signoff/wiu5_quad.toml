@@ -63,7 +63,7 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["wb_*"]
 modes = ["func"]
-input_ns = [0.0, 0.545]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["br_*"]
