@@ -8,13 +8,20 @@ foreach name {HANDOFF_LEVEL HANDOFF_MODE HANDOFF_OUT} {
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set out [file normalize $::env(HANDOFF_OUT)]
-if {$level ni {wiu_quad wiu}} {
+# A derivative level runs its base level's setup with its own settings file
+# (WIU_QUAD_SETTINGS or WIU_SETTINGS), which renames the design.
+set base_levels {wiu_quad wiu_quad wiu wiu wiu5_quad wiu_quad wiu5 wiu}
+if {![dict exists $base_levels $level]} {
   error "handoff: unknown level $level"
 }
 if {$mode ni {func shift}} {
   error "handoff: unknown mode $mode"
 }
-source [file dirname [info script]]/../$level/setup.tcl
+set base [dict get $base_levels $level]
+source [file dirname [info script]]/../$base/setup.tcl
+if {$design(name) ne $level} {
+  error "handoff: the settings name the level $design(name), not $level"
+}
 # The routed stage: route, or eco for the unit after its ECO (with WIU_BUILD at the ECO's folder)
 set stage [expr {[info exists ::env(HANDOFF_STAGE)] && $::env(HANDOFF_STAGE) ne "" ? $::env(HANDOFF_STAGE) : "route"}]
 set_thread_count 1
@@ -23,7 +30,7 @@ set_thread_count 1
 # is the one nearest the mean arrival at every corner and one file serves all.
 set corners {slow typical fast}
 read_kit $corners $design(vts) $design(macros)
-if {$level eq "wiu"} {
+if {$base eq "wiu"} {
   read_lef $design(partition_views)/$design(partition).lef
   foreach corner $corners {
     set view $design(partition_views)/$design(partition)_$corner.lib
@@ -34,6 +41,9 @@ if {$level eq "wiu"} {
   }
 }
 read_db $design(build)/$stage.odb
+if {[[ord::get_db_block] getName] ne $level} {
+  error "handoff: $design(build)/$stage.odb holds [[ord::get_db_block] getName], not $level"
+}
 extract_parasitics -for_timing -ext_model_file $kit(rcx)
 
 # The routed tree is in place and the mode is set as a variable, as for the sign-off.

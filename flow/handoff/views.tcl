@@ -8,10 +8,17 @@ foreach name {HANDOFF_LEVEL HANDOFF_CORNER HANDOFF_OUT} {
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set out [file normalize $::env(HANDOFF_OUT)]
-if {$level ni {wiu_quad wiu}} {
+# A derivative level runs its base level's setup with its own settings file
+# (WIU_QUAD_SETTINGS or WIU_SETTINGS), which renames the design.
+set base_levels {wiu_quad wiu_quad wiu wiu wiu5_quad wiu_quad wiu5 wiu}
+if {![dict exists $base_levels $level]} {
   error "handoff: unknown level $level"
 }
-source [file dirname [info script]]/../$level/setup.tcl
+set base [dict get $base_levels $level]
+source [file dirname [info script]]/../$base/setup.tcl
+if {$design(name) ne $level} {
+  error "handoff: the settings name the level $design(name), not $level"
+}
 # The routed stage: route, or eco for the unit after its ECO (with WIU_BUILD at the ECO's folder)
 set stage [expr {[info exists ::env(HANDOFF_STAGE)] && $::env(HANDOFF_STAGE) ne "" ? $::env(HANDOFF_STAGE) : "route"}]
 set design(threads) [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF_THREADS) : 1}]
@@ -19,7 +26,7 @@ set design(threads) [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF
 # One corner a session, from the functional constraints without port drivers:
 # with several corners loaded every view takes the slow clock-to-output, and a
 # driver would be counted into every arc.
-if {$level eq "wiu_quad"} {
+if {$base eq "wiu_quad"} {
   set design(sdc_vars) {WIU_MODE func WIU_VIEW 1}
   open_stage $corner $stage
   set ::clock_tree_built 1
@@ -51,10 +58,13 @@ if {$level eq "wiu_quad"} {
   }
   puts "handoff: $::handoff_drivers set_driving_cell lines of the unit's SDC left out"
 }
+if {[[ord::get_db_block] getName] ne $level} {
+  error "handoff: $design(build)/$stage.odb holds [[ord::get_db_block] getName], not $level"
+}
 extract_parasitics -for_timing -ext_model_file $kit(rcx)
 
 file mkdir $out
 write_timing_model -library_name $design(name)_$corner -cell_name $design(name) $out/$design(name)_$corner.lib
-if {$level eq "wiu" && $corner eq "slow"} {
+if {$base eq "wiu" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design(name).lef
 }
