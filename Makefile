@@ -125,11 +125,12 @@ own-checks-wiu5: | signoff-wiu5
 
 # Release: both levels to GDS and the ECO on the top, the sign-off of the partition and of the ECO
 # unit under the release bars (nothing may be open, and the main figures must lie within 2% of
-# runs/signoff.csv, which the last whole runs recorded), the own checks, then the hand-off views.
+# runs/signoff.csv, which the last whole runs recorded), the own checks, then release 1.2's
+# hand-off views.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_WHOLE_OPTIONS=--release SIGNOFF_RUNS="signoff-wiu_quad signoff-wiu_eco"
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory release-1.2-compare
 
 # Equivalence of the last netlist that the flow wrote with the RTL
