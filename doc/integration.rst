@@ -280,47 +280,104 @@ Known weaknesses and open items
 Hand-off views
 --------------
 
-``make -j 4 handoff`` writes every view into ``build/handoff/`` from the
-routed databases of both levels and their GDS, and lists the files at the
-end. Make redoes any stage of the flow whose inputs have changed first, so
-on a fresh checkout the target runs the whole flow. Each view can also be
-made by the target in the table.
+``make -j 4 handoff`` writes the views of both units from the routed
+databases of both levels and their GDS: release 1.2's into
+``build/handoff/`` (``make handoff-1.2``) and the five-collector
+derivative's into ``build/handoff-wiu5/`` (``make handoff-wiu5``). Each
+target lists its files at the end. Make redoes any stage of the flow whose
+inputs have changed first, so on a fresh checkout the target runs the whole
+flow. Each view can also be made by the target in the table.
 
-======================================== ===================== ======================================
-View                                     Target                Files in ``build/handoff/``
-======================================== ===================== ======================================
-GDS, the unit's with the partition's     ``handoff-gds``       ``wiu_quad.gds``, ``wiu.gds``
-GDS in its four instances
-LEF abstract                             ``handoff-lef``       ``wiu_quad.lef``, ``wiu.lef``
-Liberty, slow, typical and fast          ``handoff-liberty``   ``LEVEL_slow.lib``,
-                                                               ``LEVEL_typical.lib``,
-                                                               ``LEVEL_fast.lib``
-routed netlist without fill, decaps      ``handoff-netlists``  ``LEVEL.v``
-and taps
-routed netlist with every cell and the   ``handoff-netlists``  ``LEVEL_physical.v``
-supplies
-scan-inserted netlist and chain order    ``handoff-netlists``  ``LEVEL_scan.v``,
-                                                               ``LEVEL_scan_chains.txt``
-SPEF, one extraction corner              ``handoff-spef``      ``LEVEL.spef``
-SDC of the functional and shift modes    ``handoff-sdc``       ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-======================================== ===================== ======================================
+=============================== ==================== ========================= =========================
+View                            Release 1.2 target   Derivative target         Files
+=============================== ==================== ========================= =========================
+GDS, the unit's with the        ``handoff-gds``      ``handoff-wiu5-gds``      ``LEVEL.gds``
+partition's GDS in its four
+instances
+LEF abstract                    ``handoff-lef``      ``handoff-wiu5-lef``      ``LEVEL.lef``
+Liberty, slow, typical and fast ``handoff-liberty``  ``handoff-wiu5-liberty``  ``LEVEL_slow.lib``,
+                                                                               ``LEVEL_typical.lib``,
+                                                                               ``LEVEL_fast.lib``
+routed netlist without fill,    ``handoff-netlists`` ``handoff-wiu5-netlists`` ``LEVEL.v``
+decaps and taps
+routed netlist with every cell  ``handoff-netlists`` ``handoff-wiu5-netlists`` ``LEVEL_physical.v``
+and the supplies
+scan-inserted netlist and chain ``handoff-netlists`` ``handoff-wiu5-netlists`` ``LEVEL_scan.v``,
+order                                                                          ``LEVEL_scan_chains.txt``
+SPEF, one extraction corner     ``handoff-spef``     ``handoff-wiu5-spef``     ``LEVEL.spef``
+SDC of the functional and shift ``handoff-sdc``      ``handoff-wiu5-sdc``      ``LEVEL_func.sdc``,
+modes                                                                          ``LEVEL_shift.sdc``
+=============================== ==================== ========================= =========================
 
-``LEVEL`` is ``wiu_quad`` or ``wiu``. The GDS files are the ones that the
-flow streams for each level, which the sign-off's drc and lvs checks read
-at both levels. On the layouts q16 and t21, p10 found the partition's with
-no DRC error and LVS clean, and w11 found the unit's LVS clean with no DRC
-error beyond the markers that the PDK's stock blocks also raise. The deck
-ran on a fifth of each die's 10 um windows (80 of 400 and 373 of 1,863),
-as the sign-off draws them. The partition's LEF is the
+``LEVEL`` is ``wiu_quad`` or ``wiu`` in ``build/handoff/``, and
+``wiu5_quad`` or ``wiu5`` in ``build/handoff-wiu5/``. The rest of this
+section up to the derivative's views describes release 1.2's. The GDS files
+are the ones that the flow streams for each level, which the sign-off's drc
+and lvs checks read at both levels. On the layouts q16 and t21, p10 found
+the partition's with no DRC error and LVS clean, and w11 found the unit's
+LVS clean with no DRC error beyond the markers that the PDK's stock blocks
+also raise. The deck ran on a fifth of each die's 10 um windows (80 of 400
+and 373 of 1,863), as the sign-off draws them. The partition's LEF is the
 abstract that the top was built with. Each Liberty view is written in a
 session of its own corner from the functional constraints without port
-drivers, and the unit's links the partition's view of the same corner.
-The partition's scan-inserted netlist is the clock tree stage's, because
-the chains are stitched after global placement and stitched again by clock
-leaf with the clock tree. The unit's is the ECO's routed netlist, which has
-the new flop in chain 3. The SDC is each level's constraints read as the sign-off
-reads them, with the routed tree in place, and written out. No view is
-committed.
+drivers, and the unit's links the partition's view of the same corner. The
+partition's scan-inserted netlist is the clock tree stage's, because the
+chains are stitched after global placement and stitched again by clock leaf
+with the clock tree. The unit's is the ECO's routed netlist, which has the
+new flop in chain 3. The SDC is each level's constraints read as the
+sign-off reads them, with the routed tree in place, and written out. No
+view is committed.
+
+The derivative's views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's views are written by the same scripts in the same way,
+from ``build/wiu5_quad/route.odb`` and ``build/wiu5/route.odb``. An ECO
+stage after either route can take the route's place through
+``HANDOFF_WIU5_QUAD_STAGE`` or ``HANDOFF_WIU5_STAGE``, with
+``HANDOFF_WIU5_QUAD_BUILD`` or ``HANDOFF_WIU5_BUILD`` where the ECO has a
+build folder of its own, as ``HANDOFF_UNIT_STAGE`` does for release 1.2's
+ECO unit. The scan-inserted netlists and chain lists of both levels are
+their clock tree stage's, and an ECO that changes a chain must be named in
+``HANDOFF_WIU5_QUAD_SCAN_STAGE`` or ``HANDOFF_WIU5_SCAN_STAGE``. The
+partition's LEF is the abstract in ``build/wiu5_quad/views/`` that the top
+was built with, and on dq2 its Liberty views equal the ones there byte for
+byte. The unit's GDS is the one that the derivative's flow streams, with
+the partition's GDS in all four instances. No derivative layout has passed
+the sign-off yet, so these views serve floorplanning only.
+
+Every derivative view must be named ``wiu5_quad`` or ``wiu5`` and carry no
+release 1.2 name, so that a library can hold both units. At the end of
+``make handoff-wiu5`` the name check (``scripts/check_view_names.py``, on
+its own ``make handoff-wiu5-names``) reads each view and fails if it finds
+``wiu_quad`` or ``wiu`` or a name built on them, if a view is named for the
+other level, or if it cannot read a view. Names are built on the design's
+name where the GDS writer names via and macro cells
+(``wiu5_quad_VIA_VIA12`` in the derivative's GDS) and where a Liberty view
+names its library (``wiu_quad_slow``). Instance and signal names are not
+read.
+
+=============== ==================================================================
+View            Names that the check reads
+=============== ==================================================================
+GDS             every cell and the top cell, and in the unit's GDS the
+                placements of the partition cell
+LEF             every ``MACRO``
+Liberty         the ``library`` and every ``cell`` group
+Verilog         every module and the cell of every instance
+SPEF            ``*DESIGN`` and any ``*DEFINE``
+SDC             ``current_design``, any ``-library`` and the Liberty files that
+                ``write_sdc`` lists in its header
+chain order     none, since it lists instances only, but its format is read
+=============== ==================================================================
+
+``make handoff-wiu5-names-test`` puts a release 1.2 name back into copies
+of six views (the partition's LEF ``MACRO``, the unit's slow Liberty
+library, the cell of ``u_quad2`` in the unit's netlist, the partition's
+SPEF ``*DESIGN``, the unit's functional ``current_design`` and the
+partition cell in the unit's GDS), cuts a copy of the partition's GDS
+short, and passes only if the check fails on all seven
+(``runs/excerpts/handoff-wiu5-names.txt``).
 
 Five-collector derivative
 -------------------------
@@ -345,8 +402,9 @@ east edge pins                       9,038                   9,036
 
 The lane pins of each quadrant follow their partition slice at the new
 pitch, so they lie higher than in 1.2, counted from the south edge, by up
-to about 35 um in quadrant 0. The exact shapes will be in the derivative's
-LEF. The top's bump sites are in
+to about 35 um in quadrant 0. The exact shapes are in the derivative's LEF
+(``wiu5.lef``). The top's bump sites are in
 ``signoff/wiu5.bumps.toml``. Timing is not closed (flat run f17 misses setup
 by 28.2 ps at the writeback inputs), so the derivative's views are for
-floorplanning only, and ``make handoff`` does not build them yet.
+floorplanning only. ``make handoff-wiu5`` builds them (section Hand-off
+views).
