@@ -578,3 +578,140 @@ findings were kept.
        release`` and CI compare every rebuild with them.
      - ``make release-1.2-compare``, passing on the release 1.2 rebuild
        and failing on a changed ``eco.def``; the CI comparison
+
+Closure review
+~~~~~~~~~~~~~~
+
+Two changes were made to the derivative's sources for timing closure, and
+they were reviewed against release 1.2's sources. In the first, the
+partition registers ``wb_valid`` and ``wb_reg`` at its east pins
+(``wb_pin_valid``, ``wb_pin_reg``) and each slice registers the mask and
+data beside them (``pin_word``), so the write control and the slices take
+every writeback one cycle later than in 1.2. In the second, the spine's
+refill engine makes its count, pointer and credit sums from registers, and
+the grant and the freed credit only select among them. The review read both
+by cases: ordinary operation, the limits (queue full, write count at 30,
+back-to-back writebacks on one port, both ports to one bank, a writeback on
+port 1 alone, repeats and strays in adjacent cycles) and the mode changes
+(core reset with a writeback in the pin register, scan shift). The doubtful
+cases were then simulated, proved or taken through the partition's flow.
+
+The writeback change is right in function. The write control gets
+release 1.2's writeback stream one cycle late and otherwise unchanged,
+because the repeat and stray matches (``queued_next``, ``repeated``) are
+made from the pin registers, which also feed its own incoming registers.
+The repeat and stray rules, the write count (at most 30 at issue, so at
+most 32 with the last cycle's issues, and never more than 16 queued
+writes) and the count's in-flight term therefore hold as in 1.2. A port's
+word register loads ``pin_word`` only in the cycle after a valid writeback
+on that port, so the bank write and the queue load get the writeback's own
+mask and data, also for writebacks on consecutive cycles on one port and
+for port 1 alone. A core reset clears ``wb_pin_valid`` together with the
+write control's registers. A writeback held in the pin register is then
+dropped with the other outstanding writes, and one sampled at edge 5 is
+taken, as in 1.2. The new registers are ordinary flops, the new clock gate
+takes ``scan_en`` as its test enable, and all 550 new flops are on the
+chains of the placed partition. These cases were run in a lockstep
+simulation of ``wiu5_quad`` against release 1.2's partition at five
+collectors, whose writeback inputs passed through one register cleared by
+the partition's reset. Five seeds of 60,000 cycles filled the queue, held
+writers at the write count's limit, and sent strays, repeats on both ports
+and in adjacent cycles, same-bank pairs, writebacks on port 1 alone, core
+resets with random writebacks on the pins and ``scan_en`` high for four
+cycles, and no output differed in any cycle. A slice that loads its word
+register straight from the pins, or on the raw ``wb_valid``, fails that
+simulation at once. The lockstep testbench was written for the review and
+is not part of the repository.
+
+The refill engine is equal to release 1.2's module in every state,
+``credit_held`` included when the freed credit and the grant hit one warp.
+An equivalence proof of the two modules in Yosys (``equiv_make``,
+``equiv_simple``, ``equiv_induct``) proved 594 of 594 points for lanes 0, 1
+and 7, and a copy that counts the credit up in that case fails on 16. The
+stream run passes with no bubble. The bench passes every run but wbqueue,
+whose stimulus no longer reaches 20 cycles of same-bank pairs and is to be
+rearranged in ``wiu5/tb.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run
+   * - D5
+     - medium
+     - The constraints raise the writeback budget from 420 to 545 ps on
+       the grounds that the writeback inputs now end in flops at the pins.
+       The routed partition from the reviewed sources still misses setup
+       by 4.1 ps at the slow corner, from ``wb_data[475]`` to
+       ``u_slice3.g_wb[1].pin_word[27]`` in the slice farthest from the
+       pin. The 226 ps inside the partition are the input buffer with
+       its long wire to that slice (81 ps) and a chain of four hold
+       buffers (140 ps), the first slowed by that wire's slew. The same
+       path keeps 63.3 ps of hold slack at the fast corner.
+     - The budget must be set from the routed partition and not from the
+       pin flops alone. Either the last three hold buffers come off after
+       routing (60.6 ps at the slow corner, 30.3 ps of the 63.3 ps hold
+       slack at the fast corner), or ``wb_*`` get a budget that leaves
+       this path its 226 ps with a margin. The top's share of the hop is
+       then checked again in a flat run.
+     - The partition's synthesis, floorplan, place, clock tree and route
+       stages run from the reviewed sources, with the place stage leaving
+       the chain ports out of the held port nets (the tree stage otherwise
+       stops on ``scan_in[0]``): routed wns -4.1 ps, tns -4.1 ps, hold
+       wns +0.6 ps. Hold of the failing path at the fast corner read from
+       the routed database. A changed budget was not run.
+   * - D6
+     - low
+     - ``wb_valid`` does not end in a flop only. Each port's bit also
+       enables the clock gate of ``pin_word`` in all four slices, eight
+       gates in all. A gate's clock pin sits near the root of its branch,
+       124.5 ps ahead of the mean register arrival from which the budgets
+       count, and it needs 45.5 ps of setup where a pin flop needs 22 ps.
+       At the clock tree stage four of these checks were the only failing
+       paths (worst -2.8 ps on ``u_slice0.g_wb[1].u_pin_gate``, tns
+       -7.9 ps). After routing they are the four worst paths after D5's,
+       at +8.7 to +13.3 ps, so a budget that leaves the partition less
+       time fails on them next.
+     - Clock ``pin_word`` every cycle with no gate, so that every
+       writeback input ends in a flop. The word register still loads only
+       on ``wb_pin_valid``, so the mask and data stay aligned. The cost is
+       the clock power of 528 flops, which the power check must show, and
+       the comment in the partition's constraints then holds.
+     - The clock tree and route stages as in D5 (tree stage wns -2.8 ps,
+       tns -7.9 ps, routed +8.7 ps). The lockstep simulation with the
+       pin gates always enabled, two seeds of 60,000 cycles, no
+       difference. Timing of the fix not run.
+   * - D7
+     - medium
+     - Rohtak-WIU interface describes only ``wiu`` and ``wiu_quad``, and
+       it states no cycle in which a writeback is written. The derivative
+       takes every writeback one cycle later, which a testbench written
+       from the interface cannot know. A writeback on the pins in cycle t
+       lets a reader of its register dispatch in cycle t+6 from
+       ``wiu5_quad``, against t+5 in release 1.2, and a stray pulses
+       ``wc_error[1]`` in cycle t+3 against t+2. A writeback sampled at
+       the last edge before the partition's reset is dropped, where 1.2
+       writes it. The ID table gives only 0x57495502.
+     - The interface gets a section on the derivative: its cells
+       ``wiu5`` and ``wiu5_quad``, five collectors and ID 0x57493502, and
+       the writeback timing of both units as one rule. When its bank's
+       write port is free, a writeback on the pins in cycle t is written
+       at the end of cycle t+1 in ``wiu_quad`` and t+2 in ``wiu5_quad``.
+       Its register stays pending until then, a reader or writer issues
+       no earlier than the next cycle, and a stray's error pulse follows
+       one cycle after the write cycle. The row of Requests that meet for
+       a writeback and an issue in one cycle, and the reset text on
+       ``wb_valid``, then point to that rule, and the derivative's reset
+       text adds that a writeback held in the pin register is dropped as
+       an outstanding write.
+     - Directed case of the lockstep simulation, with both partitions on
+       the same pins. The reader left 6 cycles after the writeback from
+       ``wiu5_quad`` and 5 from release 1.2, and the stray's pulse came 3
+       and 2 cycles after it. ``signoff run -j 4
+       signoff/wiu5_quad.toml --only bench --out DIR``: 14 of 15 items
+       pass, and wbqueue fails on its same-bank pairs (16 cycles, 20
+       wanted), with errors and resets passing.
