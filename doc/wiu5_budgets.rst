@@ -147,3 +147,55 @@ insertion                           570.0 ps    538.7 ps
 skew across the hierarchy           78.6 ps     61.6 ps
 partition mean against the spine's  48.0 ps     8.7 ps
 =================================== =========== ===========
+
+Closure
+-------
+
+Neither short path could be mended by a split, so both were fixed at their
+cause, and the two budgets were derived again from the new paths.
+
+The writeback inputs now end in flops at the east pins (``wb_pin_valid``,
+``wb_pin_reg`` and each slice's ``pin_word``), and the write control takes
+them a cycle later. The partition's share of the hop shrinks to the port
+buffer, the wire to the farthest slice and the hold buffers there. At
+545 ps the routed partition dq3 still missed by 4.1 ps on ``wb_data`` into
+slice 3, whose path spends 226 ps in the partition (81 ps in the port
+buffer and its wire, 140 ps in four hold buffers). At 480 ps the partition
+keeps 346 ps of the hop and the top 100 ps, against the 40 ps that the
+top's wires took in f16.
+
+The credits leave a partition register as before. In the spine, synthesis
+had moved the refill engine's ``free_win`` select ahead of a shared adder,
+so the credit ran through a 240 ps carry chain into the buffer count. The
+count, pointer and credit sums are now made from registers, and the credit
+only selects among them (``make wiu5-credit-proof`` proves the module
+equal to release 1.2's). The top's side gained far more than it lacked,
+so 45 ps went back to the partition (665 to 620 ps).
+
+The partition dq4 and the top dt3 were laid out with these budgets, and
+flat run f18 times them:
+
+.. include:: wiu5_budget_slack_f18.inc
+
+The writeback and credit ports before and after, least setup slack in each
+instance (ps, q0 to q3 for ``u_quad0`` to ``u_quad3``):
+
+================ ========== ===== ===== ===== ===== ========== ===== ===== ===== =====
+Ports            f17 budget q0    q1    q2    q3    f18 budget q0    q1    q2    q3
+================ ========== ===== ===== ===== ===== ========== ===== ===== ===== =====
+``wb_valid``     420        75.6  77.2  74.0  77.4  480        110.3 112.4 107.3 109.7
+``wb_reg``       420        -26.8 -25.1 -28.3 -24.9 480        142.5 144.6 139.0 141.3
+``wb_mask``      420        139.2 140.4 138.1 140.4 480        144.4 146.9 141.3 143.2
+``wb_data``      420        126.0 127.9 124.6 127.2 480        131.4 133.3 128.0 130.5
+``ib_free``      665        52.4  70.1  83.2  104.3 620        208.9 232.1 211.9 213.0
+``ib_free_warp`` 665        -6.7  7.0   3.9   15.4  620        90.0  94.8  101.4 81.2
+================ ========== ===== ===== ===== ===== ========== ===== ===== ===== =====
+
+Split by ``make wiu5-port-slack`` on dq4 and f18, the writeback inputs keep
+53.8 ps in the partition (``wb_valid``, whose bit also enables the slices'
+``pin_word`` clock gates) and 53.0 ps at the top, and the credits 35.2 ps
+and 46.0 ps. Every other group keeps at least 46 ps on each side. f18 has
+no setup or hold miss in any mode or corner (+29.3 ps setup at the slow
+corner, +6.8 ps hold at the fast one), insertion 534.4 ps, skew 62.6 ps,
+and the partitions' mean arrival within 16.5 ps of the spine's
+(the record of flat run f18).
