@@ -201,6 +201,34 @@ that follows. The specification's limit is 10 cycles. This holds for a warp
 that streams operations back to back, one a cycle, because each warp has
 three staging entries and the staging credit loop is three cycles long.
 
+Writeback timing
+~~~~~~~~~~~~~~~~
+
+A writeback is sampled at the edge that ends the cycle in which it is on the
+``wb_*`` pins. Release 1.2 takes it straight into the write stage. The
+five-collector derivative ``wiu5`` registers ``wb_valid``, ``wb_reg``,
+``wb_mask`` and ``wb_data`` at the partition's pins before any logic, so
+its write stage takes every writeback one cycle later. For a writeback on
+the pins in cycle T whose bank's write port is free:
+
+============================================== ============= =============
+Event                                          Release 1.2   ``wiu5``
+============================================== ============= =============
+writeback on the ``wb_*`` pins                 T             T
+register written, pending bit cleared, write   T+1           T+2
+count lowered
+earliest issue of a reader or writer of it     T+2           T+3
+earliest dispatch of that operation on         T+5           T+6
+``dsp_*``, with no bank conflict
+============================================== ============= =============
+
+A writeback that loses its bank waits in the writeback queue, and each
+later step moves by the same number of cycles. Everything else that the
+lanes see is alike in both units. A writeback may still come in any cycle,
+the order of writes to a bank and the write count act as described under
+Requests that meet, and the first writeback that a core reset lets through
+is the one sampled at edge 5.
+
 Register file and banks
 -----------------------
 
