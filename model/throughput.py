@@ -16,6 +16,12 @@ BUFFER_ENTRIES = 8
 WRITE_LIMIT = 30
 QUEUE_ENTRIES = 16
 
+# Cycles from a writeback at the partition's pins to its register file write and pending clear.
+# The derivative registers the writeback at its pins before the write stage, a cycle more.
+WRITEBACK_CYCLES = 1
+WIU5_COLLECTORS = 5
+WIU5_WRITEBACK_CYCLES = 2
+
 # Cycles between events that the plan leaves to the implementation. These are estimates.
 FRONT_END_RESUME = 4
 RESOLVE_TO_REDIRECT = 3
@@ -32,10 +38,12 @@ class Collector:
 
 
 class Partition:
-    def __init__(self, streams, collectors, latency, fallback=False, groups=None):
+    def __init__(self, streams, collectors, latency, fallback=False, groups=None,
+                 writeback_cycles=WRITEBACK_CYCLES):
         self.streams = streams
         self.collectors = collectors
         self.latency = latency
+        self.writeback_cycles = writeback_cycles
         self.fallback = fallback
         self.local = sorted(streams)
 
@@ -213,7 +221,7 @@ class Partition:
         self.dispatched[warp] += 1
         self.log.append((collector.picked, cycle, warp, record.index, wm.KIND_NAMES[record.kind]))
         if record.dest is not None:
-            self.at(cycle + self.latency + 1, ("write", port, warp, record.dest))
+            self.at(cycle + self.latency + self.writeback_cycles, ("write", port, warp, record.dest))
         if record.kind == BRANCH:
             arrival = cycle + self.latency
             while arrival in self.resolutions:
@@ -359,9 +367,11 @@ def table(arguments):
           % (arguments.warm_up, arguments.window))
     print("%-10s %8s %10s %10s %10s %8s" % ("collectors", "rate", "occupancy", "bound", "busy", "little"))
     streams = synthetic_streams(arguments.seed, arguments.blocks)
+    rows = [(str(collectors), collectors, arguments.writeback) for collectors in arguments.collectors]
+    rows.append(("wiu5", WIU5_COLLECTORS, WIU5_WRITEBACK_CYCLES))
     failures = 0
-    for collectors in arguments.collectors:
-        partition = Partition(streams, collectors, 8, arguments.fallback)
+    for label, collectors, writeback_cycles in rows:
+        partition = Partition(streams, collectors, 8, arguments.fallback, writeback_cycles=writeback_cycles)
         result = partition.run(arguments.warm_up, arguments.window)
         bound = collectors / result["occupancy"]
 
@@ -369,8 +379,8 @@ def table(arguments):
         held = result["rate"] * result["occupancy"]
         holds = result["rate"] <= bound * 1.01 and abs(result["busy"] - held) <= 0.02 * collectors
         failures += not holds
-        print("%-10d %8.3f %10.3f %10.3f %10.3f %8s" % (
-            collectors, result["rate"], result["occupancy"], bound, result["busy"], "holds" if holds else "FAILS"))
+        print("%-10s %8.3f %10.3f %10.3f %10.3f %8s" % (
+            label, result["rate"], result["occupancy"], bound, result["busy"], "holds" if holds else "FAILS"))
         if arguments.verbose:
             slots = 2 * arguments.window
             print("           idle slot cycles: " + ", ".join(
@@ -385,11 +395,12 @@ def table(arguments):
         if any(partition.done.values()):
             print("error: a warp ran out of operations inside the window; raise --blocks", file=sys.stderr)
             failures += 1
-        if collectors == 5:
+        if label == "wiu5":
             met = result["rate"] >= REQUIRED_RATE
             failures += not met
-            print("           five collectors: %.3f against the required %.1f, %s" % (
-                result["rate"], REQUIRED_RATE, "met" if met else "NOT MET"))
+            print("           wiu5, %d collectors and the writeback written %d cycles after the pins: "
+                  "%.3f against the required %.1f, %s" % (
+                      collectors, writeback_cycles, result["rate"], REQUIRED_RATE, "met" if met else "NOT MET"))
     return failures
 
 
@@ -402,7 +413,7 @@ def run_case_file(arguments):
             continue
         for collectors in arguments.collectors:
             partition = Partition(streams, collectors, case.latency, arguments.fallback,
-                                  groups_of(case, quadrant))
+                                  groups_of(case, quadrant), arguments.writeback)
             result = partition.run(arguments.warm_up, arguments.window)
             first_exit = min(partition.finish.values()) if partition.finish else None
             print("quadrant %d, %d collectors: rate %.3f, occupancy %.3f, first exit %s, "
@@ -425,6 +436,9 @@ def main():
     parser.add_argument("--window", type=int, default=WINDOW)
     parser.add_argument("--fallback", action="store_true",
                         help="let the second slot take the lowest collector when the first slot has no warp")
+    parser.add_argument("--writeback", type=int, default=WRITEBACK_CYCLES,
+                        help="cycles from a writeback at the pins to its register file write "
+                             "(1 in release 1.2, %d in wiu5)" % WIU5_WRITEBACK_CYCLES)
     parser.add_argument("--case", help="run the warps of a case file instead of the synthetic workload")
     parser.add_argument("--quadrants", type=int, nargs="+", default=[0, 1, 2, 3])
     parser.add_argument("--trace", action="store_true")
