@@ -752,7 +752,10 @@ with one more patch, ``wiu5/rtl.patch``, which make applies to a second copy
 in ``build/wiu5_src`` (``make wiu5-sources``). It sets ``COLLECTORS`` to 5 in
 the partition, which the top instantiates with no parameter override,
 renames the two modules and changes ID. The bench is release 1.2's with
-``wiu5/tb.patch``, which names the DUT ``wiu5`` and expects its ID. The flow
+``wiu5/tb.patch``, which names the DUT ``wiu5``, expects its ID and
+changes the write order of the wbqueue run's held program for the
+derivative's writeback timing (Release 1.2 bench on the five-collector
+derivative, Writeback registered at the pins). The flow
 runs the 1.x stage scripts with the derivative's own settings file sourced
 last (``flow/wiu5_quad/setup.tcl`` and ``flow/wiu5/setup.tcl``), its own
 make files (``flow/wiu5_quad.mk``, ``flow/wiu5.mk``) and build folders
