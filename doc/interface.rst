@@ -6,7 +6,10 @@ keeps a reconvergence list for each warp, checks register dependences,
 reads operands from its register file and dispatches up to two operations a
 cycle in each of its four quadrants. This specification defines what can be
 seen at the ports of the unit ``wiu`` and of its partition ``wiu_quad``, and
-the testbench is written from it.
+the testbench is written from it. The five-collector derivative ``wiu5``
+(partition ``wiu5_quad``) has the same ports, register map and behaviour,
+with two differences: ID (0x57493502, below) and the cycle in which a
+writeback takes effect (Writeback timing).
 
 A warp has eight threads. The unit runs 64 warps, 16 in each quadrant, and
 global warp ``w`` is local warp ``w[3:0]`` of quadrant ``w[5:4]``. Local
@@ -220,6 +223,7 @@ count lowered
 earliest issue of a reader or writer of it     T+2           T+3
 earliest dispatch of that operation on         T+5           T+6
 ``dsp_*``, with no bank conflict
+``wc_error[1]`` pulse of a stray writeback     T+2           T+3
 ============================================== ============= =============
 
 A writeback that loses its bank waits in the writeback queue, and each
@@ -227,7 +231,10 @@ later step moves by the same number of cycles. Everything else that the
 lanes see is alike in both units. A writeback may still come in any cycle,
 the order of writes to a bank and the write count act as described under
 Requests that meet, and the first writeback that a core reset lets through
-is the one sampled at edge 5.
+is the one sampled at edge 5. Since ``wiu5`` holds a writeback for one cycle
+in its pin registers, a core reset that reaches the partition in cycle T+1
+drops the writeback sampled at the end of cycle T, which release 1.2 still
+writes. Like every outstanding write, it is then lost.
 
 Register file and banks
 -----------------------
@@ -269,7 +276,7 @@ the acknowledge rises until the request falls.
 ============ ============== ====== ===============================================================
 Address      Register       Access Contents
 ============ ============== ====== ===============================================================
-0x00         ID             R      0x57495502 (0x57495501 in release 1.1)
+0x00         ID             R      0x57495502 (``wiu5``: 0x57493502, release 1.1: 0x57495501)
 0x01         STATUS         R/W1C  sticky error bits, written 1 to clear, see below
 0x02         STATUS2        R/W1C  sticky launch errors, written 1 to clear, see below
 0x03         LAUNCH         W      [5:0] warp, [15:8] thread mask, [19:16] workgroup; reads 0
