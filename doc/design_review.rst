@@ -657,13 +657,16 @@ rearranged in ``wiu5/tb.patch``.
        routing (60.6 ps at the slow corner, 30.3 ps of the 63.3 ps hold
        slack at the fast corner), or ``wb_*`` get a budget that leaves
        this path its 226 ps with a margin. The top's share of the hop is
-       then checked again in a flat run.
+       then checked again in a flat run. Taken: the budget was derived
+       again from the routed path at 480 ps, which leaves the partition
+       346 ps of the hop.
      - The partition's synthesis, floorplan, place, clock tree and route
        stages run from the reviewed sources, with the place stage leaving
        the chain ports out of the held port nets (the tree stage otherwise
        stops on ``scan_in[0]``): routed wns -4.1 ps, tns -4.1 ps, hold
        wns +0.6 ps. Hold of the failing path at the fast corner read from
-       the routed database. A changed budget was not run.
+       the routed database. At 480 ps: dq4 routed at +29.3 ps, and flat
+       run f18 keeps at least +107.3 ps on every writeback port.
    * - D6
      - low
      - ``wb_valid`` does not end in a flop only. Each port's bit also
@@ -680,11 +683,14 @@ rearranged in ``wiu5/tb.patch``.
        writeback input ends in a flop. The word register still loads only
        on ``wb_pin_valid``, so the mask and data stay aligned. The cost is
        the clock power of 528 flops, which the power check must show, and
-       the comment in the partition's constraints then holds.
+       the comment in the partition's constraints then holds. Not taken:
+       at the 480 ps of D5 the gate enables keep 53.8 ps in the
+       partition, so the gates stay and their clock power is not spent.
      - The clock tree and route stages as in D5 (tree stage wns -2.8 ps,
        tns -7.9 ps, routed +8.7 ps). The lockstep simulation with the
        pin gates always enabled, two seeds of 60,000 cycles, no
-       difference. Timing of the fix not run.
+       difference. Timing of the fix not run. ``make wiu5-port-slack`` on
+       dq4 gives ``wb_valid`` 53.8 ps of partition slack.
    * - D7
      - medium
      - Rohtak-WIU interface describes only ``wiu`` and ``wiu_quad``, and
@@ -707,7 +713,9 @@ rearranged in ``wiu5/tb.patch``.
        a writeback and an issue in one cycle, and the reset text on
        ``wb_valid``, then point to that rule, and the derivative's reset
        text adds that a writeback held in the pin register is dropped as
-       an outstanding write.
+       an outstanding write. Taken: Rohtak-WIU interface, Writeback
+       timing, with the ID row and the opening paragraph naming the
+       derivative.
      - Directed case of the lockstep simulation, with both partitions on
        the same pins. The reader left 6 cycles after the writeback from
        ``wiu5_quad`` and 5 from release 1.2, and the stray's pulse came 3
