@@ -232,6 +232,17 @@ f17   flat         dt2 with dq2           -28.2        -125.2     +6.0      --  
 dw1   wiu5         sign-off, whole run on -60.4        --         +0.1      --             0         FAIL: slack, levels,
                    dt1                                                                               record; 610.5 mW, IR 0.54
                                                                                                      / 0.42%
+ds2   wiu5_quad    synthesis, writeback   --           --         --        --             --        88,367 cells, 19,493
+                   pin registers                                                                     registers
+dq3   wiu5_quad    detailed route,        -4.1         -4.1       +0.6      4,747 over the 0         26,993 um2, 67%, 8,577
+                   writeback at 545 ps                                      kept tracks              hold cells
+dq4   wiu5_quad    detailed route,        +29.3        0          +6.8      2,126 over the 0         27,031 um2, 67%, 7,554
+                   writeback at 480 ps                                      kept tracks              hold cells
+dt3   wiu5         detailed route (dq4's  +79.0        0          +7.1      none left      0         8,495 hold cells
+                   views)
+f18   flat         dt3 with dq4           +29.3        0          +6.8      --             --        insertion 534.4 ps, skew
+                                                                                                     62.6 ps, levels 16.5 ps
+                                                                                                     apart
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 Release 1.1 gates every memory clock (commit 12ec8b3). Layouts q16 and t21

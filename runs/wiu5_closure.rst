@@ -1,0 +1,162 @@
+Five-collector derivative, closure
+==================================
+
+These runs take the derivative from its first pass (``wiu5.rst``) to sign-off.
+Each failing class of the first pass was fixed where it arose: the writeback
+inputs in the RTL, the credits in the spine's logic, slew and port buffers
+in the flow stages that broke them, and the port registers' spread in the
+tree's skew bound. Timing in the layout rows is the flow's own (slow corner
+setup, fast corner hold, 5% derates, 25 ps setup uncertainty).
+
+Writeback inputs and credits
+----------------------------
+
+dw1 missed by 60.4 ps from the unit's ``wb_reg`` pins into the partitions'
+writeback queue, and dq2 by 36.0 ps on the same path inside the partition.
+The pins sit in the middle of the east edge, and raw ``wb_reg`` crossed
+the slices' crossbar to the write control in the west band, where it went
+through the queue's match before its first flop. The derivative's RTL patch
+now registers ``wb_valid``, ``wb_reg`` and ``wb_mask`` at the pins, and
+each slice registers the data beside the mask (``pin_word``). The write
+control and the slices take the writeback a cycle later, which the
+interface states (Rohtak-WIU interface, Writeback timing). The bench's
+wbqueue run then reached only 16 cycles of same-bank pairs, and its held
+program was rearranged in the bench patch (``wiu5_bench.rst``). The issue
+rate stays at 1.564 and the latency at 7 cycles.
+
+The credit miss (f17, -6.7 ps from ``u_quad0``'s ``ib_free_warp[4]``) ran
+through a 240 ps full-adder chain in the spine's refill engine, where
+synthesis had moved the ``free_win`` select ahead of a shared adder. The
+sums are now made from registers and the credit only selects among them.
+``make wiu5-credit-proof`` proves the module equal to release 1.2's (594
+of 594 points, ``excerpts/wiu5-credit-proof.txt``). Both budgets were
+derived again from the new paths (Partition port budgets of the
+derivative, Closure): writeback 420 to 480 ps, credits 665 to 620 ps.
+
+Partition
+---------
+
+The flow's partition stages gained three settings, all in
+``flow/wiu5_quad/setup.tcl`` and unused by release 1.2's partition:
+
+* Port nets are held once buffered. dp1 failed on ``wb_valid[1]``, whose
+  buffer setup repair had taken out. The chain ports stay free, since the
+  tree stage stitches them again.
+* Slew and load are repaired again after timing repair at the tree and at
+  the global routes, with 20% of each limit kept for routing. dp1's 40 slew
+  misses were mostly on timing repair's own buffers.
+* The tree's skew bound is 40 ps, under the 42.6 ps that a port register
+  may stand from the mean arrival. dp1 had one at +48.2 ps.
+
+``make wiu5_quad-electrical`` checks the routed partition's slew and load
+at both corners on its SPEF, and that every port meets one buffer, ahead
+of its sign-off. It fails on dq1 with 59 slew misses and two ports without
+a buffer (``excerpts/wiu5_quad-electrical-dq1.txt``), and passes on dq3
+and dq4.
+
+dq3, with the writeback budget at first raised to 545 ps, met everything
+but one path: ``wb_data[475]`` into slice 3's ``pin_word[27]`` missed by
+4.1 ps, through the port buffer's long wire (81 ps) and four hold buffers
+(140 ps). dq4 has the budget at 480 ps.
+
+========================== ============ ============ ============
+Figure                     dq2          dq3          dq4
+========================== ============ ============ ============
+placement, setup           -5.6         +21.7        +30.5
+tree, setup / hold         -45.7 / --   -2.8 / +5.0  +27.5 / +5.1
+global routes              --           -29.8 / +5.0 -7.0 / +8.0
+routed, setup / hold       -36.0 / +6.8 -4.1 / +0.6  +29.3 / +6.8
+hold repair cells          8,405        8,577        7,554
+cell area, utilization     26,992 um2,  26,993 um2,  27,031 um2,
+                           68%          67%          67%
+SLVT share                 8.5%         10.2%        12.6%
+electrical check           --           pass         pass
+========================== ============ ============ ============
+
+Synthesis of the changed partition (ds2) gave 88,367 cells and 19,493
+registers, 1,458 and 550 more than ds1 for the pin registers. The outline
+stays at 203.04 um square (41,225 um2).
+
+The top dt3 was laid out on dq4's views: +79.0 ps setup and +7.1 ps hold
+routed, 8,495 hold cells, 0.5% SLVT.
+
+Flat run f18 (dq4 in dt3) met every mode and corner: +29.3 ps setup,
++6.8 ps hold, insertion 534.4 ps, skew 62.6 ps, partitions within 16.5 ps
+of the spine's mean arrival (``flat_f18.rst``). The writeback ports keep at
+least 107.3 ps flat and the credits 81.2 ps.
+
+Before any whole run, ``signoff run --only slack,electrical`` passed on
+dq4 and on dt3 (36 and 13 items each).
+
+Port registers and the tree
+---------------------------
+
+``make wiu5-hold-classes`` gives each register's clock arrival against the
+mean of all registers (middle of early and late). It reads dq1's
+``operand[18]`` at +46.9 ps at the slow corner, where dp1 read +48.2 ps.
+
+========================= ================= ================= =================
+Database, slow corner     dq1 routed        dq2 routed        dq4 routed
+========================= ================= ================= =================
+port registers            7,877             7,877             7,876
+earliest / mean / latest  -20.3 / -4.6 /    -20.3 / -2.2 /    -21.8 / -2.0 /
+                          +46.9 ps          +36.1 ps          +33.7 ps
+over 42.6 ps              1                 0                 0
+========================= ================= ================= =================
+
+At the tree the port registers lie within -10.4 and +11.2 ps of the mean
+(dq4). The routed tail comes from leaves far from their clock gate, whose
+wires the tree prices at M5's resistance and the router lays on M4
+(Clock tree and hold repair of the five-collector derivative).
+
+Hold repair
+-----------
+
+The endpoints that miss hold before repair (fast corner, the tree stage's
+database with its hold cells taken out):
+
+======================== ======= ======= =======
+Cause                    dq2     dq3     dq4
+======================== ======= ======= =======
+input minimum budget     2,794   1,349   3,097
+scan input port          16      16      16
+scan shift, other leaf   1,097   1,341   886
+macro pin                248     692     309
+clock-gate branch        --      2       102
+all                      4,155   3,400   4,410
+======================== ======= ======= =======
+
+No endpoint misses on skew alone, and gated and free registers differ by
+1.7 ps on average, so the tree is not the cause. The floor is set by the
+specification's zero minimum budgets on every input (``ib_op`` into the
+staging registers and ``wb_data`` into the pin flops are three quarters of
+the partition's shortfall), the derates on the whole insertion (about
+24 ps at the fast corner), scan chains that cross from one clock leaf to
+the next (ordering them by arrival instead of by place would lengthen each
+chain's wire many times over), and the register files' hold requirement.
+The kit bars its delay cells, so each endpoint takes a chain of the
+smallest buffers.
+
+At the top, dt3's tree stage has 1,362 endpoints before repair: 569 front-
+end inputs (26.0 ns short in all), 527 section-memory pins, 235 unit
+outputs. The front-end intake registers sit behind each section's intake
+clock gate, 15 to 17 buffers deep and about 18 ps after the mean arrival,
+so each input needs some 46 ps of delay. That lateness is the tree's, and
+it is the top's largest fixable cause. It is not fixed. A gate placed
+beside its section's trunk buffer, or a tree built for the intake
+registers first, is the next step.
+
+Congestion
+----------
+
+The global router counts 24% of dq4's die above what detailed routing can
+fill at placement (dq2: 22.6%, 1.x: 17.1%), worst 132% near
+(128.8, 11.4) um, and again 24% at the route stage, worst near
+(151.6, 80.9) um. The detailed route closes with the same kept tracks
+(25/15/10%). The routed design's worst region is the column from x = 140 to
+160 um, just west of the east band, over the whole height: 1,878 gcells of
+the route stage's global routes are over their kept capacity, and each
+20 um square of that column holds 100 to 168 of them, most at y = 40 to
+160 um, around the middle band of lane pins. A later ECO must find its room
+there or in the control band. ``wiu5_quad_congestion.png`` shows dq4's
+placed map.
