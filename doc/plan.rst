@@ -859,3 +859,40 @@ flow now builds. Flat run f17 gives 538.7 ps of insertion and 61.6 ps of
 skew, meets hold (+6.0 ps) and misses setup by 28.2 ps at the writeback
 inputs and by 6.7 ps at the credits, paths that were short on both sides of
 the pins before the rebudget. Their closure, and release 2.0, come next.
+
+Closure
+~~~~~~~
+
+Both short paths were fixed where they arose. The partition now registers
+``wb_valid``, ``wb_reg`` and ``wb_mask`` at its east pins before any logic,
+and each slice registers its 64 data bits and 2 mask bits of each port
+beside them. That adds 550 flops (88,367 cells and 19,493 registers in
+ds2) and one cycle from a writeback to its register write and pending
+clear (Rohtak-WIU interface, Writeback timing). The throughput model gives
+1.615 issues a cycle at five collectors with the extra cycle, and the bench
+1.564, so the goal of 1.5 still holds with 4% to spare. The latency of 7
+cycles does not change, since it counts from the west pins to the east
+pins. The hop from the unit's pin to the first flop is now a port buffer
+and a wire to the farthest slice. At 851 ps less 25 ps of uncertainty and
+the unit's 380 ps input budget it leaves 446 ps, which the partition's
+budget of 480 ps splits into 100 ps for the top (whose wires took 40 ps)
+and 346 ps for the partition (whose farthest path took 226 ps at dq3).
+
+In the spine, the refill engine's count, pointer and credit sums are now
+made from registers, and the freed credit only selects among them, which
+takes a 240 ps adder chain off the credit path. The credit budget gives
+45 ps of it back to the partition (665 to 620 ps). The partition's flow
+holds its port nets once buffered, repairs slew and load again after
+timing repair with 20% of each limit kept, and bounds the tree's skew at
+40 ps, so that the port registers stay within the 42.6 ps allowed.
+
+With these, dq4 routes at +29.3 ps setup and +6.8 ps hold in the flow's
+timing, and flat run f18 (dq4 in dt3) meets every mode and corner: +29.3 ps
+setup, +6.8 ps hold, 534.4 ps of insertion against the 650 ps allowed,
+62.6 ps of skew against 120 ps, and the partitions' mean arrival within
+16.5 ps of the spine's against the 30 ps budgeted
+(``runs/wiu5_closure.rst``).
+
+The derivative's RTL is frozen at its state of commit eb86ad2. A later change to its
+sources needs a reason from a report, a review or a failing test, and is
+recorded with it.
