@@ -123,15 +123,18 @@ own-checks: | signoff-wiu_eco
 own-checks-wiu5: | signoff-wiu5
 	$(MAKE) --no-print-directory -k wiu5-checks
 
-# Release: both levels to GDS and the ECO on the top, the sign-off of the partition and of the ECO
-# unit under the release bars (nothing may be open, and the main figures must lie within 2% of
-# runs/signoff.csv, which the last whole runs recorded), the own checks, then release 1.2's
-# hand-off views.
+# Release 2.0: every level rebuilt, the sign-off of release 1.2's partition and ECO unit and of the
+# derivative's partition and unit under the release bars (nothing may be open, and the main figures
+# must lie within 2% of runs/signoff.csv, which the last whole runs recorded), the own checks on both
+# units, both units' hand-off views, the comparison with release 1.2's files and the derivative's
+# SHA-256 record.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_WHOLE_OPTIONS=--release SIGNOFF_RUNS="signoff-wiu_quad signoff-wiu_eco"
-	$(MAKE) --no-print-directory handoff-1.2
+	$(MAKE) --no-print-directory signoff SIGNOFF_WHOLE_OPTIONS=--release \
+	  SIGNOFF_RUNS="signoff-wiu_quad signoff-wiu_eco signoff-wiu5_quad signoff-wiu5"
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory release-1.2-compare
+	$(MAKE) --no-print-directory release-2.0-record
 
 # Equivalence of the last netlist that the flow wrote with the RTL
 equiv: $(SYNTH_LEVELS:%=equiv-%)
