@@ -71,8 +71,8 @@ A core reset alone has these effects:
 * A configuration request that arrives during the reset is not acknowledged
   until the core is out of reset, and the access is then made. A request
   that the core acknowledged before the reset and that the master has not
-  yet dropped is made a second time. Every ``WG_COUNT`` is then 0, so a
-  ``LAUNCH`` made a second time is dropped and sets STATUS2[2].
+  yet dropped is made a second time. Because each ``WG_COUNT`` is then 0,
+  a ``LAUNCH`` made a second time is dropped and sets STATUS2[2].
 
 The front end and the lanes share the core reset. After the reset the front
 end holds eight credits for each warp, and no warp is fetched until its
@@ -210,8 +210,8 @@ Writeback timing
 A writeback is sampled at the edge that ends the cycle in which it is on the
 ``wb_*`` pins. Release 1.2 takes it straight into the write stage. The
 five-collector derivative ``wiu5`` registers ``wb_valid``, ``wb_reg``,
-``wb_mask`` and ``wb_data`` at the partition's pins before any logic, so
-its write stage takes every writeback one cycle later. For a writeback on
+``wb_mask`` and ``wb_data`` at the partition's pins before any logic, and
+its write stage takes each writeback one cycle later. For a writeback on
 the pins in cycle T whose bank's write port is free:
 
 ============================================== ============= =============
@@ -228,13 +228,15 @@ earliest dispatch of that operation on         T+5           T+6
 
 A writeback that loses its bank waits in the writeback queue, and each
 later step moves by the same number of cycles. Everything else that the
-lanes see is alike in both units. A writeback may still come in any cycle,
-the order of writes to a bank and the write count act as described under
-Requests that meet, and the first writeback that a core reset lets through
-is the one sampled at edge 5. Since ``wiu5`` holds a writeback for one cycle
-in its pin registers, a core reset that reaches the partition in cycle T+1
-drops the writeback sampled at the end of cycle T, which release 1.2 still
-writes. Like every outstanding write, it is then lost.
+lanes see is the same in both units. A writeback may still come in any
+cycle, and the order of writes to a bank and the write count follow
+Requests that meet. The first writeback that a core reset lets through is
+the one sampled at edge 5.
+
+Because ``wiu5`` holds a writeback for one cycle in its pin registers, a
+core reset that reaches the partition in cycle T+1 drops the writeback
+sampled at the end of cycle T. Release 1.2 still writes that writeback. In
+``wiu5`` it is lost like any other outstanding write.
 
 Register file and banks
 -----------------------
@@ -316,11 +318,10 @@ Bit        Set when a launch is dropped because
 ========== ================================================================
 
 A dropped launch changes nothing else. The warp keeps its run state and
-workgroup, no ``wc_launch`` is sent, and so no redirect follows. Where
-several reasons hold for one write, each of their bits is set. STATUS2 bits
-are set and cleared only by configuration accesses, which the spine takes
-one at a time, so a set and a clear never fall in one cycle.
-Bit 2 is new in release 1.2. Release 1.1 accepts such a launch, and the warp
+workgroup, and neither ``wc_launch`` nor a redirect is sent. Where several
+reasons hold for one write, the bit of each is set. STATUS2 bits are set
+and cleared only by configuration accesses. Because the spine takes these
+one at a time, a set and a clear cannot fall in the same cycle. Bit 2 is new in release 1.2. Release 1.1 accepts such a launch, and the warp
 then waits at its first barrier for good.
 
 Launch and barrier
@@ -342,7 +343,7 @@ waits for them. The release clears the arrival count.
 
 Every write to ``WG_COUNT[g]`` restarts the arrival and exit counts of
 ``g`` at 0. A launch into a workgroup whose count is 0 is dropped (see
-STATUS2), because such a workgroup can never complete a barrier. A write of
+STATUS2), because such a workgroup cannot complete a barrier. A write of
 0 to ``WG_COUNT[g]`` while warps of ``g`` are running does not stop them,
 and they still issue and exit. A warp of ``g`` that reaches a barrier after
 that write waits until ``WG_COUNT[g]`` is written with a nonzero count ``n``
