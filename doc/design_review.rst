@@ -60,11 +60,11 @@ Review of the plan
    * - R4
      - high
      - With one collector free, both issue slots saw a free collector and
-       wrote the same one. One operation was lost and its pending bit never
-       cleared.
+       wrote the same one. One operation was lost and its pending bit was
+       not cleared.
      - The slot with first choice, which alternates, takes the lowest free
-       collector and the other slot the next one, so the second slot issues
-       only when two are free.
+       collector and the other slot the next one. The second slot therefore
+       issues only when two are free.
      - ``+test=collectors`` (all but one collector busy, with an assertion
        against double allocation)
    * - R5
@@ -88,8 +88,8 @@ Review of the plan
    * - R7
      - medium
      - Warp 0 writing r1 and warp 9 writing r0 both use bank 1. Dispatched
-       together, their results came back in one cycle, one was dropped, its
-       pending bit never cleared and the warp hung.
+       together, their results came back in one cycle and one was dropped.
+       Its pending bit was not cleared, and the warp hung.
      - The losing write waits in a 16-entry writeback queue and is made when
        its bank's write port is idle. Issue of writers is limited so that
        the queue cannot overflow (the limit was later replaced, see R12).
@@ -281,11 +281,12 @@ balance, scan shift, reset, read data after gated cycles, and the gate's
 latch, drive and checks. The figures come from the kit's Liberty, the RTL,
 the flow's reports of the layouts built from the change (q16 and t21), the
 flat timing (f12), equivalence and own checks run on those layouts, and
-release 1.0's layouts (q15, t20, f11). Pins that the reports do not list were timed
-again on the routed netlists with their extracted parasitics, in the
-functional mode at the slow and fast corners. The four wrappers were also
-simulated with a directed test (``make memory-gates``). The sign-off runs p10 and w11 on q16 and t21 came
-after the review and are recorded in the run table.
+release 1.0's layouts (q15, t20, f11). Pins that the reports do not list
+were timed again on the routed netlists with their extracted parasitics, in
+the functional mode at the slow and fast corners. The four wrappers were
+also simulated with a directed test (``make memory-gates``). The sign-off
+runs p10 and w11 on q16 and t21 came after the review and are recorded in
+the run table.
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +302,8 @@ after the review and are recorded in the run table.
      - With the enables of all 89 memory gates tied high in a copy of the
        RTL, so that every macro is clocked in every cycle as in release 1.0,
        the locked bench passed all 12 of its tests. The equivalence check
-       proves the netlist equal to that same RTL, so no check of the
-       project could tell a gate that never closes. The saving would be
+       proves the netlist equal to that same RTL. No check of the project
+       could therefore tell a gate that does not close, and the saving would be
        lost unnoticed (the partition's workload power is 123.7 mW in p10
        against 328.6 mW in p9).
      - A directed test of the four wrappers checks that a read returns the
@@ -353,9 +354,9 @@ These cases were worked and held:
   (t20, -12.0 to +3.3 ps). The partition's tree came out 21.9 ps shorter,
   and in flat run f12 the partitions' mean arrival
   lies 5.0 to 12.1 ps before the spine's, within its 30 ps.
-* Scan shift. ``scan_en`` opens every gate, so in shift the macros are
-  clocked in every cycle as before the change, and ``ren_in`` and
-  ``wen_in`` still decide whether they read or write. Macro outputs reach
+* Scan shift. In shift, ``scan_en`` opens each gate and the macros are
+  clocked in every cycle as before the change. ``ren_in`` and ``wen_in``
+  still decide whether they read or write. Macro outputs reach
   no chain while ``scan_en`` is high, and the scan shift simulation of both
   routed netlists passes.
 * Reset. Every memory enable is qualified by a register that resets (the list
@@ -380,9 +381,9 @@ These cases were worked and held:
   corner ENA needs 24 to 30 ps of setup and -13 to -16 ps of hold, and the
   enables keep at least 115.3 ps (partition) and 83.2 ps (top) of hold. An
   ICGx1 alone on a macro's 25 fF clock pin would give 152 ps of delay and
-  314 ps of slew at the slow corner, over the macro's 227 ps limit, so the
-  buffer after each gate is needed. The gates are kept out of sizing, so
-  no later repair would mend that.
+  314 ps of slew at the slow corner, over the macro's 227 ps limit. The
+  buffer after each gate is needed because the gates are kept out of
+  sizing, and no later repair would mend that slew.
 * Separate read and write clocks. The two clocks of one macro now arrive
   up to 21.0 ps apart (``u_slice1.g_bank[6]``). No row is read in the
   cycle in which it is written (Rohtak-WIU interface, Register file and
@@ -540,9 +541,10 @@ findings were kept.
        the result is recorded. A stimulus whose case no longer arises may
        be rearranged in ``wiu5/tb.patch``, with no check removed or
        loosened and the first result kept.
-     - db1: all twelve runs pass at the first try with no stimulus
-       changed, issue rate 1.563, latency 7 cycles; the derivative's bench
-       in the sign-off's bench check of both levels (dp1, dw1)
+     - db1, in which all twelve runs pass at the first try with no
+       stimulus changed (issue rate 1.563, latency 7 cycles). The
+       derivative's bench in the sign-off's bench check of both levels
+       (dp1, dw1).
    * - D2
      - medium
      - CI's function checks took 807 to 939 s with the ECO unit's. The
@@ -599,29 +601,30 @@ cases were then simulated, proved or taken through the partition's flow.
 The writeback change is right in function. The write control gets
 release 1.2's writeback stream one cycle late and otherwise unchanged,
 because the repeat and stray matches (``queued_next``, ``repeated``) are
-made from the pin registers, which also feed its own incoming registers.
-The repeat and stray rules, the write count (at most 30 at issue, so at
-most 32 with the last cycle's issues, and never more than 16 queued
-writes) and the count's in-flight term therefore hold as in 1.2. A port's
-word register loads ``pin_word`` only in the cycle after a valid writeback
-on that port, so the bank write and the queue load get the writeback's own
-mask and data, also for writebacks on consecutive cycles on one port and
-for port 1 alone. A core reset clears ``wb_pin_valid`` together with the
-write control's registers. A writeback held in the pin register is then
-dropped with the other outstanding writes, and one sampled at edge 5 is
-taken, as in 1.2. The new registers are ordinary flops, the new clock gate
-takes ``scan_en`` as its test enable, and all 550 new flops are on the
-chains of the placed partition. These cases were run in a lockstep
-simulation of ``wiu5_quad`` against release 1.2's partition at five
-collectors, whose writeback inputs passed through one register cleared by
-the partition's reset. Five seeds of 60,000 cycles filled the queue, held
-writers at the write count's limit, and sent strays, repeats on both ports
-and in adjacent cycles, same-bank pairs, writebacks on port 1 alone, core
-resets with random writebacks on the pins and ``scan_en`` high for four
-cycles, and no output differed in any cycle. A slice that loads its word
-register straight from the pins, or on the raw ``wb_valid``, fails that
-simulation at once. The lockstep testbench was written for the review and
-is not part of the repository.
+made from the pin registers, which also feed the write control's incoming
+registers. The repeat and stray rules, the write count and the count's
+in-flight term therefore hold as in 1.2 (at most 30 at issue, at most 32
+with the last cycle's issues, and at most 16 queued writes). A port's word
+register loads ``pin_word`` only in the cycle after a valid writeback on
+that port. The bank write and the queue load therefore get the mask and
+data of that writeback, also for writebacks in consecutive cycles on one
+port and for port 1 alone. A core reset clears ``wb_pin_valid`` together
+with the write control's registers. A writeback held in the pin register
+is then dropped with the other outstanding writes, and one sampled at
+edge 5 is taken, as in 1.2. The new registers are ordinary flops, the new
+clock gate takes ``scan_en`` as its test enable, and all 550 new flops are
+on the chains of the placed partition.
+
+These cases were run in a lockstep simulation of ``wiu5_quad`` against
+release 1.2's partition at five collectors, whose writeback inputs passed
+through one register cleared by the partition's reset. Five seeds of
+60,000 cycles filled the queue, held writers at the write count's limit,
+and sent strays, repeats on both ports and in adjacent cycles, same-bank
+pairs, writebacks on port 1 alone, core resets with random writebacks on
+the pins, and ``scan_en`` high for four cycles. No output differed in any
+cycle. A slice that loads its word register straight from the pins, or on
+the raw ``wb_valid``, fails that simulation at once. The lockstep
+testbench was written for the review and is not part of the repository.
 
 The refill engine is equal to release 1.2's module in every state,
 ``credit_held`` included when the freed credit and the grant hit one warp.
@@ -657,16 +660,17 @@ rearranged in ``wiu5/tb.patch``.
        routing (60.6 ps at the slow corner, 30.3 ps of the 63.3 ps hold
        slack at the fast corner), or ``wb_*`` get a budget that leaves
        this path its 226 ps with a margin. The top's share of the hop is
-       then checked again in a flat run. Taken: the budget was derived
-       again from the routed path at 480 ps, which leaves the partition
-       346 ps of the hop.
+       then checked again in a flat run. The second was taken, and the
+       budget was derived again from the routed path at 480 ps. That
+       leaves the partition 346 ps of the hop.
      - The partition's synthesis, floorplan, place, clock tree and route
        stages run from the reviewed sources, with the place stage leaving
        the chain ports out of the held port nets (the tree stage otherwise
-       stops on ``scan_in[0]``): routed wns -4.1 ps, tns -4.1 ps, hold
-       wns +0.6 ps. Hold of the failing path at the fast corner read from
-       the routed database. At 480 ps: dq4 routed at +29.3 ps, and flat
-       run f18 keeps at least +107.3 ps on every writeback port.
+       stops on ``scan_in[0]``). The route ended at a WNS of -4.1 ps, a
+       TNS of -4.1 ps and a hold WNS of +0.6 ps, and hold of the failing
+       path at the fast corner was read from the routed database. At
+       480 ps, dq4 routed at +29.3 ps, and flat run f18 keeps at least
+       +107.3 ps on each writeback port.
    * - D6
      - low
      - ``wb_valid`` does not end in a flop only. Each port's bit also
@@ -677,20 +681,21 @@ rearranged in ``wiu5/tb.patch``.
        At the clock tree stage four of these checks were the only failing
        paths (worst -2.8 ps on ``u_slice0.g_wb[1].u_pin_gate``, tns
        -7.9 ps). After routing they are the four worst paths after D5's,
-       at +8.7 to +13.3 ps, so a budget that leaves the partition less
-       time fails on them next.
+       at +8.7 to +13.3 ps, and a budget that leaves the partition less
+       time would fail on them next.
      - Clock ``pin_word`` every cycle with no gate, so that every
        writeback input ends in a flop. The word register still loads only
        on ``wb_pin_valid``, so the mask and data stay aligned. The cost is
        the clock power of 528 flops, which the power check must show, and
-       the comment in the partition's constraints then holds. Not taken:
-       at the 480 ps of D5 the gate enables keep 53.8 ps in the
-       partition, so the gates stay and their clock power is not spent.
-     - The clock tree and route stages as in D5 (tree stage wns -2.8 ps,
-       tns -7.9 ps, routed +8.7 ps). The lockstep simulation with the
-       pin gates always enabled, two seeds of 60,000 cycles, no
-       difference. Timing of the fix not run. ``make wiu5-port-slack`` on
-       dq4 gives ``wb_valid`` 53.8 ps of partition slack.
+       the comment in the partition's constraints then holds. This was not
+       taken. At the 480 ps of D5 the gate enables keep 53.8 ps in the
+       partition, and the gates stay to save that clock power.
+     - The clock tree and route stages as in D5 (tree stage WNS -2.8 ps,
+       TNS -7.9 ps, routed +8.7 ps). The lockstep simulation with the
+       pin gates always enabled showed no difference over two seeds of
+       60,000 cycles. The timing of the fix was not run. ``make
+       wiu5-port-slack`` on dq4 gives ``wb_valid`` 53.8 ps of partition
+       slack.
    * - D7
      - medium
      - Rohtak-WIU interface describes only ``wiu`` and ``wiu_quad``, and
@@ -713,13 +718,13 @@ rearranged in ``wiu5/tb.patch``.
        a writeback and an issue in one cycle, and the reset text on
        ``wb_valid``, then point to that rule, and the derivative's reset
        text adds that a writeback held in the pin register is dropped as
-       an outstanding write. Taken: Rohtak-WIU interface, Writeback
-       timing, with the ID row and the opening paragraph naming the
+       an outstanding write. This was taken in Rohtak-WIU interface,
+       Writeback timing, and the ID row and the opening paragraph name the
        derivative.
      - Directed case of the lockstep simulation, with both partitions on
        the same pins. The reader left 6 cycles after the writeback from
        ``wiu5_quad`` and 5 from release 1.2, and the stray's pulse came 3
-       and 2 cycles after it. ``signoff run -j 4
-       signoff/wiu5_quad.toml --only bench --out DIR``: 14 of 15 items
-       pass, and wbqueue fails on its same-bank pairs (16 cycles, 20
-       wanted), with errors and resets passing.
+       and 2 cycles after it. ``signoff run -j 4 signoff/wiu5_quad.toml
+       --only bench --out DIR`` passes 14 of 15 items. wbqueue fails on
+       its same-bank pairs (16 cycles, 20 wanted), and errors and resets
+       pass.
