@@ -2,9 +2,9 @@ Partition port budgets of the derivative
 ========================================
 
 The five-collector partition ``wiu5_quad`` has the same ports as
-``wiu_quad`` and is placed four times in ``wiu5`` in the same way, so its
-budgets count from the mean clock arrival at the registers as in Partition
-port budgets. It started from the 1.x partition's rebudgeted budgets and
+``wiu_quad`` and is placed four times in ``wiu5`` in the same way. Its
+budgets therefore count from the mean clock arrival at the registers, as in
+Partition port budgets. It started from the 1.x partition's rebudgeted budgets and
 was rebudgeted once, after its first flat run f16 with extracted
 parasitics (the routed partition dq1 in the routed top dt1). This record
 gives each port's budget and worst slack per instance before and after.
@@ -113,10 +113,9 @@ Where both sides keep over 40 ps, the budget stays.
      - 495
      - p 11.6 and t 81.6 ps on ``br_target``
 
-Hold is not budgeted. Every port keeps a minimum delay of 0 from the mean
-arrival, and f16's hold misses lie at the top's front-end inputs into the
-spine's intake registers, not at the partition's pins (at least +20.1 ps
-there).
+Hold is not budgeted, and each port keeps a minimum delay of 0 from the
+mean arrival. f16's hold misses lie at the top's front-end inputs into the
+spine's intake registers. The partition's pins keep at least +20.1 ps.
 
 After the rebudget
 ------------------
@@ -170,7 +169,7 @@ so the credit ran through a 240 ps carry chain into the buffer count. The
 count, pointer and credit sums are now made from registers, and the credit
 only selects among them (``make wiu5-credit-proof`` proves the module
 equal to release 1.2's). The top's side gained far more than it lacked,
-so 45 ps went back to the partition (665 to 620 ps).
+and 45 ps went back to the partition (665 to 620 ps).
 
 The partition dq4 and the top dt3 were laid out with these budgets, and
 flat run f18 times them:
@@ -193,9 +192,18 @@ Ports            f17 budget q0    q1    q2    q3    f18 budget q0    q1    q2   
 
 Split by ``make wiu5-port-slack`` on dq4 and f18, the writeback inputs keep
 53.8 ps in the partition (``wb_valid``, whose bit also enables the slices'
-``pin_word`` clock gates) and 53.0 ps at the top, and the credits 35.2 ps
-and 46.0 ps. Every other group keeps at least 46 ps on each side. f18 has
-no setup or hold miss in any mode or corner (+29.3 ps setup at the slow
-corner, +6.8 ps hold at the fast one), insertion 534.4 ps, skew 62.6 ps,
-and the partitions' mean arrival within 16.5 ps of the spine's
-(the record of flat run f18).
+``pin_word`` clock gates) and 53.0 ps at the top. The credits keep 35.2 ps
+in the partition and 46.0 ps at the top. Every other group keeps at least
+46 ps on each side.
+
+f18 has no setup or hold miss in any mode or corner (Flat run f18):
+
+=================================== =========== ===========
+Figure                              f17         f18
+=================================== =========== ===========
+setup, slow corner                  -28.2 ps    +29.3 ps
+hold, fast corner                   +6.0 ps     +6.8 ps
+insertion                           538.7 ps    534.4 ps
+skew across the hierarchy           61.6 ps     62.6 ps
+partition mean against the spine's  8.7 ps      16.5 ps
+=================================== =========== ===========
