@@ -755,11 +755,12 @@ renames the two modules and changes ID. The bench is release 1.2's with
 ``wiu5/tb.patch``, which names the DUT ``wiu5``, expects its ID and
 changes the write order of the wbqueue run's held program for the
 derivative's writeback timing (Release 1.2 bench on the five-collector
-derivative, Writeback registered at the pins). The flow
-runs the 1.x stage scripts with the derivative's own settings file sourced
-last (``flow/wiu5_quad/setup.tcl`` and ``flow/wiu5/setup.tcl``), its own
-make files (``flow/wiu5_quad.mk``, ``flow/wiu5.mk``) and build folders
-``build/wiu5_quad`` and ``build/wiu5``. The top keeps the unit's
+derivative, Writeback registered at the pins).
+
+The flow runs the 1.x stage scripts with the derivative's settings file
+sourced last (``flow/wiu5_quad/setup.tcl`` and ``flow/wiu5/setup.tcl``). It
+has separate make files (``flow/wiu5_quad.mk``, ``flow/wiu5.mk``) and build
+folders (``build/wiu5_quad`` and ``build/wiu5``). The top keeps the unit's
 constraints, and the partition starts from the 1.x partition's rebudgeted
 constraints in ``constraints/wiu5_quad.sdc``.
 
@@ -794,8 +795,8 @@ die area                 41,225 um2   37,791 um2  42,107 um2
 utilization at floorplan 61.7%        61.3%       62%
 ======================== ============ =========== ==============
 
-This outline is fixed from here on, and it becomes the die-area goal of
-``wiu5_quad`` at the next review. 
+This outline is fixed from here on, and it is the die-area goal of
+``wiu5_quad`` (``signoff/wiu5_quad.limits.toml``).
 
 Floorplan
 ~~~~~~~~~
@@ -831,10 +832,11 @@ router's knots sat where the congestion map is hottest. The flow now keeps
 25% of M2's tracks, 15% of M3's and 10% of M4 to M6 out of the global routes
 of the partition, so that the crossbar's wires spread before detailed
 routing, and the same tree then routed with no violation in 15 minutes on
-eight threads (+15.6 ps setup, +6.3 ps hold in the flow's timing). A band of
-its own utilization for the control (narrower control band, wider channels)
-helped the placement's congestion a little (21.1% against 22.6% of the die
-above full) but cost 46 ps of setup at the global route, so it is not used.
+eight threads (+15.6 ps setup, +6.3 ps hold in the flow's timing). A
+separate utilization for the control band (narrower control band, wider
+channels) helped the placement's congestion a little (21.1% against 22.6%
+of the die above full). It cost 46 ps of setup at the global route and is
+not used.
 
 Unit
 ~~~~
@@ -842,9 +844,9 @@ Unit
 The top stacks the four ``wiu5_quad`` north to south against the spine with
 the stage scripts of 1.x. The unit is 229.392 x 840.576 um (1.x: 220.752 x
 806.016 um), the channels are 8.16 um, and each quadrant's spine section
-lies beside its own partition at the new pitch of 211.2 um. The
-partition's own clock insertion grew from 290 to 345 ps, so the top's tree
-clocks the spine later than in 1.x to keep the two levels' mean arrivals
+lies beside its partition at the new pitch of 211.2 um. The partition's
+clock insertion grew from 290 to 345 ps. The top's tree therefore clocks
+the spine later than in 1.x to keep the two levels' mean arrivals
 together.
 
 Budgets and the first pass
@@ -854,11 +856,12 @@ The first pass (dq1 in dt1) was timed flat in f16 and rebudgeted once
 (Partition port budgets of the derivative). The launch, release and scan
 inputs moved from 270 to 445 ps, ``scan_out`` from 380 to 535 ps, the
 credits from 630 to 665 ps and the branch inputs from 530 to 495 ps, and
-``rst_n`` got its own 275 ps. The rebudgeted pass (dq2 in dt2) is what the
-flow now builds. Flat run f17 gives 538.7 ps of insertion and 61.6 ps of
-skew, meets hold (+6.0 ps) and misses setup by 28.2 ps at the writeback
-inputs and by 6.7 ps at the credits, paths that were short on both sides of
-the pins before the rebudget. Their closure, and release 2.0, come next.
+``rst_n`` got a separate budget of 275 ps. The rebudgeted pass (dq2 in dt2)
+is what the flow now builds. Flat run f17 gives 538.7 ps of insertion and
+61.6 ps of skew, and it meets hold (+6.0 ps). It misses setup by 28.2 ps at
+the writeback inputs and by 6.7 ps at the credits. Both paths were short on
+both sides of the pins before the rebudget. Their closure, ahead of release
+2.0, is described below.
 
 Closure
 ~~~~~~~
@@ -870,13 +873,16 @@ beside them. That adds 550 flops (88,367 cells and 19,493 registers in
 ds2) and one cycle from a writeback to its register write and pending
 clear (Rohtak-WIU interface, Writeback timing). The throughput model gives
 1.615 issues a cycle at five collectors with the extra cycle, and the bench
-1.564, so the goal of 1.5 still holds with 4% to spare. The latency of 7
+1.564. The goal of 1.5 still holds with 4% to spare. The latency of 7
 cycles does not change, since it counts from the west pins to the east
-pins. The hop from the unit's pin to the first flop is now a port buffer
-and a wire to the farthest slice. At 851 ps less 25 ps of uncertainty and
-the unit's 380 ps input budget it leaves 446 ps, which the partition's
-budget of 480 ps splits into 100 ps for the top (whose wires took 40 ps)
-and 346 ps for the partition (whose farthest path took 226 ps at dq3).
+pins.
+
+The hop from the unit's pin to the first flop is now a port buffer and a
+wire to the farthest slice. The period of 851 ps, less 25 ps of
+uncertainty and the unit's 380 ps input budget, leaves 446 ps for the hop.
+The partition's budget of 480 ps splits this into 100 ps for the top,
+whose wires took 40 ps, and 346 ps for the partition, whose farthest path
+took 226 ps at dq3.
 
 In the spine, the refill engine's count, pointer and credit sums are now
 made from registers, and the freed credit only selects among them, which
@@ -887,12 +893,19 @@ timing repair with 20% of each limit kept, and bounds the tree's skew at
 40 ps, so that the port registers stay within the 42.6 ps allowed.
 
 With these, dq4 routes at +29.3 ps setup and +6.8 ps hold in the flow's
-timing, and flat run f18 (dq4 in dt3) meets every mode and corner: +29.3 ps
-setup, +6.8 ps hold, 534.4 ps of insertion against the 650 ps allowed,
-62.6 ps of skew against 120 ps, and the partitions' mean arrival within
-16.5 ps of the spine's against the 30 ps budgeted
-(``runs/wiu5_closure.rst``).
+timing. Flat run f18 (dq4 in dt3) meets timing in every mode and corner
+(``runs/wiu5_closure.rst``):
 
-The derivative's RTL is frozen at its state of commit eb86ad2. A later change to its
-sources needs a reason from a report, a review or a failing test, and is
-recorded with it.
+========================================= ============== =========
+Figure                                    f18            Allowed
+========================================= ============== =========
+setup, slow corner                        +29.3 ps       --
+hold, fast corner                         +6.8 ps        --
+insertion                                 534.4 ps       650 ps
+skew                                      62.6 ps        120 ps
+partitions' mean arrival to the spine's   within 16.5 ps 30 ps
+========================================= ============== =========
+
+The derivative's RTL is frozen at its state of commit eb86ad2. A later
+change to its sources needs a reason from a report, a review or a failing
+test, and is recorded with it.
