@@ -1,12 +1,12 @@
 Five-collector derivative, first full pass
 ==========================================
 
-These runs build the derivative ``wiu5`` (partition ``wiu5_quad``) afresh
-through the whole flow, from its sources (release 1.2's with
-``wiu5/rtl.patch``) to GDS at both levels, sign it off once however dirty,
-time it flat, rebudget the partition and build it again. Timing in the
-layout rows is the flow's own (slow corner setup, fast corner hold, 5%
-derates, 25 ps setup uncertainty).
+The derivative ``wiu5`` (partition ``wiu5_quad``) was built afresh through
+the whole flow, from its sources (release 1.2's with ``wiu5/rtl.patch``) to
+GDS at both levels. This first pass was signed off once with its failures
+as they stood and timed flat. The partition was then rebudgeted and both
+levels were built again. Timing in the layout rows is the flow's (slow
+corner setup, fast corner hold, 5% derates, 25 ps setup uncertainty).
 
 Sources, bench and size
 -----------------------
@@ -21,14 +21,13 @@ cells and 18,943 registers, now the derivative's planned size, and the top
 The sign-off's function checks on the derivative (``signoff run --only
 lock,design,bench,mutants,coverage``) passed at both levels. Mutants:
 
-========== =========== ============ ===============================================
-Level      All         Control      Survivors
-========== =========== ============ ===============================================
-wiu5_quad  29 of 30    19 of 20     16, 92 (1.x's 17 and 92, no input shows them)
-wiu5       28 of 30    17 of 20     16, 25, 97, 98, 100
-wiu5, new  28 of 30    18 of 20     97 now caught by the stream run's new part
-stream run
-========== =========== ============ ===============================================
+===================== =========== ============ ===============================================
+Level                 All         Control      Survivors
+===================== =========== ============ ===============================================
+wiu5_quad             29 of 30    19 of 20     16, 92 (1.x's 17 and 92, no input shows them)
+wiu5                  28 of 30    17 of 20     16, 25, 97, 98, 100
+wiu5, new stream run  28 of 30    18 of 20     97 now caught by the stream run's new part
+===================== =========== ============ ===============================================
 
 The reasoning for the survivors that no input can show (16, 25, 98 and 100
 at the top, 16 and 92 in the partition) is in the testbench README, section
@@ -37,9 +36,10 @@ Mutants of the five-collector derivative.
 Partition
 ---------
 
-dq1 placed at -33.0 ps (two paths from ``wb_reg`` into the writeback
-queue), within the 42.5 ps allowed before the tree, met timing at the tree
-(+0.3 / +5.6 ps) and at the global routes (-1.0 / +6.6 ps). The global
+The first placement, dq1, ended at -33.0 ps (two paths from ``wb_reg`` into
+the writeback queue), within the 42.5 ps allowed before the tree. It met
+timing at the tree (+0.3 / +5.6 ps) and at the global routes (-1.0 /
++6.6 ps). The global
 route had no overflow but 26.8% of the die above what detailed routing can
 fill (1.x: 18.0%).
 
@@ -58,7 +58,7 @@ wires spread, and detailed routing closed with no violation in 15 minutes.
 That route became dq1, and the flow keeps the setting. Two floorplan trials
 with a narrower control band (72% and 80% band utilization, channels 18.1
 and 19.4 um) cut the placed congestion only from 22.6% to 21.1% and 20.1%
-of the die, and cost 23 to 46 ps of setup, so they were dropped.
+of the die. They cost 23 to 46 ps of setup and were dropped.
 
 .. list-table:: Partition layouts, flow timing in ps
    :header-rows: 1
@@ -100,21 +100,28 @@ of the die, and cost 23 to 46 ps of setup, so they were dropped.
      - 0
      - 0
 
-The placement limit before the tree is -42.5 ps. dq2's worst paths run from
-``wb_reg`` into the writeback queue, and its credits miss by 11.5 ps.
-
+dq2's worst paths run from ``wb_reg`` into the writeback queue, and its
+credits miss by 11.5 ps.
 
 Unit top
 --------
 
 The top's stage scripts ran unchanged with the derivative's settings. dt1
 (on dq1's views) and dt2 (on dq2's) are 229.392 x 840.576 um with 8.16 um
-channels and no router violation. dt1 ended at -38.5 ps (TNS -1,818.7 ps)
-and +7.0 ps, dt2 at -29.0 ps (TNS -675.1 ps) and +6.0 ps, both on the
-paths from the ``wb_*`` ports into the partitions' writeback inputs. The
-clock plan of dt1 put the partitions' registers 15 to 30 ps before the
-spine sections'. The top holds 8,290 hold cells in dt1 and 7,145 in dt2
-(1.2: 5,362).
+channels and no router violation.
+
+========================= ============= ============= ==========
+Figure                    dt1           dt2           1.2
+========================= ============= ============= ==========
+route, setup              -38.5 ps      -29.0 ps      --
+route, setup TNS          -1,818.7 ps   -675.1 ps     --
+route, hold               +7.0 ps       +6.0 ps       --
+hold cells                8,290         7,145         5,362
+========================= ============= ============= ==========
+
+Both tops miss setup on the paths from the ``wb_*`` ports into the
+partitions' writeback inputs. The clock plan of dt1 put the partitions'
+registers 15 to 30 ps before the spine sections'.
 
 Flat runs and rebudget
 ----------------------
@@ -134,29 +141,39 @@ partition mean against the spine's  48.0 ps     8.7 ps
 =================================== =========== ===========
 
 The first rebudgeted placement also gave ``scan_en`` 445 ps with the launch
-inputs, and missed by 43.8 ps on its tree to every flop, since the flow
-times it free. It keeps 270 ps, and that layout was not kept.
+inputs. Because the flow times ``scan_en`` free, that placement missed by
+43.8 ps on its tree to every flop. ``scan_en`` keeps 270 ps, and that
+layout was not kept.
 
 Sign-off
 --------
 
 The whole sign-off runs are of the first pass, before the rebudget, from a
-checkout of commit 7f7e904 with dq1 and dt1: dp1 of the partition and then
-dw1 of the top, in both modes, without ``--record``
+checkout of commit 7f7e904 with dq1 and dt1. dp1 signed off the partition
+and then dw1 the top, in both modes and without ``--record``
 (``excerpts/dp1.txt``, ``excerpts/dw1.txt``).
 
 dp1 ran 5,857 s and ended SIGNOFF FAIL with 25 checks passed. Timing, DRC,
 LVS, equivalence, the bench, gate-level simulation, mutants, power and IR
-drop all passed. It failed:
+drop all passed. These checks failed:
 
-* ``electrical``: 40 pins over the 320 ps slew limit at the slow corner,
-  12 at the others (worst ``rebuffer1387/A`` at 414.9 ps), and the port
-  ``wb_valid[1]`` meets logic with no buffer between;
-* ``clocks``: the port register ``u_slice3.g_port[1].g_operand[0].operand[18]``
-  is clocked 48.2 ps after the mean arrival, against the 42.6 ps (5% of
-  the period) allowed, 1 of 7,880 port registers;
-* ``record``: ``signoff.csv`` has no row for ``wiu5_quad``, since the run
-  did not record.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Check
+     - Failure
+   * - ``electrical``
+     - 40 pins are over the 320 ps slew limit at the slow corner and 12 at
+       the others (worst ``rebuffer1387/A`` at 414.9 ps). The port
+       ``wb_valid[1]`` meets logic with no buffer between.
+   * - ``clocks``
+     - The port register ``u_slice3.g_port[1].g_operand[0].operand[18]``,
+       1 of 7,880 port registers, is clocked 48.2 ps after the mean
+       arrival, against the 42.6 ps (5% of the period) allowed.
+   * - ``record``
+     - ``signoff.csv`` has no row for ``wiu5_quad``, because the run did
+       not record.
 
 ========================= ============= ==================
 Figure                    dp1           1.2 (p10)
@@ -173,14 +190,24 @@ mutants                   29/30, 19/20  29/30, 19/20
 
 dw1 ran 2,378 s on dt1 with dq1's views and ended SIGNOFF FAIL with 28
 checks passed, among them DRC, LVS, electrical, clocks, the bench, gate-level
-simulation, mutants, power, IR drop and the issue-rate goal (1.563). It
-failed:
+simulation, mutants, power, IR drop and the issue-rate goal (1.563). These
+checks failed:
 
-* ``slack``: setup -60.4 ps at the slow corner from ``wb_reg[53]`` to
-  ``u_quad2/wb_reg[13]``, 83 of 10,296 endpoints, all from the ``wb_*``
-  ports into the partitions' writeback inputs (hold +0.1 ps);
-* ``levels``: the partition's run dp1 did not pass;
-* ``record``: ``signoff.csv`` has no row for ``wiu5``.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Check
+     - Failure
+   * - ``slack``
+     - Setup is -60.4 ps at the slow corner from ``wb_reg[53]`` to
+       ``u_quad2/wb_reg[13]`` (hold +0.1 ps). 83 of 10,296 endpoints fail,
+       all on paths from the ``wb_*`` ports into the partitions' writeback
+       inputs.
+   * - ``levels``
+     - The partition's run dp1 did not pass.
+   * - ``record``
+     - ``signoff.csv`` has no row for ``wiu5``.
 
 ========================= ============= ==================
 Figure                    dw1           1.2 (w13)
