@@ -1,20 +1,22 @@
 Release 1.2 bench on the five-collector derivative
 ===================================================
 
-The release 1.2 unit testbench had never run at five collectors. These two
-passes ran it on the derivative ``wiu5``: release 1.2's sources (``rtl/``
-with the ECO patch, ``tb/`` with the ECO bench patch) and the derivative's
-patches ``wiu5/rtl.patch`` and ``wiu5/tb.patch``, as ``make wiu5-sources``
-builds them from commit a5095f0. The first pass ran before that commit on
-the same patch, and the sources rebuilt from a5095f0 are equal to its own,
-file for file. At that commit ``wiu5/tb.patch`` made only two changes to the
-release 1.2 bench: the DUT is the module ``wiu5``, and the bench expects
-``ID`` 0x57493502. A third, the write order of the wbqueue run's held
-program, came with the writeback pin registers (section Writeback registered
-at the pins). The hunks carry no context lines, so cases added to the ECO
-bench patch leave the patch applying, at an offset where lines come before,
-as long as the ``ID_VALUE`` line, the DUT's line and the held program's
-write line stay. A copy of the bench that instantiates ``wiu5`` but keeps
+The release 1.2 unit testbench had not run at five collectors before these
+two passes. Both ran it on the derivative ``wiu5`` as ``make wiu5-sources``
+builds it from commit a5095f0. That is release 1.2's sources (``rtl/`` with
+the ECO patch, ``tb/`` with the ECO bench patch) with the derivative's
+patches ``wiu5/rtl.patch`` and ``wiu5/tb.patch``. The first pass ran before
+that commit on the same patch, and the sources rebuilt from a5095f0 are
+equal to the ones it used, file for file.
+
+At that commit ``wiu5/tb.patch`` made only two changes to the release 1.2
+bench. The DUT is the module ``wiu5``, and the bench expects ``ID``
+0x57493502. A third change, the write order of the wbqueue run's held
+program, came with the writeback pin registers (section Writeback
+registered at the pins). The hunks carry no context lines. Cases added to
+the ECO bench patch therefore leave the patch applying, at an offset where
+lines come before, as long as the ``ID_VALUE`` line, the DUT's line and the
+held program's write line stay. A copy of the bench that instantiates ``wiu5`` but keeps
 the ID 0x57495502 fails the errors run on the derivative with ``ID: register
 00 reads 57493502, expected 57495502`` and exit 1.
 
@@ -29,8 +31,8 @@ bench, in the order of the derivative's design description, with
 
 The first pass and the final pass used the same sources and the same
 command, and every run passed in both. The two logs of each run are equal
-line for line, cycle counts included. No run's stimulus was changed, so the
-final bench is the first one.
+line for line, cycle counts included. No run's stimulus was changed, and
+the final bench is the first one.
 
 ============ ============ ============ ==============================================
 Run          First result Final result Figure
@@ -96,7 +98,7 @@ fallen. For 8 cycles warp j's results pair among themselves, and for 8 more
 its last eight pair with warp j+1's first eight. After that, each result of
 warp j+1 can pair only with the write eight places later, which is in the
 same bank. With release 1.2's timing that write reached the lane model in
-the very cycle in which it was needed, with no cycle to spare. In the
+the cycle in which it was needed, with no cycle to spare. In the
 derivative the count falls a cycle later, warp j+1 resumes a cycle later,
 and the partner of its ninth result is missing in cycle 17 of the release.
 The run then ends after 16 cycles, in each of the eight releases.
@@ -131,11 +133,11 @@ new order           derivative before 24        pass             trial
 
 The trials ran the bench on the two-state simulator outside the sign-off,
 with the command of Unit testbench, section Running, and the derivative's
-file list. The
-sign-off rows are the bench check of ``signoff/wiu5_quad.toml`` and
-``signoff/wiu5.toml`` with the RTL of fc3fcf4, first with the bench of that
-commit and then with that of commit 275aff6. The new order thus gives 23
-cycles at the derivative's timing and 24 at release 1.2's. Every run's cycle
+file list. The sign-off rows are the bench check of
+``signoff/wiu5_quad.toml`` and ``signoff/wiu5.toml`` with the RTL of
+fc3fcf4, first with the bench of that commit and then with that of commit
+275aff6. The new order gives 23 cycles at the derivative's timing and 24
+at release 1.2's. Every run's cycle
 count at 275aff6 equals that at fc3fcf4 but for wbqueue, which now ends at
 cycle 29,754 (29,746 before fc3fcf4).
 
@@ -239,9 +241,9 @@ wiu5       1,081 of     293 of 293   28 of 30     18 of 20     17, 25, 98, 100
 ========== ============ ============ ============ ============ ================
 
 The partition's survivors are the earlier ones. At the top, survivor 17 is
-the earlier survivor 16 under a new number: a list macro's read enable
-stuck at 1 in quadrant 2 (``wiu_list_ram.sv``, ``u_quad2.u_list.g_ram[3]``).
-The draw now holds a mutant on the new pin register ahead of it, number 6
+the earlier survivor 16 under a new number. It is a list macro's read
+enable stuck at 1 in quadrant 2 (``wiu_list_ram.sv``,
+``u_quad2.u_list.g_ram[3]``). The draw now holds a mutant on the new pin register ahead of it, number 6
 at the top (port 0's writeback valid stuck at 0 where it enters
 ``wb_pin_valid`` in quadrant 1, caught by the barrier run) and number 10 in
 the partition (``wb_pin_valid`` held in reset, caught by the banks run).
