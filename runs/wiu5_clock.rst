@@ -1,19 +1,20 @@
 Clock tree and hold repair of the five-collector derivative
 ===========================================================
 
-This record looks at the clock trees of the second pass of ``wiu5``
-(partition dq2, top dt2) and at the hold cells that repair added: 8,405 in
-the partition and 7,145 at the top, where the synthesized netlist has 15,119
-cells. The figures come from the run's own databases and reports, timed again
-with ``make wiu5-hold-classes`` (scripts ``hold_classes.tcl`` and
-``hold_table.py``). Timing is the flow's (5% derates, 8 ps hold and 25 ps setup
-uncertainty, 5 ps hold margin, estimated wires at the tree, extracted wires
-after routing).
+In the second pass of ``wiu5`` (partition dq2, top dt2), hold repair added
+8,405 cells in the partition and 7,145 at the top, where the synthesized
+netlist has 15,119 cells. Almost none of them mend skew between registers.
+They pay for the ports' minimum budgets, scan shift and macro pins.
+The figures come from the run's databases and reports, timed again with
+``make wiu5-hold-classes`` (scripts ``hold_classes.tcl`` and
+``hold_table.py``). Timing is the flow's (5% derates, 8 ps hold and 25 ps
+setup uncertainty, 5 ps hold margin, estimated wires at the tree, extracted
+wires after routing).
 
 Hold before repair is timed on the clock-tree database with every cell named
 ``hold*`` removed. In the partition those are the 5,775 cells of the tree
-stage's hold repair and 338 that its setup repair added, so what remains is
-the tree exactly as built, with setup repair done. The top repairs hold only
+stage's hold repair and 338 that its setup repair added. What remains is
+the tree as built, with setup repair done. The top repairs hold only
 after detailed routing, so its clock-tree database holds 56 such cells, all
 from setup repair. The top's estimate (1,172 endpoints under the margin,
 worst -51.3 ps) is close to what the routed repair found on extracted wires
@@ -25,15 +26,15 @@ Hold endpoints by group and cause
 Each endpoint under the margin at the fast corner gets the first cause that
 fits, in this order:
 
-* scan shift: the endpoint is a scan input (the flow leaves ``scan_en``
-  free), split by whether the launching flop hangs on the same clock leaf;
-* input or output minimum budget: the path starts or ends at a port, whose
-  ``-min`` budget is 0 from the mean register arrival;
-* macro or partition pin: the path ends at a macro's data pin or starts at
-  one;
-* clock-gate branch or skew: the path would meet the margin at zero skew,
-  with the launch and capture behind different clock gates or not;
-* short path: everything else.
+* Scan shift. The endpoint is a scan input (the flow leaves ``scan_en``
+  free), split by whether the launching flop hangs on the same clock leaf.
+* Input or output minimum budget. The path starts or ends at a port, whose
+  ``-min`` budget is 0 from the mean register arrival.
+* Macro or partition pin. The path ends at a macro's data pin or starts at
+  one.
+* Clock-gate branch or skew. The path would meet the margin at zero skew,
+  with the launch and capture behind different clock gates or not.
+* Short path. Everything else.
 
 Skew in the tables is the capture clock's late arrival minus the launch
 clock's early arrival, so it holds the 5% derates on the part of the tree
@@ -287,7 +288,7 @@ the budget counts from the reference register
              0.0  clock reconvergence pessimism    required 1080.6  slack -45.7
 
 The capture register is clocked 50.9 ps before the reference. Only 4.3 ps of
-that is real skew: at their midpoints the two are 303.5 ps and 299.2 ps
+that is real skew. At their midpoints the two are 303.5 ps and 299.2 ps
 against a mean of 301.0 ps at the slow corner. The other 46.6 ps is the
 late derate on the reference's full insertion and the early derate on the
 capture's, with no reconvergence credit. The data path became 5.0 ps
@@ -352,7 +353,7 @@ strongly. Seven words of ``u_slice2.g_wb[1]`` hang on
 height. They are estimated at +3.7 ps at the tree and extracted at +36.1 ps
 after routing. A leaf that sits far from its gate comes out late once the
 clock is routed, and the estimates at the tree do not show it. dq1's
-databases are not kept, so the dp1 register's own tree could not be read.
+databases are not kept, and the tree of the dp1 register could not be read.
 The tail it shows, 48.2 ps with 5 ps to spare at dq2's tree, fits this
 mechanism.
 
@@ -367,8 +368,8 @@ figures above.
 
    * - Change
      - Expected effect
-   * - Repair hold on the trunk of the broadcast inputs before the loads:
-       after ``buffer_ports`` at placement, replace each ``ib_op*`` and
+   * - Repair hold on the trunk of the broadcast inputs before the loads.
+       After ``buffer_ports`` at placement, replace each ``ib_op*`` and
        ``wb_data*`` input buffer with a delay cell (``replace_cell`` to
        ``HB2xp67_ASAP7_75t_L``, let in for that step as the top does with
        ``design(hold_cells)``).
@@ -400,7 +401,7 @@ figures above.
      - Leaves like ``clkbuf_leaf_0_u_slice2__03142_`` (31 um of height)
        split. The 61 um trunk from the gate remains, so this helps less than
        the routing layer.
-   * - Time port paths at placement against the tree's derates: add the
+   * - Time port paths at placement against the tree's derates. Add the
        insertion's derate spread (about 47 ps at the slow corner) to the
        ``-max`` port budgets in the flow mode alone, before
        ``clock_tree_built``.
@@ -420,6 +421,6 @@ Not done or not checked
   other changes.
 * The top's hold before repair is timed with placement estimates, not on
   extracted wires, which repair used.
-* dq1's databases are not kept, so the dp1 outlier's own clock path was not
-  read.
+* The dp1 outlier's clock path was not read, because dq1's databases are
+  not kept.
 * None of the proposed changes was run.
