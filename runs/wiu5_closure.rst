@@ -128,9 +128,9 @@ all                      4,155   3,400   4,410
 
 No endpoint misses on skew alone, and gated and free registers differ by
 1.7 ps on average, so the tree is not the cause. The floor is set by the
-specification's zero minimum budgets on every input (``ib_op`` into the
-staging registers and ``wb_data`` into the pin flops are three quarters of
-the partition's shortfall), the derates on the whole insertion (about
+specification's zero minimum budgets on every input (34.5 of dq4's 41.0 ns
+of shortfall, most of it ``ib_op`` into the staging registers and
+``wb_data`` into the pin flops), the derates on the whole insertion (about
 24 ps at the fast corner), scan chains that cross from one clock leaf to
 the next (ordering them by arrival instead of by place would lengthen each
 chain's wire many times over), and the register files' hold requirement.
