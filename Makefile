@@ -81,11 +81,12 @@ $(LEVELS:%=early-%): early-%: $(BUILD)/%/synth/synth.v
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --early $$input --out $(BUILD)/ci/early-$*
 
 # Sign-off of every level from its GDS, each partition before its tops, since a top's levels check
-# reads its partition's run: release 1.2's partition, its 1.1 top and the unit after its ECO, and
-# beside them the derivative's partition and top. With make -j 2 the two units' chains run side by
-# side on seven jobs each. Each run lands in build/signoff/NAME. A partition's views are written
-# before its run, and its top is routed on them. The project's own checks follow on each unit, and
-# the rebuild is compared with release 1.2's files.
+# reads its partition's run: the derivative's partition and top, then release 1.2's partition, its
+# 1.1 top and the unit after its ECO. The whole runs and the own checks go one at a time, because
+# two partitions' runs side by side took all 47 GB and the memory killer stopped one of them. With
+# make -j 2 the layouts of both units are built beside them. Each run lands in build/signoff/NAME.
+# A partition's views are written before its run, and its top is routed on them. The rebuild is
+# compared with release 1.2's files at the end.
 .PHONY: signoff signoff-wiu_quad signoff-wiu signoff-wiu_eco signoff-wiu5_quad signoff-wiu5 own-checks \
   own-checks-wiu5
 
@@ -98,7 +99,8 @@ signoff: $(SIGNOFF_RUNS) $(OWN_CHECKS)
 SIGNOFF_WHOLE_CORES ?= 7
 SIGNOFF_WHOLE_OPTIONS ?= --record
 
-signoff-wiu_quad: $(BUILD)/wiu_quad/final.gds $(WIU_QUAD_VIEWS) $(BUILD)/wiu_quad/synth/synth.v
+signoff-wiu_quad: $(BUILD)/wiu_quad/final.gds $(WIU_QUAD_VIEWS) $(BUILD)/wiu_quad/synth/synth.v \
+    | $(filter signoff-wiu5_quad signoff-wiu5 own-checks-wiu5,$(SIGNOFF_RUNS) $(OWN_CHECKS))
 	$(SIGNOFF) run -j $(SIGNOFF_WHOLE_CORES) signoff/wiu_quad.toml $(SIGNOFF_WHOLE_OPTIONS)
 
 signoff-wiu: $(BUILD)/wiu/final.gds $(BUILD)/wiu/synth/synth.v | signoff-wiu_quad
@@ -116,7 +118,7 @@ signoff-wiu5: $(BUILD)/wiu5/final.gds $(BUILD)/wiu5/synth/synth.v | signoff-wiu5
 
 # The partition's scan shift and four-state checks, the memory wrappers, and on the ECO unit scan
 # shift, four-state simulation, flat timing and the targets that the sign-off does not measure
-own-checks: | signoff-wiu_eco
+own-checks: | $(filter signoff-wiu_quad signoff-wiu signoff-wiu_eco own-checks-wiu5,$(SIGNOFF_RUNS) $(OWN_CHECKS))
 	$(MAKE) --no-print-directory -k SCAN_STAGE=route scan-shift-wiu_quad xcheck-wiu_quad memory-gates eco-checks
 
 # The same on the derivative: scan shift of both levels, four-state simulation, flat timing and targets
