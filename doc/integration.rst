@@ -382,14 +382,34 @@ short, and passes only if the check fails on all seven
 Five-collector derivative
 -------------------------
 
-The derivative ``wiu5`` is not released, and nothing on this page above
-applies to it unless stated here. It has the same ports, clocks, resets,
-modes, scan ports and register map as release 1.2, with ID 0x57493502, and
-its cells are named ``wiu5`` and ``wiu5_quad``, so that a library can hold
-both units' views. Its outline and pin positions differ from 1.2's:
+The derivative ``wiu5`` is the unit at five collectors per partition. It
+has the same ports, clocks, resets, modes, scan ports, port budgets and
+register map as release 1.2, and nothing on this page above applies to it
+unless this section says so. Its figures come from the layouts dq5 and dt4
+of the clean sign-off run (``runs/wiu5_closure.rst``), whose whole runs dp2
+and dw2 signed it off, and from flat run f19 of that run.
+
+=============================== ======================== ========================
+Figure                          ``wiu5``                 ``wiu`` (1.2)
+=============================== ======================== ========================
+unit cell, partition cell       ``wiu5``, ``wiu5_quad``  ``wiu``, ``wiu_quad``
+ID                              0x57493502               0x57495502
+collectors per partition        5                        3
+issue rate, workload run        1.564                    1.181
+writeback to register write     2 cycles                 1 cycle
+=============================== ======================== ========================
+
+A writeback on the ``wb_*`` pins in cycle T is written, and its register's
+pending bit cleared, in cycle T+2, against T+1 in release 1.2, and a stray
+writeback's ``wc_error[1]`` pulse comes a cycle later too (Rohtak-WIU
+interface, Writeback timing). Every other cycle at the pins is release
+1.2's.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
 
 ==================================== ======================= ======================
-Figure                               ``wiu5`` (dt2)          ``wiu`` (1.2)
+Figure                               ``wiu5``                ``wiu`` (1.2)
 ==================================== ======================= ======================
 unit outline                         229.392 x 840.576 um    220.752 x 806.016 um
 partition outline                    203.04 um square        194.40 um square
@@ -400,11 +420,57 @@ configuration and reset pins         y = 408.3 to 432.3 um   y = 391 to 415 um
 east edge pins                       9,038                   9,036
 ==================================== ======================= ======================
 
-The lane pins of each quadrant follow their partition slice at the new
-pitch, so they lie higher than in 1.2, counted from the south edge, by up
-to about 35 um in quadrant 0. The exact shapes are in the derivative's LEF
-(``wiu5.lef``). The top's bump sites are in
-``signoff/wiu5.bumps.toml``. Timing is not closed (flat run f17 misses setup
-by 28.2 ps at the writeback inputs), so the derivative's views are for
-floorplanning only. ``make handoff-wiu5`` builds them (section Hand-off
-views).
+Pin sides and layers are release 1.2's. The lane pins of each quadrant
+follow their partition slice at the new pitch, so they lie higher than in
+1.2, counted from the south edge, by up to about 35 um in quadrant 0. The
+exact shapes are in the derivative's LEF.
+
+Power
+~~~~~
+
+The supply is connected as in release 1.2: bumps on the M9 straps, M8 and
+M9 straps of 2.0 um, M7 straps down to the spine's rails and the
+partitions, and each partition's supply pins as M6 straps over its whole
+area. Each rail has 126 bump sites of 16 um, in six columns 40 um apart and
+21 rows, listed point by point in ``signoff/wiu5.bumps.toml``, the sources
+of the sign-off's drop analysis. The chip's bumps must sit on these sites.
+
+POWER_TABLE
+
+Clocks
+~~~~~~
+
+``clk`` enters at its pin on the west edge, and each partition takes it at
+the middle of its own west edge (y = 102.6 um of the partition, on M6). The
+chip should publish the unit's latency as the mean register arrival, since
+every port budget counts from it.
+
+CLOCK_TABLE
+
+Scan
+~~~~
+
+The unit's scan ports and modes are release 1.2's, with longer partition
+chains:
+
+====================== ====================== =========== ====== ==============
+Unit ports             Chains                 Clock       Chains Flops each
+====================== ====================== =========== ====== ==============
+``scan_*[6:0]``        the spine's own        ``clk``     7      444 to 445
+``scan_*[7]``          the ``cfg_clk`` flops  ``cfg_clk`` 1      81
+``scan_*[23:8]``       ``u_quad0``            ``clk``     16     1,218 to 1,219
+``scan_*[39:24]``      ``u_quad1``            ``clk``     16     1,218 to 1,219
+``scan_*[55:40]``      ``u_quad2``            ``clk``     16     1,218 to 1,219
+``scan_*[71:56]``      ``u_quad3``            ``clk``     16     1,218 to 1,219
+====================== ====================== =========== ====== ==============
+
+The longest chain shifts in about 12.2 us at 100 MHz.
+
+Estimates and open items
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are release 1.2's, with a typical Liberty view only, so every
+path that starts or ends at a macro, the power and the static drop are
+estimates, as for release 1.2 (section Estimates).
+
+OPEN_ITEMS
