@@ -3,8 +3,11 @@ Mutant survivors of the five-collector derivative
 
 The sign-off's mutants check left six survivors in the derivative, all in
 the reconvergence list engine ``wiu_quad_list`` or its list macros:
-partition ``wiu5_quad`` 16 and 92, and top ``wiu5`` 16, 25, 98 and 100. The
-testbench README reasons that no input can show them. Here we check that
+partition ``wiu5_quad`` 16 and 92, and top ``wiu5`` 16, 25, 98 and 100. In
+the draw after the writeback pin registers (commit 275aff6 and later) a new
+top mutant sits on the pin register ahead of them, so top 16 is numbered 17
+there, with the same change. The testbench README reasons that no input can
+show them. Here we check that
 reasoning with a sequential equivalence proof of each mutant against the
 original RTL.
 
