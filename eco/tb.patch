@@ -685,7 +685,7 @@
  Assertions
  ----------
  
-@@ -364,6 +518,63 @@
+@@ -364,6 +518,69 @@
  fc9aa38 and passed, each ending on the same cycle as on Verilator (resets
  aside, whose random delays follow the seed).
  
@@ -745,6 +745,12 @@
 +wiu5       first runs      28 of 30     17 of 20
 +wiu5       commit d3c8dd1  28 of 30     18 of 20
 +========== =============== ============ ================
++
++Sequential equivalence proofs at the list engine's ports settle three of
++the six: partition 92 and top 25 and 100 are equivalent to the original.
++Top 16 (17 in later draws), partition 16 and top 98 gave no answer in
++1,800 s each and stay reasoned, not proved (Mutant survivors of the
++five-collector derivative).
 +
  Configuration timing
  ~~~~~~~~~~~~~~~~~~~~
