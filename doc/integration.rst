@@ -445,7 +445,20 @@ the middle of its own west edge (y = 102.6 um of the partition, on M6). The
 chip should publish the unit's latency as the mean register arrival, since
 every port budget counts from it.
 
-CLOCK_TABLE
+=========================================== ============ ============ ============
+``clk`` in flat run f19                     Slow         Typical      Fast
+=========================================== ============ ============ ============
+mean arrival, spine registers               474.5 ps     358.8 ps     293.3 ps
+mean arrival, partitions against the spine  -16.5 to     -14.1 to     -12.2 to
+                                            -11.4 ps     -6.8 ps      -2.7 ps
+insertion (latest register)                 534.4 ps     409.1 ps     339.6 ps
+skew over both levels                       62.6 ps      54.9 ps      52.1 ps
+=========================================== ============ ============ ============
+
+Against release 1.2 (f14, slow corner: 431.1 ps mean, 490.2 ps insertion,
+51.1 ps skew) the taller partitions and the longer spine add about 44 ps of
+insertion. The partitions' own trees are bounded at 40 ps of skew (1.2:
+50 ps), so that the port registers stay within the 42.6 ps allowed.
 
 Scan
 ~~~~
@@ -473,4 +486,18 @@ The macros are release 1.2's, with a typical Liberty view only, so every
 path that starts or ends at a macro, the power and the static drop are
 estimates, as for release 1.2 (section Estimates).
 
-OPEN_ITEMS
+* The top's hold repair inserts 8,495 cells (dt4) beside its 15,132
+  synthesized cells. Most sit on the front-end inputs, whose intake
+  registers hang behind each section's intake clock gate about 18 ps after
+  the mean arrival, and on the section memories' write pins. The intake
+  registers' lateness is the tree's and is not yet fixed.
+* The partition's hold repair inserts 7,554 cells (dq5). The floor is the
+  inputs' minimum delay of 0, the derates on the whole insertion and the
+  scan chains' crossings between clock leaves (``runs/wiu5_closure.rst``).
+* Three mutant survivors (partition 16, top 17 and 98) are reasoned
+  unobservable but not proved (``runs/wiu5_mutants.rst``).
+* The release 1.2 items of Known weaknesses and open items apply to the
+  derivative too, but for the writeback inputs, whose budget is now set
+  from their pin registers.
+* Release 2.0 has not been made. The derivative's views come from the
+  signed-off layouts dq5 and dt4, but no ``make release`` has run on them.

@@ -4,6 +4,11 @@
 
 set design(name) wiu5_quad
 
+# floorplan
+# The outline is fixed at the first pass's 203.04 um square, the die-area goal. Sized from the netlist,
+# the writeback pin registers would round the core up one step, to 200.88 um (205.20 um die).
+set design(core_side) 198.72
+
 # placement
 # Setup repair took wb_valid[1]'s port buffer out in the first pass and left the port on a clock
 # gate's enable and two repair buffers, so the port nets are held once they are buffered.

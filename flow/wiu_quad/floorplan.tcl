@@ -10,6 +10,11 @@ set scan_map [scan_twin_map]
 set cell_total [cell_area .* $scan_map]
 set macro_total [macro_area [concat $rf_macros $list_macros]]
 set side [snap [expr {sqrt(($cell_total + $macro_total) / $design(utilization))}] $design(outline_step) ceil]
+
+# A level whose outline has been fixed names its core side instead.
+if {[info exists design(core_side)]} {
+  set side $design(core_side)
+}
 set margin $design(core_margin)
 set die [expr {$side + 2 * $margin}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f um square" $cell_total $macro_total $side]
