@@ -74,8 +74,12 @@ electrical check           --           pass         pass
 ========================== ============ ============ ============
 
 Synthesis of the changed partition (ds2) gave 88,367 cells and 19,493
-registers, 1,458 and 550 more than ds1 for the pin registers. The outline
-stays at 203.04 um square (41,225 um2).
+registers, 1,458 and 550 more than ds1 for the pin registers. The
+floorplan stage still sized the core from the netlist, so these cells
+rounded it up one step: dq3, dq4 and the top dt3 were laid out at a
+205.20 um partition (42,107 um2) in a 231.552 x 849.024 um unit. The
+sign-off caught it on the die-area goal (below), and the outline is now
+fixed at 203.04 um square by the derivative's settings (core 198.72 um).
 
 The top dt3 was laid out on dq4's views: +79.0 ps setup and +7.1 ps hold
 routed, 8,495 hold cells, 0.5% SLVT.
@@ -160,3 +164,37 @@ the route stage's global routes are over their kept capacity, and each
 160 um, around the middle band of lane pins. A later ECO must find its room
 there or in the control band. ``wiu5_quad_congestion.png`` shows dq4's
 placed map.
+
+Sign-off
+--------
+
+``make -j 2 signoff`` ran in a clean checkout of commit b73726b with
+``build/`` linked to an empty folder. It rebuilt the derivative's layouts
+equal to dq4 and dt3 (route DEF, SHA-256) and release 1.2's, and started
+the whole runs of both partitions side by side. The derivative's run took
+a 9.9 GB main process and six timing sessions of 3.7 to 3.9 GB, release
+1.2's six of 2.3 to 2.9 GB, and the machine's 47 GB ran out after ten
+minutes. The memory killer stopped release 1.2's partition run, and make
+stopped once the derivative's had ended. ``make signoff`` now runs the
+whole runs and the own checks one at a time, the derivative's first.
+
+In that checkout, release 1.2's layouts and hand-off views were then built
+by their own make targets, and all 41 files equal those of
+``release_1.2.sha256`` (``make release-1.2-compare``). The derivative's
+hand-off views were built too, and the name check passed on all 24.
+
+The derivative's partition run dp2 ended SIGNOFF FAIL with 27 checks
+passed, on the die-area goal alone:
+
+.. code-block:: text
+
+   FAIL  goals        0 of 1 items passed, 0 s
+   SIGNOFF FAIL wiu5_quad (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its die was 205.20 um square (42,107 um2 against 41,226), because the
+floorplan had sized the core from the larger netlist. Every check that the
+first pass failed passed: ``electrical`` (13 items), ``clocks`` (the worst
+port register 35.3 ps from the mean, against 42.6 ps) and, with
+``--record``, the row in ``signoff.csv``. Timing +42.7 ps setup, +7.1 ps
+hold, power 141.6 mW, static drop 0.67% VDD and 0.68% VSS, mutants 29/30
+and 19/20. The outline was then fixed in the flow (commit 454418d).
