@@ -10,6 +10,14 @@ open_top {slow fast} place
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $design(clock_root) -buf_list $design(clock_buffers) -max_skew $design(clock_skew)
 
+# A level may delay partitions that the tree clocks early against the spine by a buffer on their
+# clock pin, since the tree builder balances against their timing views' insertion only.
+if {[info exists design(partition_clock_buffers)]} {
+  dict for {instance cell} $design(partition_clock_buffers) {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $instance/clk] -buffer_name ${instance}_clock_delay
+  }
+}
+
 # Chains are stitched again with the flops of one clock leaf together, so
 # that shift paths need few hold buffers. The scan inputs lose their port
 # buffers with the old chains and get new ones.
