@@ -235,14 +235,30 @@ dw1   wiu5         sign-off, whole run on -60.4        --         +0.1      --  
 ds2   wiu5_quad    synthesis, writeback   --           --         --        --             --        88,367 cells, 19,493
                    pin registers                                                                     registers
 dq3   wiu5_quad    detailed route,        -4.1         -4.1       +0.6      4,747 over the 0         26,993 um2, 67%, 8,577
-                   writeback at 545 ps                                      kept tracks              hold cells
+                   writeback at 545 ps,                                     kept tracks              hold cells
+                   205.20 um outline
 dq4   wiu5_quad    detailed route,        +29.3        0          +6.8      2,126 over the 0         27,031 um2, 67%, 7,554
-                   writeback at 480 ps                                      kept tracks              hold cells
-dt3   wiu5         detailed route (dq4's  +79.0        0          +7.1      none left      0         8,495 hold cells
-                   views)
+                   writeback at 480 ps,                                     kept tracks              hold cells
+                   205.20 um outline
+dt3   wiu5         detailed route (dq4's  +79.0        0          +7.1      none left      0         231.552 x 849.024 um,
+                   views)                                                                            8,495 hold cells
 f18   flat         dt3 with dq4           +29.3        0          +6.8      --             --        insertion 534.4 ps, skew
                                                                                                      62.6 ps, levels 16.5 ps
                                                                                                      apart
+dp2   wiu5_quad    sign-off, whole run on +42.7        --         +7.1      --             0         FAIL: goals (die 42,107
+                   dq4's equal (clean                                                                um2); 27 passed; 141.6 mW,
+                   make signoff, b73726b)                                                            IR 0.67 / 0.68%
+dq5   wiu5_quad    detailed route, fixed  +11.6        0          +1.2      6,388 over the 0         27,105 um2, 69%, 8,623
+                   203.04 um outline                                        kept tracks              hold cells
+dt4   wiu5         detailed route (dq5's  +75.8        0          +6.3      none left      0         229.392 x 840.576 um,
+                   views)                                                                            8,511 hold cells
+f19   flat         dt4 with dq5           +11.6        0          +0.5      --             --        partitions 31.4 ps before
+                                                                                                     the spine (30 allowed)
+dt5   wiu5         detailed route, clock  +64.5        0          +5.5      none left      0         8,501 hold cells
+                   buffers on u_quad0/1
+f20   flat         dt5 with dq5           +11.6        0          +1.2      --             --        insertion 534.0 ps, skew
+                                                                                                     62.6 ps, levels 18.6 ps
+                                                                                                     apart; own checks pass
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 Release 1.1 gates every memory clock (commit 12ec8b3). Layouts q16 and t21

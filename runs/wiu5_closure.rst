@@ -198,3 +198,37 @@ port register 35.3 ps from the mean, against 42.6 ps) and, with
 ``--record``, the row in ``signoff.csv``. Timing +42.7 ps setup, +7.1 ps
 hold, power 141.6 mW, static drop 0.67% VDD and 0.68% VSS, mutants 29/30
 and 19/20. The outline was then fixed in the flow (commit 454418d).
+
+At the fixed outline
+--------------------
+
+The partition dq5 is dq4's flow at the fixed 203.04 um outline (62.1% at
+the floorplan, 69% routed). It routes at +11.6 ps setup and +1.2 ps hold in
+the flow's timing, with 8,623 hold cells and 13.2% SLVT, and the global
+router counts 25% of the die above full at placement. The top dt4 on its
+views keeps the unit at 229.392 x 840.576 um.
+
+Flat run f19 (dq5 in dt4) met setup and hold, but its tree clocked
+``u_quad0`` and ``u_quad1`` 31.4 and 30.4 ps before the spine's mean
+arrival, against the 30 ps that the budgets allow, while the southern two
+lay at 17.3 and 15.5 ps. The top's tree balances each partition against
+its view's insertion, and the two northern partitions' pins came out
+early. dt5 puts a ``BUFx4`` on those two clock pins after the tree (about
+26 ps at the tree's estimate), and f20 (dq5 in dt5) brings them to 4.3 and
+3.5 ps, with the southern two at 18.6 and 17.3 ps.
+
+============================ ============ ============ ============
+Figure                       f18          f19          f20
+============================ ============ ============ ============
+setup, slow corner           +29.3 ps     +11.6 ps     +11.6 ps
+hold, fast corner            +6.8 ps      +0.5 ps      +1.2 ps
+insertion                    534.4 ps     521.5 ps     534.0 ps
+skew                         62.6 ps      63.5 ps      62.6 ps
+partitions against the spine 16.5 ps      31.4 ps      18.6 ps
+============================ ============ ============ ============
+
+The derivative's own checks (``make wiu5-checks``) pass on dq5 and dt5 in
+the clean checkout of commit d5731c9: scan shift through all 16 chains of
+the partition (1,218 to 1,219 flops) and all 72 of the unit, the
+four-state reset check of both levels, flat run f20 and the targets
+(``excerpts/wiu5-checks-d5731c9.txt``).
