@@ -892,18 +892,24 @@ holds its port nets once buffered, repairs slew and load again after
 timing repair with 20% of each limit kept, and bounds the tree's skew at
 40 ps, so that the port registers stay within the 42.6 ps allowed.
 
-With these, dq4 routes at +29.3 ps setup and +6.8 ps hold in the flow's
-timing. Flat run f18 (dq4 in dt3) meets timing in every mode and corner
-(``runs/wiu5_closure.rst``):
+The floorplan stage sized the core from the netlist, so the pin registers
+had rounded the partition up one step, to 205.20 um, and the sign-off
+caught it on the die-area goal. The derivative's settings now fix the core
+at 198.72 um (203.04 um die), where the grown netlist starts at 62.1%. In
+that outline the top's tree clocked the northern two partitions 31 ps
+before the spine, so their clock pins each get a buffer after the tree.
+The partition dq5 then routes at +11.6 ps setup and +1.2 ps hold in the
+flow's timing, and flat run f20 (dq5 in the top dt5) meets timing in every
+mode and corner (``runs/wiu5_closure.rst``):
 
 ========================================= ============== =========
-Figure                                    f18            Allowed
+Figure                                    f20            Allowed
 ========================================= ============== =========
-setup, slow corner                        +29.3 ps       --
-hold, fast corner                         +6.8 ps        --
-insertion                                 534.4 ps       650 ps
+setup, slow corner                        +11.6 ps       --
+hold, fast corner                         +1.2 ps        --
+insertion                                 534.0 ps       650 ps
 skew                                      62.6 ps        120 ps
-partitions' mean arrival to the spine's   within 16.5 ps 30 ps
+partitions' mean arrival to the spine's   within 18.6 ps 30 ps
 ========================================= ============== =========
 
 The derivative's RTL is frozen at its state of commit eb86ad2. A later
