@@ -31,5 +31,10 @@ set design(slew_margin) 20
 # less of the layers above out of the global routes spreads the crossbar's wires, and the router then
 # closed in 15 minutes. It gets eight threads and up to five calls.
 set design(route_layer_adjustments) {M2 0.25 M3 0.15 M4 0.1 M5 0.1 M6 0.1}
+
+# The sign-off read dq5's fast-corner hold 2.7 ps lower than the flow (-1.5 ps against +1.2 ps, on
+# u_slice3.g_wb[0].word[54] into its bank's write data), so hold is repaired once more on the routed
+# wires, to 6 ps.
+set design(routed_hold_margin) 6
 set design(route_threads) 8
 set design(route_calls) 4

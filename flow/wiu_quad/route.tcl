@@ -57,6 +57,57 @@ if {$violations > 0} {
   error "route: $violations router violations left, see reports/route_drc.rpt"
 }
 
+# A level may repair hold once more on the routed wires, where its sign-off reads hold a few ps
+# lower than the global routes did. Standing cells are locked, and only the nets of new or
+# resized cells are routed again.
+if {[info exists design(routed_hold_margin)]} {
+  extract_parasitics -for_timing -ext_model_file $kit(rcx)
+  set block [ord::get_db_block]
+  set masters {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $design(routed_hold_margin)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "route: [dict size $touched] nets routed again after hold repair"
+  global_route -end_incremental
+  detailed_route -output_drc $design(build)/reports/route_drc.rpt \
+    -bottom_routing_layer $design(min_layer) \
+    -top_routing_layer $design(max_layer)
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    save_stage $design(build) route_open
+    error "route: $violations router violations left after the hold repair, see reports/route_drc.rpt"
+  }
+}
+
 filler_placement $design(fill)
 global_connect
 check_placement
