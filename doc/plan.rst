@@ -898,18 +898,20 @@ caught it on the die-area goal. The derivative's settings now fix the core
 at 198.72 um (203.04 um die), where the grown netlist starts at 62.1%. In
 that outline the top's tree clocked the northern two partitions 31 ps
 before the spine, so their clock pins each get a buffer after the tree.
-The partition dq5 then routes at +11.6 ps setup and +1.2 ps hold in the
-flow's timing, and flat run f20 (dq5 in the top dt5) meets timing in every
+The sign-off then read one routed hold path 2.7 ps lower than the flow, so
+the partition's route stage repairs hold once more on the routed wires, to
+6 ps. The partition dq6 routes at +11.8 ps setup and +8.4 ps hold in the
+flow's timing, and flat run f21 (dq6 in the top dt6) meets timing in every
 mode and corner (``runs/wiu5_closure.rst``):
 
 ========================================= ============== =========
-Figure                                    f20            Allowed
+Figure                                    f21            Allowed
 ========================================= ============== =========
-setup, slow corner                        +11.6 ps       --
-hold, fast corner                         +1.2 ps        --
-insertion                                 534.0 ps       650 ps
-skew                                      62.6 ps        120 ps
-partitions' mean arrival to the spine's   within 18.6 ps 30 ps
+setup, slow corner                        +11.8 ps       --
+hold, fast corner                         +5.4 ps        --
+insertion                                 513.2 ps       650 ps
+skew                                      72.4 ps        120 ps
+partitions' mean arrival to the spine's   within 15.9 ps 30 ps
 ========================================= ============== =========
 
 The derivative's RTL is frozen at its state of commit eb86ad2. A later

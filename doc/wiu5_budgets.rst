@@ -175,23 +175,24 @@ The partition dq4 and the top dt3 were laid out with these budgets, and
 flat run f18 times them. Their floorplan had rounded the partition up to
 205.20 um, so the outline was then fixed at 203.04 um, and the top's tree
 got a buffer on the clock pins of ``u_quad0`` and ``u_quad1``, which it
-clocked about 31 ps before the spine. The signed-off layouts dq5 and dt5
-are timed by flat run f20:
+clocked about 31 ps before the spine (dq5 and dt5, flat run f20). Last,
+the partition's route stage repaired hold once more on the routed wires.
+The signed-off layouts dq6 and dt6 are timed by flat run f21:
 
-.. include:: wiu5_budget_slack_f20.inc
+.. include:: wiu5_budget_slack_f21.inc
 
 The writeback and credit ports before and after, least setup slack in each
 instance (ps, q0 to q3 for ``u_quad0`` to ``u_quad3``):
 
 ================ ========== ===== ===== ===== ===== ========== ===== ===== ===== =====
-Ports            f17 budget q0    q1    q2    q3    f20 budget q0    q1    q2    q3
+Ports            f17 budget q0    q1    q2    q3    f21 budget q0    q1    q2    q3
 ================ ========== ===== ===== ===== ===== ========== ===== ===== ===== =====
-``wb_valid``     420        75.6  77.2  74.0  77.4  480        111.0 112.5 98.4  99.4
-``wb_reg``       420        -26.8 -25.1 -28.3 -24.9 480        153.6 154.7 141.4 142.3
-``wb_mask``      420        139.2 140.4 138.1 140.4 480        153.9 155.0 140.2 141.3
-``wb_data``      420        126.0 127.9 124.6 127.2 480        126.2 127.4 113.4 114.7
-``ib_free``      665        52.4  70.1  83.2  104.3 620        214.4 180.3 225.2 195.5
-``ib_free_warp`` 665        -6.7  7.0   3.9   15.4  620        83.1  86.8  111.8 100.5
+``wb_valid``     420        75.6  77.2  74.0  77.4  480        71.6  115.6 93.9  76.3
+``wb_reg``       420        -26.8 -25.1 -28.3 -24.9 480        163.9 162.2 139.9 146.0
+``wb_mask``      420        139.2 140.4 138.1 140.4 480        163.7 162.0 139.8 144.7
+``wb_data``      420        126.0 127.9 124.6 127.2 480        135.6 133.8 111.4 117.8
+``ib_free``      665        52.4  70.1  83.2  104.3 620        210.3 187.8 222.4 214.1
+``ib_free_warp`` 665        -6.7  7.0   3.9   15.4  620        60.6  67.8  85.7  71.2
 ================ ========== ===== ===== ===== ===== ========== ===== ===== ===== =====
 
 Split by ``make wiu5-port-slack`` on dq4 and f18, the writeback inputs keep
@@ -200,15 +201,15 @@ Split by ``make wiu5-port-slack`` on dq4 and f18, the writeback inputs keep
 in the partition and 46.0 ps at the top. Every other group keeps at least
 46 ps on each side.
 
-Neither f18 nor f20 has a setup or hold miss in any mode or corner (Flat
-run f18, Flat run f20):
+None of f18, f20 and f21 has a setup or hold miss in any mode or corner
+(Flat run f18, Flat run f20, Flat run f21):
 
-=================================== =========== =========== ===========
-Figure                              f17         f18         f20
-=================================== =========== =========== ===========
-setup, slow corner                  -28.2 ps    +29.3 ps    +11.6 ps
-hold, fast corner                   +6.0 ps     +6.8 ps     +1.2 ps
-insertion                           538.7 ps    534.4 ps    534.0 ps
-skew across the hierarchy           61.6 ps     62.6 ps     62.6 ps
-partition mean against the spine's  8.7 ps      16.5 ps     18.6 ps
-=================================== =========== =========== ===========
+=================================== =========== =========== =========== ===========
+Figure                              f17         f18         f20         f21
+=================================== =========== =========== =========== ===========
+setup, slow corner                  -28.2 ps    +29.3 ps    +11.6 ps    +11.8 ps
+hold, fast corner                   +6.0 ps     +6.8 ps     +1.2 ps     +5.4 ps
+insertion                           538.7 ps    534.4 ps    534.0 ps    513.2 ps
+skew across the hierarchy           61.6 ps     62.6 ps     62.6 ps     72.4 ps
+partition mean against the spine's  8.7 ps      16.5 ps     18.6 ps     15.9 ps
+=================================== =========== =========== =========== ===========

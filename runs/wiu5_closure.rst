@@ -232,3 +232,24 @@ the clean checkout of commit d5731c9: scan shift through all 16 chains of
 the partition (1,218 to 1,219 flops) and all 72 of the unit, the
 four-state reset check of both levels, flat run f20 and the targets
 (``excerpts/wiu5-checks-d5731c9.txt``).
+
+Hold on the routed wires
+------------------------
+
+The whole run dp3 on dq5 and dt5 (clean checkout of d5731c9) passed every
+check up to mutants but ``slack``, on one hold endpoint at the fast corner:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 548 s
+           fail hold/func/FF: -0.001474 ns (at least 0), u_slice3.g_wb[0].word[54]$_DFF_P_/QN to u_slice3.g_bank[3].u_ram.u_macro/wdata_in[54]; 1 of 44269 endpoints miss, by 0.001474 ns in all
+
+The flow read that path at +1.2 ps. Its route stage repairs hold on the
+global routes' estimates with a 5 ps margin, and the detailed routes then
+took up to 3.8 ps of it. dp3 was stopped during its timing audits, to
+leave the machine's memory to the next run. The route stage now repairs
+hold once more on the routed and extracted wires, to 6 ps, with the
+standing cells locked and only the nets of new or resized cells routed
+again. In dq6 that added 1,113 hold buffers and routed 2,191 nets again
+with no router violation, and the flow reads +11.8 ps setup and +8.4 ps
+hold (9,736 hold cells, 69% utilization, 13.1% SLVT).
