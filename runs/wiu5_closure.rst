@@ -253,3 +253,11 @@ standing cells locked and only the nets of new or resized cells routed
 again. In dq6 that added 1,113 hold buffers and routed 2,191 nets again
 with no router violation, and the flow reads +11.8 ps setup and +8.4 ps
 hold (9,736 hold cells, 69% utilization, 13.1% SLVT).
+
+The top dt6 on dq6's views routes at +59.9 ps setup and +5.4 ps hold with
+6,873 hold cells and 0.1% SLVT. Flat run f21 (dq6 in dt6) meets every mode
+and corner: +11.8 ps setup, +5.4 ps hold, insertion 513.2 ps, skew 72.4 ps,
+partitions within 15.9 ps of the spine's mean (``flat_f21.rst``). The
+derivative's own checks pass on dq6 and dt6 in the clean checkout of
+commit ac8053d (``excerpts/wiu5-checks-ac8053d.txt``), and ``make
+handoff-wiu5`` builds every view of both levels from them.
