@@ -385,9 +385,9 @@ Five-collector derivative
 The derivative ``wiu5`` is the unit at five collectors per partition. It
 has the same ports, clocks, resets, modes, scan ports, port budgets and
 register map as release 1.2, and nothing on this page above applies to it
-unless this section says so. Its figures come from the layouts dq5 and dt4
-of the clean sign-off run (``runs/wiu5_closure.rst``), whose whole runs dp2
-and dw2 signed it off, and from flat run f19 of that run.
+unless this section says so. Its figures come from the layouts dq6 and dt6
+of commit ac8053d and the whole runs dp4 and dw2 on them, and from flat run
+f21 (``runs/wiu5_closure.rst``).
 
 =============================== ======================== ========================
 Figure                          ``wiu5``                 ``wiu`` (1.2)
@@ -435,7 +435,19 @@ area. Each rail has 126 bump sites of 16 um, in six columns 40 um apart and
 21 rows, listed point by point in ``signoff/wiu5.bumps.toml``, the sources
 of the sign-off's drop analysis. The chip's bumps must sit on these sites.
 
-POWER_TABLE
+The specification's static drop limit of 3% a rail is shared as for
+release 1.2, 1% in the partition and 2% at the top:
+
+========= ======= ========================================= ======
+Level     Share   Measured, VDD and VSS                     Run
+========= ======= ========================================= ======
+partition 1.0%    0.84% and 0.84%                           dp4
+top       2.0%    from the whole run dw2, which follows     dw2
+========= ======= ========================================= ======
+
+The partition takes 142.2 mW on the workload run (dp4, release 1.2's
+123.7 mW) against its 165 mW. The unit's figure against 700 mW comes from dw2. The
+figures rest on the memories' stand-in models and are estimates.
 
 Clocks
 ~~~~~~
@@ -446,19 +458,21 @@ chip should publish the unit's latency as the mean register arrival, since
 every port budget counts from it.
 
 =========================================== ============ ============ ============
-``clk`` in flat run f19                     Slow         Typical      Fast
+``clk`` in flat run f21                     Slow         Typical      Fast
 =========================================== ============ ============ ============
-mean arrival, spine registers               474.5 ps     358.8 ps     293.3 ps
-mean arrival, partitions against the spine  -16.5 to     -14.1 to     -12.2 to
-                                            -11.4 ps     -6.8 ps      -2.7 ps
-insertion (latest register)                 534.4 ps     409.1 ps     339.6 ps
-skew over both levels                       62.6 ps      54.9 ps      52.1 ps
+mean arrival, spine registers               434.6 ps     325.8 ps     264.1 ps
+mean arrival, partitions against the spine  -15.9 to     -10.1 to     -6.0 to
+                                            +9.0 ps      +10.6 ps     +12.0 ps
+insertion (latest register)                 513.2 ps     393.1 ps     324.9 ps
+skew over both levels                       72.4 ps      62.5 ps      56.3 ps
 =========================================== ============ ============ ============
 
 Against release 1.2 (f14, slow corner: 431.1 ps mean, 490.2 ps insertion,
-51.1 ps skew) the taller partitions and the longer spine add about 44 ps of
+51.1 ps skew) the taller partitions and the longer spine add about 23 ps of
 insertion. The partitions' own trees are bounded at 40 ps of skew (1.2:
-50 ps), so that the port registers stay within the 42.6 ps allowed.
+50 ps), so that the port registers stay within the 42.6 ps allowed, and
+the clock pins of ``u_quad0`` and ``u_quad1`` each get a buffer after the
+top's tree, without which the two came 31 ps before the spine.
 
 Scan
 ~~~~
@@ -486,12 +500,12 @@ The macros are release 1.2's, with a typical Liberty view only, so every
 path that starts or ends at a macro, the power and the static drop are
 estimates, as for release 1.2 (section Estimates).
 
-* The top's hold repair inserts 8,495 cells (dt4) beside its 15,132
+* The top's hold repair inserts 6,873 cells (dt6) beside its 15,132
   synthesized cells. Most sit on the front-end inputs, whose intake
   registers hang behind each section's intake clock gate about 18 ps after
   the mean arrival, and on the section memories' write pins. The intake
   registers' lateness is the tree's and is not yet fixed.
-* The partition's hold repair inserts 7,554 cells (dq5). The floor is the
+* The partition's hold repair inserts 9,736 cells (dq6). The floor is the
   inputs' minimum delay of 0, the derates on the whole insertion and the
   scan chains' crossings between clock leaves (``runs/wiu5_closure.rst``).
 * Three mutant survivors (partition 16, top 17 and 98) are reasoned
@@ -500,4 +514,4 @@ estimates, as for release 1.2 (section Estimates).
   derivative too, but for the writeback inputs, whose budget is now set
   from their pin registers.
 * Release 2.0 has not been made. The derivative's views come from the
-  signed-off layouts dq5 and dt4, but no ``make release`` has run on them.
+  layouts dq6 and dt6, but no ``make release`` has run on them.

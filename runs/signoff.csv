@@ -14,6 +14,20 @@ wiu,setup_slack_ns,0.013489
 wiu,synth_cells,15041
 wiu,timed_endpoints,34470
 wiu,wire_length_um,231653
+wiu5_quad,bench_issue_rate,1.564
+wiu5_quad,bench_latency_cycles,7
+wiu5_quad,cell_area_um2,17555.2
+wiu5_quad,core_area_um2,39489.6
+wiu5_quad,die_area_um2,41225.2
+wiu5_quad,excepted_endpoints,0
+wiu5_quad,exceptions,2
+wiu5_quad,hold_slack_ns,0.008315
+wiu5_quad,period_ns,0.851
+wiu5_quad,power_mw,142.156
+wiu5_quad,setup_slack_ns,0.020275
+wiu5_quad,synth_cells,88331
+wiu5_quad,timed_endpoints,92016
+wiu5_quad,wire_length_um,1.31063e+06
 wiu_eco,bench_issue_rate,1.181
 wiu_eco,bench_latency_cycles,7
 wiu_eco,cell_area_um2,3555.55

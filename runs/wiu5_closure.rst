@@ -261,3 +261,32 @@ partitions within 15.9 ps of the spine's mean (``flat_f21.rst``). The
 derivative's own checks pass on dq6 and dt6 in the clean checkout of
 commit ac8053d (``excerpts/wiu5-checks-ac8053d.txt``), and ``make
 handoff-wiu5`` builds every view of both levels from them.
+
+Whole runs
+----------
+
+``make signoff-wiu5_quad`` in the clean checkout of commit ac8053d ran
+dp4 on dq6 with ``--record`` (5,053 s). It ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS wiu5_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================= ============= ============= ==================
+Figure                    dp1           dp4           1.2 (p10)
+========================= ============= ============= ==================
+setup, slow corner        +1.3 ps       +20.3 ps      +19.8 ps
+hold, fast corner         +6.0 ps       +8.3 ps       +6.6 ps
+port registers from mean  48.2 ps       19.7 ps       --
+power, workload run       142.0 mW      142.2 mW      123.7 mW
+static drop, VDD / VSS    0.58% / 0.61% 0.84% / 0.84% 0.59% / 0.58%
+die area                  41,225 um2    41,225 um2    37,791 um2
+mutants                   29/30, 19/20  29/30, 19/20  29/30, 19/20
+========================= ============= ============= ==================
+
+Its rows are in ``signoff.csv`` and its check lines in ``excerpts/dp4.txt``.
+The drop rose from dp1's 0.58% with the denser cells (69% against 68%
+routed) and the extra hold buffers, within the 1% share. During dp4 the
+disk filled once (a first start of dp4 ended on a full disk and was run
+again after old build folders were removed).
