@@ -442,11 +442,11 @@ release 1.2, 1% in the partition and 2% at the top:
 Level     Share   Measured, VDD and VSS                     Run
 ========= ======= ========================================= ======
 partition 1.0%    0.84% and 0.84%                           dp4
-top       2.0%    from the whole run dw2, which follows     dw2
+top       2.0%    0.45% and 0.30%                           dw2
 ========= ======= ========================================= ======
 
 The partition takes 142.2 mW on the workload run (dp4, release 1.2's
-123.7 mW) against its 165 mW. The unit's figure against 700 mW comes from dw2. The
+123.7 mW) against its 165 mW, and the unit 611.1 mW (dw2) against 700 mW. The
 figures rest on the memories' stand-in models and are estimates.
 
 Clocks

@@ -272,6 +272,8 @@ f21   flat         dt6 with dq6           +11.8        0          +5.4      --  
                                                                                                      apart; own checks pass
 dp4   wiu5_quad    sign-off, whole run on +20.3        --         +8.3      --             0         SIGNOFF PASS, 28 checks;
                    dq6 (clean, ac8053d)                                                              142.2 mW, IR 0.84 / 0.84%
+dw2   wiu5         sign-off, whole run on +66.8        --         +3.0      --             0         SIGNOFF PASS, 30 checks;
+                   dt6 (clean, ac8053d)                                                              611.1 mW, IR 0.45 / 0.30%
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
 
 Release 1.1 gates every memory clock (commit 12ec8b3). Layouts q16 and t21
@@ -349,7 +351,7 @@ checks 1,156 s beside them), and the commit after it changes this
 paragraph only.
 
 The derivative's closure is recorded in ``wiu5_closure.rst`` (ds2, dq3,
-dq4, dt3, f18, dp2, dq5, dt4, f19, dt5, f20, dp3, dq6, dt6, f21, dp4), its bench change in
+dq4, dt3, f18, dp2, dq5, dt4, f19, dt5, f20, dp3, dq6, dt6, f21, dp4, dw2), its bench change in
 ``wiu5_bench.rst``, its hold and clock classes in ``wiu5_clock.rst``, its
 mutant proofs in ``wiu5_mutants.rst`` and its flat runs in ``flat_f18.rst``
 and ``flat_f20.rst``. ``wiu5_quad_place.png`` and
@@ -361,12 +363,12 @@ memory killer. The derivative's run of it, dp2, failed only the die-area
 goal, since the floorplan had rounded the outline up. In that checkout all
 41 of release 1.2's files rebuilt equal to ``release_1.2.sha256``. The
 outline was then fixed, and the derivative's signed-off layouts come from a
-clean checkout of commit ac8053d (dq6 and dt6, and the whole run dp4, SIGNOFF PASS). A clean checkout
+clean checkout of commit ac8053d (dq6 and dt6, and the whole runs dp4 and dw2, both SIGNOFF PASS). A clean checkout
 ran ``.ci/run`` with an empty HOME at commit f120228 and passed in 1,190 s,
 and again at commit 1a29de0, with every flow change of the closure in it,
 in 1,226 s.
 
-Records: ``wiu5_closure.rst`` (ds2, dq3 to dq5, dt3 to dt5, f18 to f21, dp2 to dp4), ``wiu5.rst`` (ds1, db1, dq1, dt1, f16, dp1, dq2, dt2, f17, dw1), ``release_1.2.rst`` (q18, t23, e3, p12, w14, f15), ``eco_1.2.rst`` (e1, e2, w13, f14), ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
+Records: ``wiu5_closure.rst`` (ds2, dq3 to dq5, dt3 to dt5, f18 to f21, dp2 to dp4, dw2), ``wiu5.rst`` (ds1, db1, dq1, dt1, f16, dp1, dq2, dt2, f17, dw1), ``release_1.2.rst`` (q18, t23, e3, p12, w14, f15), ``eco_1.2.rst`` (e1, e2, w13, f14), ``release_1.1.rst`` (q17, t22, p11, w12, f13), ``power_1.1.rst`` (q16, q16x, t21, f12, p10, w11), ``release_1.0.rst`` (q15, t20, p8, w9, f11, p9, w10), ``sizing.rst`` (s1, b1, b2), the unit testbench's Results (b3),
 ``wiu_quad.rst`` (q1 to q14, p1 to p7) and ``wiu.rst`` (t1 to t19, w0 to
 w8). The flat runs f1 to f10 are recorded in the port budget record, and
 ``flat_f8.rst``, ``flat_f10.rst``, ``flat_f11.rst``, ``flat_f12.rst``, ``flat_f14.rst`` and ``flat_f15.rst`` are summaries as ``make flat-record``

@@ -14,6 +14,21 @@ wiu,setup_slack_ns,0.013489
 wiu,synth_cells,15041
 wiu,timed_endpoints,34470
 wiu,wire_length_um,231653
+wiu5,bench_issue_rate,1.564
+wiu5,bench_latency_cycles,7
+wiu5,cell_area_um2,3722.71
+wiu5,core_area_um2,191652
+wiu5,die_area_um2,192821
+wiu5,excepted_endpoints,308
+wiu5,exceptions,8
+wiu5,hold_slack_ns,0.003033
+wiu5,max_delays_ns,0.851
+wiu5,period_ns,0.851
+wiu5,power_mw,611.054
+wiu5,setup_slack_ns,0.066831
+wiu5,synth_cells,16037
+wiu5,timed_endpoints,34474
+wiu5,wire_length_um,238423
 wiu5_quad,bench_issue_rate,1.564
 wiu5_quad,bench_latency_cycles,7
 wiu5_quad,cell_area_um2,17555.2

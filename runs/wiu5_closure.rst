@@ -290,3 +290,32 @@ The drop rose from dp1's 0.58% with the denser cells (69% against 68%
 routed) and the extra hold buffers, within the 1% share. During dp4 the
 disk filled once (a first start of dp4 ended on a full disk and was run
 again after old build folders were removed).
+
+Then ``signoff run -j 7 signoff/wiu5.toml --record`` in the same checkout
+ran dw2 on dt6 with dq6's views (about 2,450 s). It ended SIGNOFF PASS,
+with ``levels`` reading dp4's PASS and the issue-rate goal met:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS wiu5: 30 passed; not applicable: frozen, antenna, faults, record
+
+========================= ============= ============= ==================
+Figure                    dw1           dw2           1.2 (w13)
+========================= ============= ============= ==================
+setup, slow corner        -60.4 ps      +66.8 ps      +13.8 ps
+hold, fast corner         +0.1 ps       +3.0 ps       +8.2 ps
+power, workload run       610.5 mW      611.1 mW      531.7 mW
+static drop, VDD / VSS    0.54% / 0.42% 0.45% / 0.30% 0.79% / 0.49%
+die area                  192,820 um2   192,821 um2   177,930 um2
+mutants                   28/30, 18/20  28/30, 18/20  29/30, 19/20
+issue rate (goal 1.5)     1.563         1.564         --
+========================= ============= ============= ==================
+
+Its rows are in ``signoff.csv`` and its check lines in ``excerpts/dw2.txt``.
+Both levels of the derivative are therefore signed off at commit ac8053d.
+Release 1.2's levels were not signed off again in this session: their
+partition's run was the one that the memory killer stopped, and no
+serialized ``make signoff`` of all five levels has been run. Their files
+rebuilt equal to release 1.2's record.
