@@ -62,3 +62,21 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
+--- a/rtl/wiu_quad_write.sv
++++ b/rtl/wiu_quad_write.sv
+@@ -253,10 +253,13 @@
+   end
+ 
+   // The write count keeps the queue from overflowing: a load only meets a
+-  // queued write that leaves in the same cycle.
++  // queued write that leaves in the same cycle. A stray takes its bank's
++  // write port in the cycle in which it arrives, so the count can reach 33:
++  // writes not yet made stay at or below 32, and writebacks raise the count
++  // only in a cycle that starts with the queue empty, when it equals them.
+   always_ff @(posedge clk) begin
+     if (rst_n && reset_seen) begin
+-      assert (count <= 6'd32);
++      assert (count <= 6'd33);
+       assert (!(|(queue_load & entry_valid & ~({16{dequeue}} & head))));
+     end
+   end
