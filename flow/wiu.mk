@@ -34,13 +34,14 @@ $(WIU_BUILD)/floorplan.odb: $(WIU_FLOW)/floorplan.tcl $(WIU_SCRIPTS) $(WIU_NETLI
 $(WIU_BUILD)/pdn.odb $(WIU_BUILD)/bumps.toml &: $(WIU_FLOW)/pdn.tcl $(WIU_BUILD)/floorplan.odb
 	$(call run_wiu_stage,pdn)
 
-# A timing view of the partition, once there, times the paths across its pins.
+# The partition's slow view times the paths across its pins from placement on, and the fast view
+# from the tree on. Both are prerequisites, so that make -j writes them before the stages read them.
 $(WIU_BUILD)/place.odb $(WIU_BUILD)/place.def $(WIU_BUILD)/place.v &: $(WIU_FLOW)/place.tcl $(WIU_BUILD)/pdn.odb \
-    $(wildcard $(WIU_PARTITION_VIEWS)/wiu_quad_slow.lib)
+    $(WIU_PARTITION_VIEWS)/wiu_quad_slow.lib
 	$(call run_wiu_stage,place)
 
 $(WIU_BUILD)/cts.odb $(WIU_BUILD)/cts.def $(WIU_BUILD)/cts.v &: $(WIU_FLOW)/clock.tcl $(WIU_BUILD)/place.odb \
-    $(wildcard $(WIU_PARTITION_VIEWS)/wiu_quad_fast.lib)
+    $(WIU_PARTITION_VIEWS)/wiu_quad_fast.lib
 	$(call run_wiu_stage,clock)
 
 $(WIU_BUILD)/route.odb $(WIU_BUILD)/route.def $(WIU_BUILD)/route.v &: $(WIU_FLOW)/route.tcl $(WIU_BUILD)/cts.odb
