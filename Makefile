@@ -15,7 +15,7 @@ include $(sort $(wildcard flow/*.mk))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth $(SYNTH_LEVELS:%=synth-%) size $(SYNTH_LEVELS:%=size-%) collectors \
-  function function-1.2 function-wiu5 early $(LEVELS:%=early-%) equiv $(SYNTH_LEVELS:%=equiv-%) ci
+  function function-1.2 function-wiu5 early $(SYNTH_LEVELS:%=early-%) equiv $(SYNTH_LEVELS:%=equiv-%) ci
 
 all: synth
 
@@ -72,9 +72,9 @@ function-wiu5: $(WIU5_SOURCES)/applied
 
 # Constraints against the limits, on the placed DEF where the flow has written
 # one since the last synthesis, else on the synthesized netlist.
-early: $(LEVELS:%=early-%)
+early: $(SYNTH_LEVELS:%=early-%)
 
-$(LEVELS:%=early-%): early-%: $(BUILD)/%/synth/synth.v
+$(SYNTH_LEVELS:%=early-%): early-%: $(BUILD)/%/synth/synth.v
 	@input=$(BUILD)/$*/place.def; \
 	if [ ! $$input -nt $< ]; then input=$<; fi; \
 	echo "early check of $* on $$input"; \
@@ -153,24 +153,26 @@ $(SYNTH_LEVELS:%=equiv-%): equiv-%: $(BUILD)/%/synth/synth.v
 # layout, for the ECO's patched sources and the derivative's too. Layout of both units (release
 # 1.2's with the ECO round on the routed top, the derivative's partition, its views and its top
 # through detailed routing), the partition's early check and the floorplan checks then run side by
-# side, as far as each gets. The top's early check, the equivalence checks of every level's last
-# netlist, and the comparison of the rebuilt release 1.2 files with their record follow. Every step
-# runs, and any failure fails the run.
+# side, as far as each gets, with the routed slack of every level and both partitions' early checks.
+# The tops' early checks, the equivalence checks of every level's last netlist, and the comparison of
+# the rebuilt release 1.2 files with their record follow. Every step runs, and any failure fails the run.
 CI_FLOW_TARGETS ?= wiu_quad-route wiu_quad-views wiu-route eco-route wiu5_quad-route wiu5_quad-views wiu5-route
 CI_CHECK_TARGETS ?= wiu_quad-check wiu5_quad-check checks route-slack budget-check wiu5-budget-check
 CI_JOBS ?= 3
-CI_STEPS := "synth size" "-k -j $(CI_JOBS) $(CI_FLOW_TARGETS) $(CI_CHECK_TARGETS) ci-early-wiu_quad" early-wiu equiv \
+CI_STEPS := "synth size" "-k -j $(CI_JOBS) $(CI_FLOW_TARGETS) $(CI_CHECK_TARGETS) ci-early-wiu_quad ci-early-wiu5_quad" early-wiu early-wiu5 equiv \
   equiv-wiu_eco release-1.2-ci-compare
 
 # Routed slack of each level in the flow's own timing: setup and hold at least zero
 .PHONY: route-slack
-route-slack: $(BUILD)/wiu_quad/route.odb $(BUILD)/wiu/route.odb $(BUILD)/wiu_eco/eco.odb
-	$(PYTHON) scripts/check_route_slack.py $(BUILD)/wiu_quad/reports/route.rpt $(BUILD)/wiu/reports/route.rpt \
-	  $(BUILD)/wiu_eco/reports/eco.rpt
+ROUTE_SLACK_REPORTS ?= $(BUILD)/wiu_quad/reports/route.rpt $(BUILD)/wiu/reports/route.rpt \
+  $(BUILD)/wiu_eco/reports/eco.rpt $(BUILD)/wiu5_quad/reports/route.rpt $(BUILD)/wiu5/reports/route.rpt
+route-slack: $(BUILD)/wiu_quad/route.odb $(BUILD)/wiu/route.odb $(BUILD)/wiu_eco/eco.odb $(BUILD)/wiu5_quad/route.odb \
+    $(BUILD)/wiu5/route.odb
+	$(PYTHON) scripts/check_route_slack.py $(ROUTE_SLACK_REPORTS)
 
-.PHONY: ci-early-wiu_quad
-ci-early-wiu_quad: $(BUILD)/wiu_quad/place.def
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/wiu_quad.toml --early $< --out $(BUILD)/ci/early-wiu_quad
+.PHONY: ci-early-wiu_quad ci-early-wiu5_quad
+ci-early-wiu_quad ci-early-wiu5_quad: ci-early-%: $(BUILD)/%/place.def
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --early $< --out $(BUILD)/ci/early-$*
 
 ci:
 	@mkdir -p $(BUILD)/ci
