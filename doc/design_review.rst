@@ -158,8 +158,9 @@ plan as reviewed, and Rohtak-WIU interface carries the fix.
        writers issue. The 17th conflicting pair loses a result and the warp
        hangs.
      - The write count counts each queued write twice, and a writer issues
-       only at a count of 30 or less. The count then stays at or below 32,
-       and the queue needs no more than 16 entries.
+       only at a count of 30 or less. The count then stays at or below 33
+       (Rohtak-WIU design plan, Writeback queue), and the queue needs no
+       more than 16 entries.
      - ``+test=wbqueue``
    * - R13
      - high

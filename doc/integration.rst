@@ -106,7 +106,7 @@ figures rest on the memories' stand-in models and are estimates.
 Clocks
 ------
 
-``clk`` (1.175 GHz) and ``cfg_clk`` (300 MHz) are asynchronous to each
+``clk`` (1.175 GHz) and ``cfg_clk`` (at most 300 MHz) are asynchronous to each
 other. Each enters at its pin and reaches its registers through the unit's
 own tree. The partitions take ``clk`` at the middle of their west edge.
 
@@ -160,11 +160,15 @@ pin to its first stage to 851 ps and check no hold on it.
 Reset         Minimum length           What it does alone
 ============= ======================== =======================================================
 ``rst_n``     16 ``clk`` cycles        clears every core register of the spine and the
-              (13.6 ns)                partitions, holds ``fe_credit``, ``fe_redirect``,
-                                       ``dsp_valid`` and the configuration acknowledge low,
-                                       and ignores ``fe_valid``, ``wb_valid`` and ``br_valid``
-                                       while it lasts; a configuration request is held until
-                                       it ends
+              (13.6 ns)                partitions at the fifth ``clk`` edge after ``rst_n`` is
+                                       sampled low. From then until the fifth edge after it
+                                       is sampled high, ``fe_credit``, ``fe_redirect``,
+                                       ``dsp_valid`` and the configuration acknowledge are
+                                       low and ``fe_valid``, ``wb_valid`` and ``br_valid``
+                                       are ignored. Until that fifth edge the unit works on,
+                                       so outputs can still be active and inputs sampled at
+                                       the first four edges can still take effect. A
+                                       configuration request is held until the reset ends
 ``cfg_rst_n`` 4 ``cfg_clk`` cycles     returns the configuration port to idle and drops
               (13.3 ns)                ``cfg_ack``; a write that the core has taken stays
                                        applied

@@ -16,7 +16,8 @@ global warp ``w`` is local warp ``w[3:0]`` of quadrant ``w[5:4]``. Local
 warps 0 to 7 of a quadrant use its instruction buffer 0, and local warps 8
 to 15 use its buffer 1. Instruction buffer ``i`` of the unit (0 to 7) is
 therefore buffer ``i % 2`` of quadrant ``i / 2`` and holds global warps
-``8i`` to ``8i+7``. A PC is 30 bits wide and counts operations.
+``8i`` to ``8i+7``. A PC is 30 bits wide, counts operations and wraps
+from 2^30 - 1 to 0.
 
 Clocks and resets
 -----------------
@@ -25,10 +26,12 @@ Clocks and resets
 Port          Dir   Description
 ============= ===== ============================================================
 ``clk``       in    core clock, 1.175 GHz (0.851 ns)
-``cfg_clk``   in    configuration clock, 300 MHz (3.333 ns), asynchronous to ``clk``
+``cfg_clk``   in    configuration clock, at most 300 MHz (3.333 ns), asynchronous to ``clk``
 ``rst_n``     in    core reset, active low, asynchronous at the pin
 ``cfg_rst_n`` in    configuration reset, active low, asynchronous at the pin
 ============= ===== ============================================================
+
+The configuration handshake does not depend on the ratio of the two clocks.
 
 Each reset passes a two-flop synchronizer in its clock domain. The core
 reset then reaches the spine logic and the four partitions through two more
@@ -42,6 +45,12 @@ partition outputs can first be valid after that edge. The edges of
 ``cfg_clk`` are numbered in the same way from the first that samples
 ``cfg_rst_n`` high, and the first request sampled at edge 3 is taken.
 
+Numbering the edges likewise from the first that samples ``rst_n`` low, the
+core registers are reset at edge 5. Until then the unit works on, so
+outputs can still be active and inputs sampled at edges 1 to 4 can still
+take effect. From edge 5 until edge 5 after the release, the outputs are low
+and the inputs are ignored.
+
 ========== ======================================= ===============================================
 Reset      Minimum length                          What it clears
 ========== ======================================= ===============================================
@@ -54,11 +63,12 @@ cfg_rst_n  4 cycles of ``cfg_clk`` (13.3 ns)       the configuration side of the
                                                    the request, address and data registers
 ========== ======================================= ===============================================
 
-The macros are not reset. The register file, the list entries beyond the
-second, the instruction buffer entries and the warp table keep their
-contents, and no state is taken from them after a reset until it has been
-written again. A register that has not been written since power-up reads an
-undefined value.
+The macros are not reset. The register file and the warp table keep their
+contents through a core reset. Registers and ``WARP_PC`` read back their
+last values, and a launch uses ``WARP_PC`` without a new write. The list
+entries beyond the second and the instruction buffer entries are not used
+until they have been written again. A register that has not been written
+since power-up reads an undefined value.
 
 A core reset alone has these effects:
 
@@ -66,8 +76,9 @@ A core reset alone has these effects:
   are emptied, the scoreboard is cleared and all outstanding writes and
   branch resolutions are dropped.
 * ``fe_credit``, ``fe_redirect``, ``dsp_valid`` and the configuration
-  acknowledge are held low while the reset lasts, and ``fe_valid``,
-  ``wb_valid`` and ``br_valid`` are ignored.
+  acknowledge are held low, and ``fe_valid``, ``wb_valid`` and ``br_valid``
+  are ignored, from edge 5 after ``rst_n`` falls until edge 5 after it
+  rises (numbered as above).
 * A configuration request that arrives during the reset is not acknowledged
   until the core is out of reset, and the access is then made. A request
   that the core acknowledged before the reset and that the master has not
@@ -81,7 +92,10 @@ first redirect.
 A configuration reset alone returns the configuration port to idle and
 drops ``cfg_ack``. A write that the core has already taken stays applied,
 and the core finishes an access that it has started. A new request is taken
-only after the core has seen the old one end.
+only after the core has seen the old one end. A request that the master
+keeps through a configuration reset is taken again after it, and the access
+is made a second time, as after a core reset. A ``LAUNCH`` made again is
+dropped with STATUS2[0].
 
 Front-end link
 --------------
@@ -118,7 +132,11 @@ any other and waits for the warp's launch.
 
 A redirect is sent when a warp is launched, when a branch resolves, and when
 an exit leaves threads of the warp on other paths. Its PC is the head of the
-warp's reconvergence list.
+warp's reconvergence list. The time from a launch, resolution or exit to its
+redirect is not fixed, because placements wait in turn for the partition's
+one list engine. It is at most 372 cycles, from a resolution on ``br_*`` in
+cycle T to ``fe_redirect`` in cycle T+372, when all 16 warps of the
+partition place into full lists (Rohtak-WIU design plan, Function).
 
 Decoded operation
 -----------------
@@ -264,7 +282,7 @@ Port            Dir   Description
 ``cfg_addr``    in    word address, 8 bits
 ``cfg_wdata``   in    write data, 32 bits
 ``cfg_ack``     out   acknowledge
-``cfg_rdata``   out   read data, valid while ``cfg_ack`` is high
+``cfg_rdata``   out   read data, valid and steady while ``cfg_ack`` is high
 =============== ===== ===================================================
 
 All are timed to ``cfg_clk``. The master raises ``cfg_req`` with
@@ -272,8 +290,7 @@ All are timed to ``cfg_clk``. The master raises ``cfg_req`` with
 drops ``cfg_req`` and waits for ``cfg_ack`` to drop before the next request.
 Address and data stay stable from the rise of ``cfg_req`` to the fall of
 ``cfg_ack``. The request and acknowledge cross between the clocks through
-two-flop synchronizers, and the core holds the read data stable from before
-the acknowledge rises until the request falls.
+two-flop synchronizers.
 
 ============ ============== ====== ===============================================================
 Address      Register       Access Contents
@@ -284,7 +301,8 @@ Address      Register       Access Contents
 0x03         LAUNCH         W      [5:0] warp, [15:8] thread mask, [19:16] workgroup; reads 0
 0x10 + g     WG_COUNT[g]    R/W    [6:0] warp count of workgroup g (0 to 15). A write also clears
                                    its arrival and exit counts
-0x20 + g     WG_STATE[g]    R      [6:0] arrivals at the barrier, [14:8] exits
+0x20 + g     WG_STATE[g]    R      [6:0] arrivals at the barrier, [14:8] exits. Both counts wrap
+                                   at 128
 0x40 + w     WARP_PC[w]     R/W    [27:0] start PC of warp w in units of four operations, kept in
                                    row w of the warp table
 0x80 + w     WARP_STATE[w]  R      [1:0] 0 idle, 1 running, 2 waiting at a barrier. [7:4] workgroup
@@ -300,7 +318,8 @@ Bits       Set when
 ========== ================================================================
 [7:0]      intake lane ``i`` carried a warp of another buffer
 [15:8]     intake lane ``i`` carried an operation for a warp whose buffer
-           was full (sent without a credit)
+           was full (sent without a credit). An operation on a lane of
+           another buffer sets only bit i
 [16+4q]    quadrant ``q`` got a resolution for a warp with no branch outstanding
 [17+4q]    quadrant ``q`` got a writeback to a register with no pending write
 [18+4q]    quadrant ``q`` got a refill operation with no staging room
@@ -335,7 +354,9 @@ sets the list to the single entry (start PC, mask) and reports a redirect,
 which the spine passes to the front end.
 
 A warp stops issuing after it issues a barrier. When the barrier operation
-is dispatched, the partition reports the arrival. The spine counts arrivals
+is dispatched, the partition reports the arrival. Each dispatched barrier
+operation is one arrival. A warp must therefore reach a barrier on one
+path. A warp that reaches it on two paths arrives twice. The spine counts arrivals
 per workgroup and releases all waiting warps of workgroup ``g`` once the
 arrivals equal ``WG_COUNT[g]`` less the warps of ``g`` that have exited. A
 warp that reaches the barrier before its partners are launched therefore
@@ -348,8 +369,10 @@ STATUS2), because such a workgroup cannot complete a barrier. A write of
 and they still issue and exit. A warp of ``g`` that reaches a barrier after
 that write waits until ``WG_COUNT[g]`` is written with a nonzero count ``n``
 and the arrivals counted after that write reach ``n`` less the exits
-counted after it. Software should therefore write ``WG_COUNT[g]`` only while
-no warp of ``g`` is launched.
+counted after it. A warp that already waits at the barrier when
+``WG_COUNT[g]`` is written keeps waiting, and only the arrivals counted
+after the write can release it. Software should therefore write
+``WG_COUNT[g]`` only while no warp of ``g`` is launched.
 
 When an exit is dispatched, the partition removes the head entry of the
 warp's list. If entries remain, it reports a redirect to the new head.
@@ -441,11 +464,16 @@ Requests that meet
        and a reader or writer of it issues no earlier than the cycle after
        the write.
    * - two writebacks to one bank in one cycle
-     - the oldest queued write to that bank goes first, then port 0, then
-       port 1. Writes that lose wait in the 16-entry writeback queue, which
-       writes its oldest entry whenever its bank's write port is free.
+     - the queue's oldest entry goes first if it is for that bank, then
+       port 0, then port 1. Writes that lose join the 16-entry writeback
+       queue, port 0 first. The queue writes its oldest entry every cycle,
+       so a later entry waits even when its bank is free, and an arrival
+       can be written ahead of it.
    * - writeback to a register with no pending write
-     - dropped, wc_error[1] pulsed
+     - dropped, wc_error[1] pulsed. It still bids for its bank's write
+       port like any writeback, in the cycle in which it would be written,
+       and a writeback that loses the port to it joins the writeback
+       queue.
    * - two writebacks to one pending register, on both ports in one cycle
      - port 0's is written, and port 1's is dropped as a stray, wc_error[1]
        pulsed
@@ -455,7 +483,8 @@ Requests that meet
    * - resolution for a warp with no branch outstanding
      - dropped, wc_error[0] pulsed
    * - release for a warp that is not waiting at a barrier
-     - ignored
+     - ignored. A warp waits at a barrier from the cycle in which it
+       issues it, so a release in that cycle releases it.
    * - lane ``i`` carries a warp of another buffer
      - operation dropped, no credit consumed, STATUS[i] set
    * - intake for a warp whose buffer is full
@@ -473,6 +502,8 @@ Requests that meet
 The partition keeps a write count. Each issued write that is not yet made
 in the register file counts once, and each write waiting in the writeback
 queue counts once more. A register-writing operation issues only while the
-count is at most 30. Two writers can then issue in one cycle, and the
+count is at most 30. Two writers can then issue in one cycle, so issue
+raises the count to 32 at most. A stray that takes a bank's write port
+while the writeback queue is empty can raise it once more, to 33. The
 writeback queue needs no more than 16 entries. Operations that write
 nothing are not held by the count.

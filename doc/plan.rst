@@ -29,26 +29,40 @@ cannot meet on one buffer's write port. Each buffer holds 8 warps x 8
 entries and has a refill engine. The engine reads one operation a cycle for
 a warp that has room in its partition staging and sends it to the
 partition. The spine also launches warps, holds the workgroup barrier and
-contains the configuration port, which runs on a separate 300 MHz clock.
+contains the configuration port, which runs on a separate clock of at most
+300 MHz.
 
 In the partition, each warp has three staging entries. Two issue slots pick
 among the staged warps, slot ``b`` among the eight warps of buffer ``b``,
 greedy then oldest. A warp is eligible when its list is not busy, it waits
-for no branch, barrier or event report, its sources and destination have no
-pending write and its slot has a collector. All of this is registered at
+for no branch, barrier or event report, its valid sources and, if it
+writes, its destination have no pending write, and its slot has a
+collector. All of this is registered at
 issue, so one warp can issue on consecutive cycles.
 
 Each warp has a reconvergence list of up to eight (PC, mask) entries sorted
 by PC. The head and second entries are in flops, and entries 3 to 8 are in
 the four list macros as a linked list. Operations issue with the head's mask
-and the head PC advances by one for each plain or barrier operation. A
-branch holds the head until it resolves. The resolution (taken mask T,
+and the head PC advances by one for each plain or barrier operation. When it
+advances onto the PC of the second entry, the two merge, and the operation
+there issues with both masks. A branch holds the head until it resolves. The resolution (taken mask T,
 target t) turns the head (p, H) into (p+1, H and not T) and (t, T). An entry
 with an empty mask is dropped, and each remaining one is placed by PC,
 merging with an entry of equal PC. For example, a loop back-edge at PC 40
 taken by threads 0 to 3 of a full warp leaves (30, 0x0F) at the head and
 (41, 0xF0) behind it. A placement walks at most six macro entries, and the
 warp is not eligible while it does.
+
+One list engine per partition makes the placements, one warp at a time in
+round-robin order. A placement holds the engine for at most 23 cycles: the
+take, the compare, the placement against the flops, six macro entries of
+three cycles each (read, capture, compare), the link and the end. A
+resolution is taken at the earliest two cycles after it is on ``br_*``.
+With all 16 warps placing into full lists it can wait for 15 others
+(345 cycles), and after its own 22 cycles three registers bring its
+redirect to ``fe_redirect``. A redirect therefore leaves at most 372
+cycles after its resolution. Launches and exits set their redirects
+without the engine.
 
 The scoreboard holds one pending bit for each of the 16 x 64 registers. Issue
 sets the destination's bit, and it clears when the register file write is
@@ -66,7 +80,13 @@ banks, with bank = (reg[2:0] + warp[2:0]) mod 8. A bank is four
 It accepts values from 2 to 5, and the built design uses 3, chosen at RTL
 freeze from the area at each value (section Throughput). Each collector
 holds one operation and three 256-bit operands. A bank grants one read a
-cycle to the oldest requesting collector.
+cycle to the oldest collector that requests it, even one that cannot leave
+in that cycle because an older operation of its warp is still collecting
+or two older collectors take both ports. Its grant is then withdrawn and
+the read is made again later, and no other collector reads that bank in
+that cycle. Ports go by age among the collectors whose reads are all
+granted, one that waits for its warp included, so a port can stay idle for
+a cycle.
 
 Levels and memories
 -------------------
@@ -199,7 +219,9 @@ With five collectors the sustained workload must average at least 1.5
 issues a cycle, and bank conflicts may then stretch the mean occupancy to
 3.3 cycles. Three collectors were chosen at RTL freeze, and the required
 rate was set again for them as 1.5 scaled by the model's 1.175 / 1.607 and
-rounded up.
+rounded up. The model writes each bank's oldest queued write every cycle,
+where the design writes only the queue's oldest entry (Writeback queue).
+The model's figures in this plan are made with that rule.
 
 The workload run (``+test=workload``) runs all 64 warps. Each operation has
 two or three random sources and one random destination, a branch comes every
@@ -214,27 +236,35 @@ Writeback queue
 
 Each bank makes one write a cycle, but the lanes can return two writebacks a
 cycle to any banks. A writeback that loses its bank waits in a 16-entry
-writeback queue. For each bank the oldest queued write goes first, then
-port 0, then port 1.
+writeback queue. The queue's oldest entry goes first if it is for that
+bank, then port 0, then port 1. Writes that lose join the queue, port 0
+first. The queue writes its oldest entry every cycle, so a later entry
+waits even when its bank is free, and an arrival can be written ahead of
+it. A stray (below) bids for its bank's port like any writeback, so a
+writeback that loses the port to it is queued although nothing is written
+in its bank.
 
 The partition keeps a write count C. It is the number of issued writes not
 yet made in the register file plus the number waiting in the queue, which
 means that a queued write counts twice. A register-writing operation issues
 only while C is at most 30, and at most two issue in a cycle. Issue can
-therefore raise C to 32 but no higher, and writebacks do not raise it. In
-any cycle a bank that queues k arrivals
-also makes one write. If that write comes from the queue, C changes by
-k - 2 with k at most 2. If it is an arrival, the bank had nothing queued and
-k is at most 1, so C changes by k - 1. C therefore stays at or below 32, and
-because each queued write adds two to it, the queue cannot hold more than
-16 entries.
+therefore raise C to 32 but no higher, and the issued writes not yet made
+never exceed 32. In any cycle a bank that queues k arrivals also makes one
+write, unless a stray holds its port. If that write comes from the queue,
+C changes by k - 2 with k at most 2. If it is an arrival, the queue's
+oldest entry is for another bank and k is at most 1, so C changes by k - 1.
+A cycle with a queued write never raises C. Only in a cycle that starts
+with the queue empty, when C equals the writes not yet made, can a stray
+that holds a bank's port make C rise, by one. C therefore stays at or below
+33, and because each queued write adds two to it, the queue cannot hold
+more than 16 entries.
 
 For example, 32 loads whose results all go to bank 0 return two a cycle. The
 queue grows by one each cycle while C stays at 32, so no writer issues, and
 after 16 cycles the queue holds 16 and drains from there. A writeback to a
 register with no pending write, or a second writeback for one pending write,
 is dropped as a stray and never enters the queue, so the bound holds
-whatever the lanes return.
+whatever the lanes return. The write stage asserts C <= 33.
 
 Floorplan
 ---------
