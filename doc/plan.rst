@@ -35,23 +35,22 @@ contains the configuration port, which runs on a separate clock of at most
 In the partition, each warp has three staging entries. Two issue slots pick
 among the staged warps, slot ``b`` among the eight warps of buffer ``b``,
 greedy then oldest. A warp is eligible when its list is not busy, it waits
-for no branch, barrier or event report, its valid sources and, if it
-writes, its destination have no pending write, and its slot has a
-collector. All of this is registered at
-issue, so one warp can issue on consecutive cycles.
+for no branch, barrier or event report, its valid sources and, if it writes,
+its destination have no pending write, and its slot has a collector. All of
+this is registered at issue, so one warp can issue on consecutive cycles.
 
 Each warp has a reconvergence list of up to eight (PC, mask) entries sorted
 by PC. The head and second entries are in flops, and entries 3 to 8 are in
 the four list macros as a linked list. Operations issue with the head's mask
 and the head PC advances by one for each plain or barrier operation. When it
 advances onto the PC of the second entry, the two merge, and the operation
-there issues with both masks. A branch holds the head until it resolves. The resolution (taken mask T,
-target t) turns the head (p, H) into (p+1, H and not T) and (t, T). An entry
-with an empty mask is dropped, and each remaining one is placed by PC,
-merging with an entry of equal PC. For example, a loop back-edge at PC 40
-taken by threads 0 to 3 of a full warp leaves (30, 0x0F) at the head and
-(41, 0xF0) behind it. A placement walks at most six macro entries, and the
-warp is not eligible while it does.
+there issues with both masks. A branch holds the head until it resolves. The
+resolution (taken mask T, target t) turns the head (p, H) into (p+1, H and
+not T) and (t, T). An entry with an empty mask is dropped, and each
+remaining one is placed by PC, merging with an entry of equal PC. For
+example, a loop back-edge at PC 40 taken by threads 0 to 3 of a full warp
+leaves (30, 0x0F) at the head and (41, 0xF0) behind it. A placement walks at
+most six macro entries, and the warp is not eligible while it does.
 
 One list engine per partition makes the placements, one warp at a time in
 round-robin order. A placement holds the engine for at most 23 cycles: the
