@@ -274,7 +274,26 @@ dp4   wiu5_quad    sign-off, whole run on +20.3        --         +8.3      --  
                    dq6 (clean, ac8053d)                                                              142.2 mW, IR 0.84 / 0.84%
 dw2   wiu5         sign-off, whole run on +66.8        --         +3.0      --             0         SIGNOFF PASS, 30 checks;
                    dt6 (clean, ac8053d)                                                              611.1 mW, IR 0.45 / 0.30%
+sb1   wiu_eco,     bench, stray case on   --           --         --        --             --        FAIL: wbqueue, count
+      wiu5         the earlier write                                                                 assertion at 32, both
+                   stage (scratch)                                                                   units
+sb2   wiu_eco,     bench, stray case      --           --         --        --             --        12 of 12 runs pass on
+      wiu5,        (3252be2)                                                                         each, 22.3 to 24.4 s
+      wiu5_quad
+se1   wiu_eco      sign-off function      --           --         --        --             --        PASS: bench 16 of 16,
+                   checks (0145049)                                                                  mutants 29/30 and 19/20,
+                                                                                                     gatesim 24 of 24
+dp5   wiu5_quad    sign-off, whole run on +20.3        --         +8.3      --             0         SIGNOFF PASS, 28 checks;
+                   dq6 rebuilt (clean,                                                               figures equal dp4's
+                   0145049)
+dw3   wiu5         sign-off, whole run on +66.8        --         +3.0      --             0         SIGNOFF PASS, 30 checks;
+                   dt6 rebuilt (clean,                                                               figures equal dw2's
+                   0145049)
 ===== ============ ====================== ============ ========== ========= ============== ========= ==========================
+
+``stray_write.rst`` records the write count's bound with a stray beside
+an accepted writeback (runs sb1, sb2, se1, dp5 and dw3), the rebuilds that
+show no netlist changed, and CI's derivative gates failing on bad inputs.
 
 Release 1.1 gates every memory clock (commit 12ec8b3). Layouts q16 and t21
 were signed off by the whole runs p10 and w11, both SIGNOFF PASS, whose
