@@ -212,8 +212,8 @@ The configuration port is a four-phase handshake on ``cfg_clk``. The
 master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` stable, waits for ``cfg_ack``, drops ``cfg_req`` and waits
 for ``cfg_ack`` to drop. Address and data must stay stable from the rise of
-``cfg_req`` to the fall of ``cfg_ack``, and ``cfg_rdata`` is valid while
-``cfg_ack`` is high. Inside, the request and the acknowledge cross between
+``cfg_req`` to the fall of ``cfg_ack``, and ``cfg_rdata`` is valid and
+steady while ``cfg_ack`` is high. Inside, the request and the acknowledge cross between
 ``cfg_clk`` and ``clk`` through two-flop synchronizers, and the data
 qualified by them is held across the crossing, so those paths are bounded
 to one ``clk`` period with no hold check. The chip sees only ``cfg_clk``

@@ -244,8 +244,9 @@ earliest dispatch of that operation on         T+5           T+6
 ``wc_error[1]`` pulse of a stray writeback     T+2           T+3
 ============================================== ============= =============
 
-A writeback that loses its bank waits in the writeback queue, and each
-later step moves by the same number of cycles. Everything else that the
+A writeback that loses its bank, to the queue's oldest entry, to port 0 or
+to a stray beside it, waits in the writeback queue, and each later step
+moves by the same number of cycles. Everything else that the
 lanes see is the same in both units. A writeback may still come in any
 cycle, and the order of writes to a bank and the write count follow
 Requests that meet. The first writeback that a core reset lets through is
