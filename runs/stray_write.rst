@@ -163,7 +163,7 @@ early check, ``wiu5``             the same in the top's SDC                SIGNO
 CI passed with both gates in a clean checkout of da1e047, with an empty
 home folder, in 1,522 s (routed slack of all five levels, four early
 checks each SIGNOFF PARTIAL with no failure, release 1.2 comparison 15
-same).
+same), and again at 1d00dde in 1,528 s.
 
 Not done
 --------
